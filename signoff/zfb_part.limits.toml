@@ -1,0 +1,31 @@
+# Cassowary-ZFB partition: the specification's limits
+kind = "block"
+kit = "ihp-sg13g2"
+cells = 36000
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x16_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+# scan shift runs every clock at 20 MHz
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 50.0
+uncertainty_ns = [0.05, 0.26]
+
+[[timing.clock]]
+name = "clk"
+modes = ["func", "mbist"]
+period_ns = 8.695
+uncertainty_ns = [0.05, 0.26]
+
+# the partition's share of the 2% drop at 1.25 times full-load power
+[limits]
+ir_drop_pct = 0.5
+
+[routing]
+top_layer = "Metal5"
+top_supply_layer = "TopMetal1"
