@@ -1,0 +1,310 @@
+Cassowary-ZFB interface
+=======================
+
+This is what you see at the ports and registers of ``zfb_top``. The function
+behind it is given in :doc:`plan`.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - direction
+     - clock
+     - edge
+     - use
+   * - ``clk``, ``rst_n``
+     - in
+     -
+     - west
+     - core clock, 115 MHz, and its asynchronous active-low reset
+   * - ``cin_data[255:0]``
+     - in
+     - ``clk``
+     - west
+     - 16 lanes, lane ``L`` in bits ``16L+15 .. 16L``: Q in the upper byte, I
+       in the lower, two's complement
+   * - ``cin_valid``
+     - in
+     - ``clk``
+     - west
+     - the lanes carry samples
+   * - ``cin_sof``
+     - in
+     - ``clk``
+     - west
+     - slot 0 of every frame
+   * - ``cin_sob``
+     - in
+     - ``clk``
+     - west
+     - slot 0 of frame 0 of every block (every 256 cycles)
+   * - ``out_valid[3:0]``
+     - out
+     - ``clk``
+     - east
+     - lane ``i`` carries a kept bin of window ``i``
+   * - ``out_data[127:0]``
+     - out
+     - ``clk``
+     - east
+     - lane ``i`` in bits ``32i+31 .. 32i``: Q in the upper 16 bits, I in the
+       lower, two's complement
+   * - ``out_tag[47:0]``
+     - out
+     - ``clk``
+     - east
+     - lane ``i`` in bits ``12i+11 .. 12i``: coarse channel in the upper 7
+       bits, fine bin in the lower 5
+   * - ``mclk``, ``mrst_n``
+     - in
+     -
+     - south
+     - management clock, 50 MHz, and its reset
+   * - ``reg_req``, ``reg_write``, ``reg_addr[11:0]``, ``reg_wdata[31:0]``
+     - in
+     - ``mclk``
+     - south
+     - register request
+   * - ``reg_ack``, ``reg_rdata[31:0]``
+     - out
+     - ``mclk``
+     - south
+     - register acknowledge and read data
+   * - ``tck``, ``trst_n``, ``tms``, ``tdi``
+     - in
+     - ``tck``
+     - south
+     - IEEE 1149.1 TAP
+   * - ``tdo``
+     - out
+     - ``tck``
+     - south
+     - TAP data out, changes on the falling edge of ``tck``
+   * - ``test_mode``, ``scan_en``
+     - in
+     -
+     - south
+     - scan test; both low in normal operation
+   * - ``scan_in[20:0]``, ``scan_out[20:0]``
+     - in, out
+     - all
+     - south
+     - scan chains
+
+Input stream
+------------
+
+The stream is continuous: every cycle carries 16 samples, and ``cin_valid`` is
+normally high. In slot ``f`` of a frame lane ``L`` carries coarse channel
+``16f + L``. ``cin_sof`` is high in slot 0 of each frame and ``cin_sob`` in slot
+0 of frame 0 of each 32-frame block.
+
+The framer locks after reset on the first cycle with ``cin_sof`` and ``cin_sob``
+both high, followed by two frames whose markers are in place. While locked, a
+frame with ``cin_valid`` low in any cycle or with a marker out of place is an
+error frame: its samples are replaced by zeros and it is counted. Two error
+frames in a row with markers out of place drop the lock, and the framer hunts
+for the next block marker. Running windows then restart with a full warm-up
+and draining windows are stopped. No bin taken before the realignment leaves
+after it.
+
+Output lanes
+------------
+
+For a window that runs, the lane sends the 24 kept bins of each channel of
+each block, in the order given in :doc:`plan`: within every 32 cycles, 12
+valid cycles (bins 0 to 11), 8 idle cycles and 12 valid cycles (bins 20 to 31).
+The channels follow in window order, so one block takes 256 cycles on the lane.
+The tag carries the coarse channel ``(start + c) mod 128`` and the bin ``m``.
+
+While ``out_valid[i]`` is low, ``out_data`` and ``out_tag`` of lane ``i`` keep
+their last values. They are zero after ``rst_n``.
+
+The first valid block after a start is the fourth block taken. Its first bin
+leaves at most 64 cycles after the last sample of the block's last frame for
+the window (see the latency table in :doc:`plan`).
+
+Register port
+-------------
+
+The port is a four-phase handshake on ``mclk``. You drive ``reg_write``,
+``reg_addr`` and ``reg_wdata`` and then raise ``reg_req``, holding all four
+until ``reg_ack`` rises. For a read, ``reg_rdata`` is valid while ``reg_ack`` is
+high and zero otherwise. You then lower ``reg_req``, and the block lowers
+``reg_ack`` one or two cycles later. A new request may start once ``reg_ack`` is
+low.
+
+Registers of the ``mclk`` domain answer within three ``mclk`` cycles. Registers
+of the ``clk`` domain are reached through a synchronized handshake and answer
+within 12 ``mclk`` cycles while ``clk`` runs. Addresses count 32-bit words.
+Unlisted addresses read as zero and ignore writes, and are acknowledged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - domain
+     - access
+     - bits
+   * - ``0x000``
+     - ``ID``
+     - ``mclk``
+     - read
+     - ``0x5A460104``
+   * - ``0x001``
+     - ``CTRL``
+     - ``mclk``
+     - read, write
+     - ``[3:0]`` window enables
+   * - ``0x002``
+     - ``STATUS``
+     - ``mclk``
+     - read, write 1 to clear bit 8
+     - ``[3:0]`` window running (any state but off), ``[4]`` framer locked,
+       ``[5]`` BIST busy, ``[8]`` start write refused (sticky)
+   * - ``0x004`` + ``i``
+     - ``START0`` to ``START3``
+     - ``mclk``
+     - read, write
+     - ``[6:0]`` start channel of window ``i``
+   * - ``0x010``
+     - ``CSTATUS``
+     - ``clk``
+     - read, write 1 to clear
+     - ``[0]`` coefficient or gain write refused, ``[1]`` error frame seen,
+       ``[2]`` realignment seen (all sticky)
+   * - ``0x011``
+     - ``FRAME_ERRORS``
+     - ``clk``
+     - read, write to clear
+     - ``[15:0]`` error frames, saturating
+   * - ``0x012``
+     - ``REALIGNS``
+     - ``clk``
+     - read, write to clear
+     - ``[15:0]`` realignments, saturating
+   * - ``0x100`` + ``4n`` + ``k``
+     - ``COEF``
+     - ``clk``
+     - read, write
+     - ``[15:0]`` coefficient ``h[n][k]``, two's complement
+   * - ``0x180`` + ``k``, ``k`` = 0 to 23
+     - ``GAIN``
+     - ``clk``
+     - read, write
+     - ``[15:0]`` gain of kept bin ``k``, unsigned, unity ``0x4000``
+
+The ``running`` and ``locked`` bits pass through two-flop synchronizers, so
+they follow the core by up to three ``mclk`` cycles. Unused bits read as zero.
+
+Enables and starts
+~~~~~~~~~~~~~~~~~~
+
+Setting a bit of ``CTRL`` starts the window at the next block boundary once the
+framer is locked, and clearing it stops the window after its current block has
+left. The window's ``START`` value is sampled when the window starts, and is
+used until the next start.
+
+A write to ``START`` ``i`` while ``CTRL`` bit ``i`` is set is acknowledged
+without effect and sets ``STATUS[8]``. While ``CTRL`` bit ``i`` is clear and
+window ``i`` is still draining (``STATUS[i]`` set), the write waits, and
+``reg_ack`` rises once the drain has ended.
+
+After ``rst_n`` every window stays off until its ``CTRL`` bit has been seen
+clear, and the coefficients and gains are zero. You clear the enables, load the
+coefficients and gains again and set the enables.
+
+Coefficients and gains
+~~~~~~~~~~~~~~~~~~~~~~
+
+Writes to ``COEF`` and ``GAIN`` take effect only while every window is off. A
+write while any window is starting, running, draining or under BIST is
+acknowledged without effect and sets ``CSTATUS[0]``, so every block is filtered
+with one complete set. Reads are allowed at any time.
+
+Test access port
+----------------
+
+The TAP follows IEEE 1149.1 with a 4-bit instruction register that captures
+``0101``. The block has no pads and so no boundary-scan register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - code
+     - instruction
+     - data register
+   * - ``0000``
+     - ``EXTEST``
+     - bypass (1 bit)
+   * - ``0001``
+     - ``SAMPLE``/``PRELOAD``
+     - bypass
+   * - ``0010``
+     - ``IDCODE`` (selected after Test-Logic-Reset)
+     - 32 bits, ``0x15FB0001``
+   * - ``1000``
+     - ``MBIST_START``
+     - 1 bit. Update-DR with 1 requests a BIST run, and with 0 withdraws the
+       request
+   * - ``1001``
+     - ``MBIST_STATUS``
+     - 18 bits, captured in Capture-DR: ``[15:0]`` fail flags, ``[16]`` done,
+       ``[17]`` busy
+   * - others, ``1111``
+     - ``BYPASS``
+     - bypass
+
+A rising edge of the request starts one BIST run, unless one is running. The
+fail flag of macro ``j`` of partition ``i`` is bit ``4i + j``, with ``j`` = 0 to
+2 for the history banks and ``j`` = 3 for the corner turn. The fail flags are
+final once ``done`` is set, and stay until the next run or ``rst_n``. To run
+again, write 0 and then 1 to ``MBIST_START``.
+
+A BIST request while windows run lets each running window finish its current
+block, as a clear of its enable does, and then runs. Windows enabled during the
+run wait for its end. When it ends, every enabled window starts again with a
+full warm-up.
+
+Requests that meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - a ``clk`` register access while ``rst_n`` is low
+     - ``reg_ack`` waits until ``rst_n`` has been released, and the access then
+       completes on the reset state
+   * - ``mrst_n`` during a ``clk`` register write
+     - the write takes full effect or none, on the requested word: the held
+       address, data and direction are not reset and change only when
+       ``reg_req`` and ``reg_ack`` are both low
+   * - a ``COEF`` or ``GAIN`` write while a window is not off
+     - no effect, ``CSTATUS[0]`` set
+   * - a ``START`` write while the window's enable is set
+     - no effect, ``STATUS[8]`` set
+   * - a ``START`` write while the window drains
+     - waits for the end of the drain, then takes effect
+   * - an enable set during a drain
+     - the window starts after the drain with a full warm-up
+   * - an enable set during a BIST run
+     - the window starts after the run
+   * - a BIST request while windows run
+     - running windows drain, then the BIST runs
+   * - ``trst_n`` during a BIST run
+     - the run completes; its result can be read afterwards
+   * - a write 1 to clear in the cycle a sticky bit is set
+     - the bit stays set
+   * - a counter clear in the cycle of a new count
+     - the counter reads 1
+   * - a read and a write of one SRAM address in one cycle
+     - never issued: the history banks write two samples behind the read, and
+       the corner-turn halves alternate by block
+   * - realignment while a window drains
+     - the lane is masked at once and the window stops

@@ -1,0 +1,373 @@
+Cassowary-ZFB specification
+===========================
+
+Cassowary-ZFB is a four-window zoom fine channelizer for one polarization of a
+radio-telescope correlator front end. It takes the 128-channel coarse stream
+from the on-chip coarse filterbank, picks up to four zoom windows of eight
+adjacent coarse channels, and splits every channel of a window into 32 fine
+channels with a 4-tap, 32-branch polyphase filterbank. Of the 32 fine bins of
+each coarse channel, the 24 that the 4/3 oversampling leaves clean are kept.
+
+The block is built in IHP SG13G2 at 115 MHz as a top level, ``zfb_top``, and one
+hardened partition, ``zfb_part``, which is placed four times (``u_part0`` to
+``u_part3``), one per window. What is seen at the ports and registers is given
+in :doc:`interface`. This document gives the function, the numbers, the
+schedule and the implementation plan.
+
+Function
+--------
+
+Input stream
+~~~~~~~~~~~~
+
+The coarse stream arrives as 16 lanes per cycle on ``cin_data``. A frame takes 8
+cycles and carries one sample of each of the 128 coarse channels. In slot ``f``
+of a frame, lane ``L`` carries coarse channel ``16f + L``. A sample is a complex
+number with an 8-bit two's complement real part (I, lower byte of the lane) and
+an 8-bit imaginary part (Q, upper byte).
+
+A block is 32 frames (256 cycles). ``cin_sof`` is high in slot 0 of every frame,
+and ``cin_sob`` is high in slot 0 of the first frame of every block. Frame
+``n`` of a block (0 to 31) feeds branch ``n`` of the polyphase filter. Every
+Cassowary-ZFB on a chip takes ``cin_sob`` from the same coarse filterbank, so
+all of them filter on the same block boundaries.
+
+Windows
+~~~~~~~
+
+Window ``i`` (0 to 3) covers the coarse channels ``(s_i + c) mod 128`` for
+``c = 0 .. 7``, where ``s_i`` is the window's start channel and ``c`` is the
+channel's place in the window. A start above 120 wraps to channel 0 of the same
+frame. Window ``i`` is processed by partition ``i`` and leaves on output lane
+``i``.
+
+Polyphase filter
+~~~~~~~~~~~~~~~~
+
+Let ``x_b[n]`` be the sample of one window channel in frame ``n`` of block
+``b``. The filter output for that channel is
+
+.. math::
+
+   v_b[n] = \mathrm{sat}_{16}\left(\left(\sum_{k=0}^{3} h[n][k]\,x_{b-k}[n] + 2^7\right) \gg 8\right)
+
+computed separately for I and Q. ``h[n][k]`` is the coefficient of branch
+``n`` and tap ``k``, a 16-bit two's complement number, so tap 0 weights the
+current block and tap 3 the block three blocks earlier. ``>>`` is an arithmetic
+shift (rounding toward minus infinity after the half is added) and
+``sat16`` clamps to -32768 .. 32767.
+
+Transform
+~~~~~~~~~
+
+Each block of 32 filter outputs of a channel goes through a 32-point
+decimation-in-time radix-2 FFT with a fixed scale of one half in every stage.
+The input is taken in bit-reversed order, ``a[i] = v_b[rev5(i)]``, and the
+datapath is 18 bits wide. For stages ``s = 0 .. 4``, with ``m = 2^(s+1)`` and
+``h = 2^s``, each pair ``(u, w) = (a[k+j], a[k+j+h])`` with ``k`` a multiple of
+``m`` and ``j < h`` becomes
+
+.. code-block:: none
+
+   t_re = (W_re * w_re - W_im * w_im + 2^13) >> 14
+   t_im = (W_re * w_im + W_im * w_re + 2^13) >> 14
+   a[k+j]   = (u + t) >> 1
+   a[k+j+h] = (u - t) >> 1
+
+with ``W = W32^(j * 32 / m)``. The twiddle ``W32^q`` is stored as
+``W_re = round(16384 cos(2 pi q / 32))`` and
+``W_im = round(-16384 sin(2 pi q / 32))``. The trivial twiddles ``W32^0`` and
+``W32^8`` give ``t = w`` and ``t = -j w`` exactly under these formulas, so the
+hardware can leave out their multipliers. After stage 4, ``X_b[m] = sat16(a[m])``
+for bins ``m = 0 .. 31`` in natural order.
+
+The components of every stage output stay within 17 bits, because a stage never
+increases the largest complex magnitude by more than its rounding, and the
+input magnitude is at most ``2^15 sqrt 2``.
+
+Gain and discard
+~~~~~~~~~~~~~~~~
+
+Bins 12 to 19 overlap the neighbouring coarse channels and are discarded. Each
+kept bin is scaled by a real, unsigned 16-bit gain with unity at ``0x4000``:
+
+.. code-block:: none
+
+   Y_b[m] = sat16((X_b[m] * g[m] + 2^13) >> 14)
+
+separately for I and Q. The gain table holds 24 words, indexed by the kept-bin
+index ``k = m`` for ``m < 12`` and ``k = m - 8`` for ``m >= 20``. The gains flatten
+the ripple of the coarse filter across a coarse channel.
+
+Output order
+~~~~~~~~~~~~
+
+Lane ``i`` sends the kept bins of block ``b`` channel by channel, ``c = 0 .. 7``,
+and within a channel in FFT index order 0 to 11, then 20 to 31. Bin ``m`` of
+channel ``c`` leaves in the cycle ``OUT_BASE + 32c + m`` after the block's
+reference cycle, so a lane is valid for 12 cycles, idle for 8 and valid for
+12 again in every 32. Each bin carries the tag ``{coarse channel, m}``, with the
+coarse channel ``(s_i + c) mod 128``. Four windows give exactly three bins a
+cycle.
+
+Warm-up and validity
+~~~~~~~~~~~~~~~~~~~~
+
+A block is sent only when it and the three blocks before it were all taken
+while the partition ran. After a start, the first three blocks fill the
+history and are not sent, and the fourth block is the first valid one. Frames
+with errors (see `Input errors and framing`_) still count as taken; their samples
+enter the filter as zeros.
+
+Input errors and framing
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``cin_sof``, ``cin_sob`` and ``cin_valid`` are captured in flops that are never
+gated, next to the schedule counters, so framing is watched even while every
+window is off.
+
+The framer has three states:
+
+.. list-table::
+   :header-rows: 1
+
+   * - state
+     - meaning
+     - leaves when
+   * - hunting
+     - after ``rst_n`` or a realignment; no partition may start
+     - a cycle with ``cin_sof`` and ``cin_sob`` both high: the slot and frame
+       counters load 0 there and the framer enters checking
+   * - checking
+     - counters run; no partition may start
+     - two frames in a row with their markers in place: locked. A frame with
+       a marker out of place: hunting
+   * - locked
+     - partitions may run
+     - two frames in a row with a marker out of place: realignment to hunting
+
+A frame has its markers in place when ``cin_sof`` is high exactly in its slot 0,
+and ``cin_sob`` is high exactly in slot 0 of frame 0 and never elsewhere. The
+markers of a frame are judged over all eight of its cycles.
+
+While locked, a frame with ``cin_valid`` low in any cycle, or with a marker out of
+place, is an error frame. It is counted in ``FRAME_ERRORS`` and in the sticky
+``frame_error`` bit, and its samples enter every window as zeros. The schedule
+does not move, so the partitions stay in lockstep.
+
+Two error frames in a row that both have a marker out of place cause a
+realignment. It is counted in ``REALIGNS`` and the sticky ``realign`` bit. Every
+partition that is starting or running restarts with a full warm-up once the
+framer locks again. Every partition that is draining is flushed and stopped. In
+both cases the output lane is masked from the cycle after the realignment until
+every block taken before it has passed, so no bin taken on the old alignment
+leaves as valid.
+
+Sequencer
+---------
+
+The top owns one run state for each partition. The clock gates follow the
+state, never the enable bits directly.
+
+.. list-table::
+   :header-rows: 1
+
+   * - state
+     - partition clock ``part[i]``
+     - selector clock ``sel[i]``
+     - ``win_valid``
+     - leaves when
+   * - off
+     - stopped
+     - stopped
+     - low
+     - enable high, seen low since ``rst_n``, framer locked, no BIST: starting
+   * - starting
+     - on from one frame before the first block
+     - on
+     - low
+     - the first block boundary at least 24 cycles after the selector opened:
+       running
+   * - running
+     - on
+     - on
+     - high
+     - enable low, or a BIST request: draining (at the next block boundary);
+       realignment: starting
+   * - draining
+     - on
+     - on
+     - low
+     - the last bin of the last block has left the top's output register: off.
+       Realignment: flushed and off
+   * - bist
+     - on
+     - stopped
+     - low
+     - BIST done: off (a set enable then starts with a full warm-up)
+
+``stream`` (the input register, the broadcast register and the output lanes) is
+on while any partition is starting, running or draining, and
+``stream_east`` (the spine register for the lanes that go east) while
+partition 1 or 3 is. Both therefore open with the first selector, so the first
+frame of the first block is captured by a running input register.
+
+The ``part[i]`` gate opens one frame before the block boundary at which
+``win_valid`` rises, so the partition sees ``win_valid`` low and clears its
+count of fresh blocks. A draining partition runs until its last bin has left,
+for ``DRAIN_CYCLES`` after the block boundary at which ``win_valid`` falls.
+
+After ``rst_n`` a window stays off until its enable has been seen low through
+its synchronizer. A host that resets the core clock alone must therefore clear
+the enables, load the coefficients and gains again, and set the enables.
+
+Schedule and partition contract
+-------------------------------
+
+The top counts slots and frames on the input side, and every signal of the
+window bus and the broadcast reaches all four partitions through the same
+number of register stages. The contract at the partition's pins, in cycles of
+the partition's ``clk``, is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - meaning
+   * - ``win_slot``, ``win_branch``
+     - slot ``s`` and frame ``n`` of the word on ``win_data``; slot counts 0 to
+       7 and the word is stable for those 8 cycles
+   * - ``win_block_start``
+     - high in the cycle with slot 0 and branch 0, the block's reference cycle
+       ``P``
+   * - ``win_data[16c+15:16c]``
+     - window channel ``c`` of frame ``n``, zero for an error frame
+   * - ``win_valid``
+     - high in every cycle of a block that the partition must take
+   * - ``win_start``
+     - the start channel captured when the partition started; static while it
+       runs and drains
+   * - ``bc_coef[16k+15:16k]``
+     - ``h[n][k]`` for the branch on ``win_branch``, in the same cycles
+   * - ``bc_bin``, ``bc_gain``
+     - bin ``(t - P - GAIN_BASE) mod 32`` and its gain, zero for a discarded
+       bin, in cycle ``t``
+   * - ``out_valid``, ``out_data``, ``out_tag``
+     - bin ``m`` of channel ``c`` of block ``b`` in cycle
+       ``P_b + OUT_BASE + 32c + m``, when the bin is kept and the block is
+       valid
+
+The constants ``GAIN_BASE``, ``OUT_BASE`` and ``DRAIN_CYCLES`` are set by the
+partition's pipeline and stand in ``rtl/zfb_pkg.sv``.
+
+Partition
+---------
+
+Sample serializer
+   Takes window channel ``c`` from ``win_data`` in slot ``c`` into the input
+   register, so the partition handles one sample a cycle in frame order.
+
+History memory
+   Three ``RM_IHPSG13_2P_256x16_c2_bm_bist`` banks. Bank ``k`` holds the
+   samples of block ``b - 1 - k`` at address ``8n + c``. Each bank is read one
+   cycle ahead of need through port B, and the read data is registered before
+   the multipliers. The sample that leaves bank ``k`` is written into bank
+   ``k + 1`` through port A, and the new sample into bank 0. The write address
+   in a cycle is two samples behind the read address, so a port never writes
+   the word that the other port reads in the same cycle.
+
+Filter
+   Eight 8x16 multipliers (four taps, I and Q) in two pipeline stages, a
+   two-stage adder tree, and rounding and saturation to 16 bits.
+
+Corner turn
+   One ``RM_IHPSG13_2P_512x32_c2_bm_bist`` as a double buffer of two 256-word
+   halves, alternating by block. Writes follow frame order. Reads take one
+   channel at a time in bit-reversed branch order, and start for channel 0 as
+   soon as every word that the read order needs has been written. The read data
+   goes straight into a register.
+
+FFT
+   A radix-2 single-path delay-feedback pipeline in decimation in time, with
+   delays 1, 2, 4, 8 and 16 and one sample a cycle. Bit-reversed input gives
+   natural-order output with no reorder buffer.
+
+Gain and discard
+   The complex bin times ``bc_gain``, rounded and saturated, and the output
+   register. Bins 12 to 19 leave with ``out_valid`` low.
+
+BIST collar
+   Drives the macros' BIST ports from ``bist_cmd`` and compares the read data
+   of both ports at speed. Each macro has a sticky fail flag.
+
+Memory BIST
+-----------
+
+The BIST runs March C- at speed on ``clk``, on port A and then on port B of each
+macro:
+
+.. code-block:: none
+
+   up(w0); up(r0,w1); up(r1,w0); down(r0,w1); down(r1,w0); up(r0)
+
+The three history banks of all four partitions run together over addresses 0 to
+255, and then the four corner-turn memories over 0 to 511. Every memory enable
+is low for two cycles before and after each ``*_BIST_EN`` edge, with the clock
+running, as the macro's datasheet requires. The BIST is started and read
+through the TAP (see :doc:`interface`).
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - use
+   * - ``clk``
+     - 8.695 ns (func, mbist), 50 ns (shift)
+     - core datapath, schedule, sequencer, BIST
+   * - ``mclk``
+     - 20 ns (func, mbist), 50 ns (shift)
+     - register port
+   * - ``tck``
+     - 50 ns
+     - TAP
+
+The three clocks are asynchronous to each other. Every crossing goes through a
+two-flop synchronizer or a request and acknowledge handshake whose data is held
+stable.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - clears
+     - minimum length
+   * - ``rst_n``
+     - every ``clk`` flop: framer (hunting), sequencer (all off),
+       coefficient and gain stores (zero), counters and sticky bits of the
+       ``clk`` side, BIST controller, partitions, output lanes
+     - 16 ``clk`` cycles
+   * - ``mrst_n``
+     - the ``mclk`` registers (enables, starts, sticky bits) and the
+       handshake's request. The held address, data and direction are not
+       reset
+     - 16 ``mclk`` cycles
+   * - ``trst_n``
+     - the TAP (Test-Logic-Reset, IDCODE selected) and the BIST start request
+     - 2 ``tck`` cycles
+
+Every reset is asserted asynchronously and released through a synchronizer in
+its own domain. A reset of one domain alone leaves the others running. While a
+domain is in reset, no port that reaches it accepts a transfer: a register
+access to a ``clk`` register waits until ``rst_n`` has been released.
+
+Latency
+-------
+
+The latency of a block is counted from the cycle in which the last sample of
+the block's frame 31 for the window's eight channels is on ``cin_data``, to the
+cycle in which bin 0 of window channel 0 of that block is on ``out_data``. The
+limit is 64 cycles, and the design target is 56 or less.

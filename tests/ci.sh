@@ -1,0 +1,48 @@
+#!/usr/bin/env bash
+# Integration test steps
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+passed=0
+failed=0
+failures=()
+
+# run one step and count it
+step() {
+  local name=$1
+  shift
+  echo "ci: step $name: $*"
+  local start=$SECONDS
+  if "$@"; then
+    passed=$((passed + 1))
+    echo "ci: step $name passed in $((SECONDS - start)) s"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "ci: step $name FAILED in $((SECONDS - start)) s"
+  fi
+}
+
+# require the tools that the flow and sign-off use
+step tools bash -c 'for tool in yosys openroad verilator iverilog signoff python3; do command -v $tool >/dev/null || { echo "missing tool: $tool"; exit 1; }; done'
+
+# hold the model to its own checks
+step model python3 model/test_model.py
+
+# check the locked limits, design and bench at both levels
+step signoff-part signoff run signoff/zfb_part.toml --only lock,design,bench,mutants --out build/ci/signoff_part
+step signoff-top signoff run signoff/zfb_top.toml --only lock,design,bench,mutants --out build/ci/signoff_top
+
+# take the partition through global placement
+step gpl-part make gpl-part
+
+# judge constraints on the placed partition and the synthesized top
+step early-part signoff run signoff/zfb_part.toml --early build/zfb_part/3_gpl.odb --out build/ci/early_part
+step early-top signoff run signoff/zfb_top.toml --early build/zfb_top/1_synth.v --out build/ci/early_top
+
+# hold the placed partition to the floorplan and scan targets
+step floorplan make check-floorplan
+
+echo "ci: failed steps: ${failures[*]:-none}"
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
