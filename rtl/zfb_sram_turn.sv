@@ -91,8 +91,10 @@ module zfb_sram_turn (
       assert (!any_men)
         else $error("corner-turn memory enabled in the cycle after a BIST_EN change");
     end
-    assert (!(a_men && b_men && write_addr == read_addr))
-      else $error("corner-turn memory read and write of address %0d in one cycle", write_addr);
+    if (a_men && b_men) begin
+      assert (write_addr != read_addr)
+        else $error("corner-turn memory read and write of address %0d in one cycle", write_addr);
+    end
   end
 
 endmodule
