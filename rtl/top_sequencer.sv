@@ -49,6 +49,7 @@ module top_sequencer
   state_t              state;
   state_t              state_next;
   logic                enable;
+  logic [1:0]          settle;
   logic                seen_low;
   logic                armed;
   logic [4:0]          open_count;
@@ -115,6 +116,7 @@ module top_sequencer
     if (!rst_n) begin
       state <= OFF;
       running <= 1'b0;
+      settle <= '0;
       seen_low <= 1'b0;
       start <= '0;
       armed <= 1'b0;
@@ -125,8 +127,10 @@ module top_sequencer
       state <= state_next;
       running <= state_next != OFF;
 
-      // Hold the window off after reset until its enable reads low
-      if (!enable) begin
+      // Hold the window off after reset until its enable reads low. The
+      // synchronizer leaves reset low, so wait until it holds a sampled value.
+      settle <= {settle[0], 1'b1};
+      if (settle[1] && !enable) begin
         seen_low <= 1'b1;
       end
 
