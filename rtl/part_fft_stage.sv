@@ -28,6 +28,56 @@ module part_fft_stage #(
     assign rotate = STAGE == 1 && index[0];
     assign twiddled_re = in_re;
     assign twiddled_im = in_im;
+  end else if (STAGE == 2) begin : g_eighth
+    // Stage 2 only needs W32^0, W32^4, W32^8 and W32^12. W32^4 and W32^12 are
+    // 11585 times (1 - j) and (-1 - j), so one shared constant multiplier per
+    // part replaces the four general ones.
+    logic               scaled;
+    logic signed [18:0] first;
+    logic signed [18:0] second;
+    logic signed [17:0] rotated_re;
+    logic signed [17:0] rotated_im;
+
+    // form the operands of the constant multiply
+    always_ff @(posedge clk) begin
+      scaled <= index[2] && index[0];
+      if (!index[2] || index[1:0] == 2'd0) begin
+        first <= 19'(in_re);
+        second <= 19'(in_im);
+      end else if (index[1:0] == 2'd1) begin
+        first <= 19'(in_re) + 19'(in_im);
+        second <= 19'(in_im) - 19'(in_re);
+      end else if (index[1:0] == 2'd2) begin
+        first <= 19'(in_im);
+        second <= -19'(in_re);
+      end else begin
+        first <= 19'(in_im) - 19'(in_re);
+        second <= -19'(in_re) - 19'(in_im);
+      end
+    end
+
+    // scale by 11585 and round, or pass the exact twiddles
+    always_ff @(posedge clk) begin
+      if (scaled) begin
+        rotated_re <= 18'((33'(first) * 33'sd11585 + 33'sd8192) >>> 14);
+        rotated_im <= 18'((33'(second) * 33'sd11585 + 33'sd8192) >>> 14);
+      end else begin
+        rotated_re <= 18'(first);
+        rotated_im <= 18'(second);
+      end
+    end
+
+    // delay the butterfly control by the multiplier stages
+    logic [1:0] combine_pipe;
+
+    always_ff @(posedge clk) begin
+      combine_pipe <= {combine_pipe[0], index[STAGE]};
+    end
+
+    assign combine = combine_pipe[1];
+    assign rotate = 1'b0;
+    assign twiddled_re = rotated_re;
+    assign twiddled_im = rotated_im;
   end else begin : g_twiddle
     logic [4:0]         index_next;
     logic [3:0]         power;
