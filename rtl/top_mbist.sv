@@ -24,6 +24,7 @@ module top_mbist
   localparam logic [ADDR_W-1:0] CORNER_LAST = ADDR_W'(511);
   localparam logic [SEL_W-1:0] HISTORY_SELECT = SEL_W'(4'b0111);
   localparam logic [SEL_W-1:0] CORNER_SELECT = SEL_W'(4'b1000);
+  localparam logic [BIST_CMD_W-1:0] CLEAR = BIST_CMD_W'(1) << BIST_CLEAR;
 
   // Clock cycles with every memory enable low around each bist_en edge
   localparam logic [2:0] GUARD = 3'd4;
@@ -58,7 +59,6 @@ module top_mbist
   logic                  last_element;
   logic                  final_command;
   logic [BIST_CMD_W-1:0] command;
-  logic [BIST_CMD_W-1:0] clear;
 
   zfb_sync u_request_sync (
     .clk  (clk),
@@ -90,11 +90,6 @@ module top_mbist
     command[BIST_DATA] = value;
     command[BIST_SEL_LSB+:SEL_W] = group ? CORNER_SELECT : HISTORY_SELECT;
     command[BIST_LAST] = final_command;
-  end
-
-  always_comb begin
-    clear = '0;
-    clear[BIST_CLEAR] = 1'b1;
   end
 
   assign enter = state == PENDING && all_off;
@@ -143,7 +138,7 @@ module top_mbist
             state <= ENABLE;
             guard <= '0;
             bist_en <= 1'b1;
-            bist_cmd <= clear;
+            bist_cmd <= CLEAR;
           end
         end
 

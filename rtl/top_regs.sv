@@ -89,10 +89,7 @@ module top_regs (
       12'h000: local_data = IDENTITY;
       12'h001: local_data = {28'd0, enable};
       12'h002: local_data = {23'd0, refused, 2'd0, busy, locked, running};
-      12'h004: local_data = {25'd0, start[6:0]};
-      12'h005: local_data = {25'd0, start[13:7]};
-      12'h006: local_data = {25'd0, start[20:14]};
-      12'h007: local_data = {25'd0, start[27:21]};
+      12'h004, 12'h005, 12'h006, 12'h007: local_data = {25'd0, start[7*window+:7]};
       default: local_data = '0;
     endcase
   end

@@ -83,8 +83,10 @@ module top_sequencer
       end
 
       STARTING: begin
-        if (stop) begin
-          state_next = armed ? DRAINING : OFF;
+        if (stop && armed) begin
+          state_next = DRAINING;
+        end else if (stop) begin
+          state_next = OFF;
         end else if (block_tick && armed && locked) begin
           state_next = RUNNING;
         end

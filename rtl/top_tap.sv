@@ -64,22 +64,133 @@ module top_tap (
   // Follow TMS through the controller states
   always_comb begin
     case (state)
-      TEST_LOGIC_RESET: state_next = tms ? TEST_LOGIC_RESET : RUN_TEST_IDLE;
-      RUN_TEST_IDLE:    state_next = tms ? SELECT_DR_SCAN : RUN_TEST_IDLE;
-      SELECT_DR_SCAN:   state_next = tms ? SELECT_IR_SCAN : CAPTURE_DR;
-      CAPTURE_DR:       state_next = tms ? EXIT1_DR : SHIFT_DR;
-      SHIFT_DR:         state_next = tms ? EXIT1_DR : SHIFT_DR;
-      EXIT1_DR:         state_next = tms ? UPDATE_DR : PAUSE_DR;
-      PAUSE_DR:         state_next = tms ? EXIT2_DR : PAUSE_DR;
-      EXIT2_DR:         state_next = tms ? UPDATE_DR : SHIFT_DR;
-      UPDATE_DR:        state_next = tms ? SELECT_DR_SCAN : RUN_TEST_IDLE;
-      SELECT_IR_SCAN:   state_next = tms ? TEST_LOGIC_RESET : CAPTURE_IR;
-      CAPTURE_IR:       state_next = tms ? EXIT1_IR : SHIFT_IR;
-      SHIFT_IR:         state_next = tms ? EXIT1_IR : SHIFT_IR;
-      EXIT1_IR:         state_next = tms ? UPDATE_IR : PAUSE_IR;
-      PAUSE_IR:         state_next = tms ? EXIT2_IR : PAUSE_IR;
-      EXIT2_IR:         state_next = tms ? UPDATE_IR : SHIFT_IR;
-      default:          state_next = tms ? SELECT_DR_SCAN : RUN_TEST_IDLE;
+      TEST_LOGIC_RESET: begin
+        if (tms) begin
+          state_next = TEST_LOGIC_RESET;
+        end else begin
+          state_next = RUN_TEST_IDLE;
+        end
+      end
+
+      RUN_TEST_IDLE: begin
+        if (tms) begin
+          state_next = SELECT_DR_SCAN;
+        end else begin
+          state_next = RUN_TEST_IDLE;
+        end
+      end
+
+      SELECT_DR_SCAN: begin
+        if (tms) begin
+          state_next = SELECT_IR_SCAN;
+        end else begin
+          state_next = CAPTURE_DR;
+        end
+      end
+
+      CAPTURE_DR: begin
+        if (tms) begin
+          state_next = EXIT1_DR;
+        end else begin
+          state_next = SHIFT_DR;
+        end
+      end
+
+      SHIFT_DR: begin
+        if (tms) begin
+          state_next = EXIT1_DR;
+        end else begin
+          state_next = SHIFT_DR;
+        end
+      end
+
+      EXIT1_DR: begin
+        if (tms) begin
+          state_next = UPDATE_DR;
+        end else begin
+          state_next = PAUSE_DR;
+        end
+      end
+
+      PAUSE_DR: begin
+        if (tms) begin
+          state_next = EXIT2_DR;
+        end else begin
+          state_next = PAUSE_DR;
+        end
+      end
+
+      EXIT2_DR: begin
+        if (tms) begin
+          state_next = UPDATE_DR;
+        end else begin
+          state_next = SHIFT_DR;
+        end
+      end
+
+      UPDATE_DR: begin
+        if (tms) begin
+          state_next = SELECT_DR_SCAN;
+        end else begin
+          state_next = RUN_TEST_IDLE;
+        end
+      end
+
+      SELECT_IR_SCAN: begin
+        if (tms) begin
+          state_next = TEST_LOGIC_RESET;
+        end else begin
+          state_next = CAPTURE_IR;
+        end
+      end
+
+      CAPTURE_IR: begin
+        if (tms) begin
+          state_next = EXIT1_IR;
+        end else begin
+          state_next = SHIFT_IR;
+        end
+      end
+
+      SHIFT_IR: begin
+        if (tms) begin
+          state_next = EXIT1_IR;
+        end else begin
+          state_next = SHIFT_IR;
+        end
+      end
+
+      EXIT1_IR: begin
+        if (tms) begin
+          state_next = UPDATE_IR;
+        end else begin
+          state_next = PAUSE_IR;
+        end
+      end
+
+      PAUSE_IR: begin
+        if (tms) begin
+          state_next = EXIT2_IR;
+        end else begin
+          state_next = PAUSE_IR;
+        end
+      end
+
+      EXIT2_IR: begin
+        if (tms) begin
+          state_next = UPDATE_IR;
+        end else begin
+          state_next = SHIFT_IR;
+        end
+      end
+
+      default: begin
+        if (tms) begin
+          state_next = SELECT_DR_SCAN;
+        end else begin
+          state_next = RUN_TEST_IDLE;
+        end
+      end
     endcase
   end
 
@@ -96,7 +207,7 @@ module top_tap (
 
   // Shift TDI in at the far end of the selected register
   always_comb begin
-    data_shifted = {1'b0, data_shift[31:1]};
+    data_shifted = data_shift >> 1;
     case (instruction)
       IDCODE:       data_shifted[31] = tdi;
       MBIST_STATUS: data_shifted[17] = tdi;
