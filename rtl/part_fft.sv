@@ -35,7 +35,10 @@ module part_fft (
   for (genvar stage = 0; stage < STAGES; stage++) begin : g_stage
     logic [4:0] index;
 
-    assign index = read_count[4:0] - 5'(stage_offset(stage));
+    // register each stage's position to keep the count off the butterfly paths
+    always_ff @(posedge clk) begin
+      index <= read_count[4:0] - 5'(stage_offset(stage) - 1);
+    end
 
     if (stage < STAGES - 1) begin : g_inner
       part_fft_stage #(

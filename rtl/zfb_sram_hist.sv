@@ -25,10 +25,16 @@ module zfb_sram_hist (
 
   logic a_men;
   logic b_men;
+  logic bist_a_men_gated;
+  logic bist_b_men_gated;
 
   // block functional access in BIST and test mode
   assign a_men = write_en & ~bist_en & ~test_mode;
   assign b_men = read_en & ~bist_en & ~test_mode;
+
+  // keep shifted scan data off the BIST enables
+  assign bist_a_men_gated = bist_a_men & ~test_mode;
+  assign bist_b_men_gated = bist_b_men & ~test_mode;
 
   RM_IHPSG13_2P_256x16_c2_bm_bist u_macro (
     .A_CLK       (clk),
@@ -42,7 +48,7 @@ module zfb_sram_hist (
     .A_BM        ({16{1'b1}}),
     .A_BIST_CLK  (clk),
     .A_BIST_EN   (bist_en),
-    .A_BIST_MEN  (bist_a_men),
+    .A_BIST_MEN  (bist_a_men_gated),
     .A_BIST_WEN  (bist_wen),
     .A_BIST_REN  (bist_ren),
     .A_BIST_ADDR (bist_addr),
@@ -59,7 +65,7 @@ module zfb_sram_hist (
     .B_BM        ({16{1'b1}}),
     .B_BIST_CLK  (clk),
     .B_BIST_EN   (bist_en),
-    .B_BIST_MEN  (bist_b_men),
+    .B_BIST_MEN  (bist_b_men_gated),
     .B_BIST_WEN  (bist_wen),
     .B_BIST_REN  (bist_ren),
     .B_BIST_ADDR (bist_addr),
@@ -73,7 +79,7 @@ module zfb_sram_hist (
   logic bist_edge_last;
   logic any_men_last;
 
-  assign any_men = a_men | b_men | bist_a_men | bist_b_men;
+  assign any_men = a_men | b_men | bist_a_men_gated | bist_b_men_gated;
 
   always_ff @(posedge clk) begin
     bist_en_last <= bist_en;
