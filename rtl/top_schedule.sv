@@ -17,16 +17,16 @@ module top_schedule
   output logic       arm_point
 );
 
-  // The window bus at the partition pins lags position by BUS_LAG cycles:
-  // input register, capture and present register, with present loaded
-  // one frame after the capture starts.
+  // The window bus reaches the partition pins BUS_LAG cycles after position,
+  // because the present register loads one frame after the capture starts.
   localparam int BUS_LAG = SLOTS + 1;
   localparam int NEXT_LAG = BUS_LAG - 1;
   localparam int BIN_OFFSET = (NEXT_LAG + GAIN_BASE) % BRANCHES;
   localparam logic [7:0] TICK_POSITION = 8'(BUS_LAG - 2);
   localparam logic [7:0] ARM_POSITION = 8'(BUS_LAG - 2 - SLOTS - 1);
 
-  // Count position of the captured stream in the block
+  // Count the position of the captured stream in its block, with the
+  // marker cycle found while hunting as position 0
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       position <= '0;
@@ -46,7 +46,8 @@ module top_schedule
   assign block_start_next = position == 8'(NEXT_LAG);
   assign bin_next = position[4:0] - 5'(BIN_OFFSET);
 
-  // Sequencer changes state here, so win_valid moves on the bus block boundary
+  // Move the sequencer two cycles ahead of the bus boundary, so that
+  // win_valid changes on it and the partition clock opens a frame earlier
   assign block_tick = position == TICK_POSITION;
   assign arm_point = position == ARM_POSITION;
 
