@@ -1,0 +1,1355 @@
+// Cassowary-ZFB top-level testbench
+
+`timescale 1ns/1ps
+
+module zfb_tb;
+  import zfb_tb_pkg::*;
+
+  localparam int BLOCK_CYCLES = 256;
+  localparam int FRAME_CYCLES = 8;
+  localparam int LAST_FRAME_START = 248;
+  localparam int LATENCY_LIMIT = 64;
+  localparam int RING = 32;
+  localparam int LOOP_BLOCKS = 6;
+  localparam int LOOP_CYCLES = LOOP_BLOCKS * BLOCK_CYCLES;
+  localparam int COEF_WORDS = BRANCHES * TAPS;
+  localparam int ERROR_LIMIT = 20;
+  localparam longint NEVER = 64'h3fff_ffff_ffff_ffff;
+
+  // The lane may take a few cycles to see a realignment, because the framer judges a frame
+  // after its last cycle has passed the input register. Old bins within this slack still count as masked.
+  localparam int MASK_SLACK = 6;
+
+  // Enables and BIST requests reach the sequencer through synchronizers, so the bench knows
+  // their arrival only within this window around the acknowledge or update cycle.
+  localparam int SEEN_EARLY = 8;
+  localparam int SEEN_LATE = 8;
+
+  // register map
+  localparam logic [11:0] ADDR_ID = 12'h000;
+  localparam logic [11:0] ADDR_CTRL = 12'h001;
+  localparam logic [11:0] ADDR_STATUS = 12'h002;
+  localparam logic [11:0] ADDR_START = 12'h004;
+  localparam logic [11:0] ADDR_CSTATUS = 12'h010;
+  localparam logic [11:0] ADDR_FRAME_ERRORS = 12'h011;
+  localparam logic [11:0] ADDR_REALIGNS = 12'h012;
+  localparam logic [11:0] ADDR_COEF = 12'h100;
+  localparam logic [11:0] ADDR_GAIN = 12'h180;
+  localparam logic [31:0] ID_VALUE = 32'h5A46_0104;
+  localparam int MCLK_LIMIT = 3;
+  localparam int CLK_LIMIT = 12;
+
+  // TAP
+  localparam logic [3:0] IR_EXTEST = 4'b0000;
+  localparam logic [3:0] IR_SAMPLE = 4'b0001;
+  localparam logic [3:0] IR_IDCODE = 4'b0010;
+  localparam logic [3:0] IR_MBIST_START = 4'b1000;
+  localparam logic [3:0] IR_MBIST_STATUS = 4'b1001;
+  localparam logic [3:0] IR_BYPASS = 4'b1111;
+  localparam logic [3:0] IR_CAPTURE = 4'b0101;
+  localparam logic [31:0] IDCODE_VALUE = 32'h15FB_0001;
+
+  // March C- on 3 x 256 and 1 x 512 words, both ports, ten accesses per word
+  localparam int BIST_MIN_CYCLES = 2 * 10 * (256 + 512);
+
+  // ports
+  logic clk = 0;
+  logic rst_n = 0;
+  logic [255:0] cin_data = '0;
+  logic cin_valid = 0;
+  logic cin_sof = 0;
+  logic cin_sob = 0;
+  logic [3:0] out_valid;
+  logic [127:0] out_data;
+  logic [47:0] out_tag;
+  logic mclk = 0;
+  logic mrst_n = 0;
+  logic reg_req = 0;
+  logic reg_ack;
+  logic reg_write = 0;
+  logic [11:0] reg_addr = '0;
+  logic [31:0] reg_wdata = '0;
+  logic [31:0] reg_rdata;
+  logic tck = 0;
+  logic trst_n = 0;
+  logic tms = 1;
+  logic tdi = 0;
+  logic tdo;
+  logic test_mode = 0;
+  logic scan_en = 0;
+  logic [zfb_pkg::SCAN_CHAINS-1:0] scan_in = '0;
+  logic [zfb_pkg::SCAN_CHAINS-1:0] scan_out;
+
+  zfb_top dut (.*);
+
+  // ------------------------------------------------------------------
+  // Run control
+  // ------------------------------------------------------------------
+
+  string test_name = "workload";
+  int errors = 0;
+  longint cycle = 0;
+  real clk_period = 8.695;
+  int seed = 1;
+
+  function automatic void fail(string message);
+    errors++;
+    if (errors <= ERROR_LIMIT)
+      $display("ERROR %s cycle %0d: %s", test_name, cycle, message);
+  endfunction
+
+  task automatic phase(string name);
+    $display("%s: %s (cycle %0d, %0t)", test_name, name, cycle, $realtime);
+  endtask
+
+  // clocks, each with its exact period and no common edges
+  initial begin
+    void'($value$plusargs("period_ns=%f", clk_period));
+    forever #(clk_period / 2.0) clk = ~clk;
+  end
+
+  initial begin
+    #3.1;
+    forever #10.0 mclk = ~mclk;
+  end
+
+  initial begin
+    #7.3;
+    forever #25.0 tck = ~tck;
+  end
+
+  // stop early once the error log is long enough to read
+  always @(negedge clk)
+    if (errors >= ERROR_LIMIT)
+      finish_run();
+
+  // ------------------------------------------------------------------
+  // Test data
+  // ------------------------------------------------------------------
+
+  logic [255:0] file_cin [LOOP_CYCLES];
+  logic [15:0] file_coef [COEF_WORDS];
+  logic [15:0] file_edge_coef [COEF_WORDS];
+  logic [15:0] file_gain [KEPT_BINS];
+  logic [7:0] file_start [4];
+  logic [43:0] file_expect [4 * LOOP_BLOCKS * BLOCK_BINS];
+  logic [43:0] file_edge_expect [LOOP_BLOCKS * BLOCK_BINS];
+  localparam int EDGE_START = 88;
+
+  // Fill each table with ones first and test its last word, so that a short or missing file fails.
+  task automatic read_cases();
+    foreach (file_cin[i]) file_cin[i] = '1;
+    foreach (file_coef[i]) file_coef[i] = '1;
+    foreach (file_edge_coef[i]) file_edge_coef[i] = '1;
+    foreach (file_gain[i]) file_gain[i] = '1;
+    foreach (file_start[i]) file_start[i] = '1;
+    foreach (file_expect[i]) file_expect[i] = '1;
+    foreach (file_edge_expect[i]) file_edge_expect[i] = '1;
+    $readmemh("tests/cases/workload_cin.hex", file_cin);
+    $readmemh("tests/cases/workload_coef.hex", file_coef);
+    $readmemh("tests/cases/edge_coef.hex", file_edge_coef);
+    $readmemh("tests/cases/workload_gain.hex", file_gain);
+    $readmemh("tests/cases/workload_start.hex", file_start);
+    $readmemh("tests/cases/workload_expect.hex", file_expect);
+    $readmemh("tests/cases/edge_expect.hex", file_edge_expect);
+    if (file_cin[LOOP_CYCLES - 1] === '1)
+      fail("tests/cases/workload_cin.hex is short or missing");
+    if (file_coef[COEF_WORDS - 1] === '1 || file_edge_coef[COEF_WORDS - 1] === '1)
+      fail("a coefficient file in tests/cases is short or missing");
+    if (file_gain[KEPT_BINS - 1] === '1 || file_start[3] === '1)
+      fail("a gain or start file in tests/cases is short or missing");
+    if (file_expect[$size(file_expect) - 1] === '1 || file_edge_expect[$size(file_edge_expect) - 1] === '1)
+      fail("an expected-output file in tests/cases is short or missing");
+  endtask
+
+  // ------------------------------------------------------------------
+  // Coarse stream source
+  // ------------------------------------------------------------------
+
+  bit use_file = 0;
+  int source_position = 0;
+  int slip_request = 0;
+  int slip_cycles = 0;
+  bit invalid_request = 0;
+  int invalid_slot = 3;
+  bit sof_drop_request = 0;
+
+  function automatic logic [255:0] random_word();
+    logic [255:0] word;
+    for (int i = 0; i < 8; i++)
+      word[32*i +: 32] = $urandom;
+    return word;
+  endfunction
+
+  // Extra cycles are slipped in at a frame boundary. They carry no marker, so every
+  // later frame has its markers out of place until the framer hunts again.
+  task automatic drive_stream();
+    logic [255:0] data;
+    bit valid = 1;
+    bit sof;
+    bit sob;
+    int loop_block = -1;
+
+    if (slip_cycles == 0 && slip_request > 0 && source_position % FRAME_CYCLES == 0) begin
+      slip_cycles = slip_request;
+      slip_request = 0;
+    end
+
+    if (slip_cycles > 0) begin
+      data = random_word();
+      sof = 0;
+      sob = 0;
+      slip_cycles--;
+    end else begin
+      data = use_file ? file_cin[source_position] : random_word();
+      sof = source_position % FRAME_CYCLES == 0;
+      sob = source_position % BLOCK_CYCLES == 0;
+      if (invalid_request && source_position % FRAME_CYCLES == invalid_slot) begin
+        valid = 0;
+        invalid_request = 0;
+      end
+      if (sof_drop_request && sof && !sob) begin
+        sof = 0;
+        sof_drop_request = 0;
+      end
+      if (use_file && sob)
+        loop_block = source_position / BLOCK_CYCLES;
+      source_position = (source_position + 1) % LOOP_CYCLES;
+    end
+
+    cin_data = data;
+    cin_valid = valid;
+    cin_sof = sof;
+    cin_sob = sob;
+    framer_step(data, valid, sof, sob, loop_block);
+  endtask
+
+  // ------------------------------------------------------------------
+  // Framer reference and block store
+  // ------------------------------------------------------------------
+
+  typedef enum int {HUNTING, CHECKING, LOCKED} framer_state_t;
+
+  framer_state_t framer = HUNTING;
+  longint hunt_from = NEVER;
+  int frame_slot = 0;
+  int frame_number = 0;
+  int good_frames = 0;
+  int marker_run = 0;
+  bit frame_marker_bad = 0;
+  bit frame_invalid = 0;
+  int epoch = 0;
+  longint lock_cycle = 0;
+  longint realign_cycle = -1;
+
+  int frame_errors_model = 0;
+  int realigns_model = 0;
+  bit frame_error_seen = 0;
+  bit realign_seen = 0;
+  bit protect_last_frame = 1;
+
+  // samples as the partitions take them, error frames zeroed
+  logic [15:0] store [RING][BRANCHES][128];
+  longint block_time [RING];
+  int block_epoch [RING];
+  int block_loop [RING];
+  bit block_whole [RING];
+  int block_number [RING];
+  int last_block = -1;
+  longint last_boundary = 0;
+
+  function automatic int ring(int block);
+    return ((block % RING) + RING) % RING;
+  endfunction
+
+  function automatic longint floor_div(longint value, longint divisor);
+    return value >= 0 ? value / divisor : -((-value + divisor - 1) / divisor);
+  endfunction
+
+  // block whose 256 cycles contain cycle t
+  function automatic int block_containing(longint t);
+    return last_block + int'(floor_div(t - last_boundary, BLOCK_CYCLES));
+  endfunction
+
+  // first block boundary at or after cycle t
+  function automatic int boundary_at_or_after(longint t);
+    return last_block + int'(floor_div(t - last_boundary + BLOCK_CYCLES - 1, BLOCK_CYCLES));
+  endfunction
+
+  function automatic longint boundary_time(int block);
+    if (block <= last_block && block > last_block - RING && block_number[ring(block)] == block)
+      return block_time[ring(block)];
+    return last_boundary + longint'(block - last_block) * BLOCK_CYCLES;
+  endfunction
+
+  function automatic void begin_block(int loop_block);
+    int slot;
+    last_block++;
+    last_boundary = cycle;
+    slot = ring(last_block);
+    block_time[slot] = cycle;
+    block_epoch[slot] = epoch;
+    block_loop[slot] = loop_block;
+    block_whole[slot] = 0;
+    block_number[slot] = last_block;
+  endfunction
+
+  function automatic void end_frame();
+    int slot = ring(last_block);
+    if (framer == CHECKING) begin
+      if (frame_marker_bad) begin
+        framer = HUNTING;
+        return;
+      end
+      good_frames++;
+      if (good_frames == 2) begin
+        framer = LOCKED;
+        lock_cycle = cycle;
+        marker_run = 0;
+        on_lock();
+      end
+    end else begin
+      if (frame_marker_bad || frame_invalid) begin
+        if (frame_errors_model < 16'hffff)
+          frame_errors_model++;
+        frame_error_seen = 1;
+        for (int channel = 0; channel < 128; channel++)
+          store[slot][frame_number][channel] = '0;
+      end
+      marker_run = frame_marker_bad ? marker_run + 1 : 0;
+      if (marker_run == 2) begin
+        if (realigns_model < 16'hffff)
+          realigns_model++;
+        realign_seen = 1;
+        framer = HUNTING;
+        realign_cycle = cycle;
+        on_realign();
+        return;
+      end
+    end
+    if (frame_number == BRANCHES - 1)
+      block_whole[slot] = 1;
+  endfunction
+
+  // The framer is taken to count the frame that starts on the marker as the first of the
+  // two good frames. The bench only uses the lock time with a frame of margin either way.
+  function automatic void framer_step(logic [255:0] data, bit valid, bit sof, bit sob, int loop_block);
+    int slot;
+    if (!rst_n || cycle < hunt_from)
+      return;
+
+    if (framer == HUNTING) begin
+      if (!(sof && sob))
+        return;
+      framer = CHECKING;
+      good_frames = 0;
+      frame_slot = 0;
+      frame_number = 0;
+      epoch++;
+    end else begin
+      frame_slot++;
+      if (frame_slot == FRAME_CYCLES) begin
+        frame_slot = 0;
+        frame_number = (frame_number + 1) % BRANCHES;
+      end
+    end
+
+    if (frame_slot == 0) begin
+      frame_marker_bad = 0;
+      frame_invalid = 0;
+    end
+    if (frame_slot == 0 && frame_number == 0)
+      begin_block(loop_block);
+    if (sof != (frame_slot == 0) || sob != (frame_slot == 0 && frame_number == 0))
+      frame_marker_bad = 1;
+    if (!valid)
+      frame_invalid = 1;
+
+    slot = ring(last_block);
+    for (int lane = 0; lane < 16; lane++)
+      store[slot][frame_number][16 * frame_slot + lane] = data[16 * lane +: 16];
+    if (frame_slot == FRAME_CYCLES - 1)
+      end_frame();
+  endfunction
+
+  // ------------------------------------------------------------------
+  // Coefficient and gain model, and the bit-exact block expectation
+  // ------------------------------------------------------------------
+
+  logic [15:0] coef_model [COEF_WORDS];
+  logic [15:0] gain_model [KEPT_BINS];
+
+  function automatic int last_slot(int start);
+    int worst = 0;
+    for (int c = 0; c < WIN_CHANNELS; c++)
+      if (((start + c) % 128) / 16 > worst)
+        worst = ((start + c) % 128) / 16;
+    return worst;
+  endfunction
+
+  function automatic longint sample_part(logic [15:0] sample, bit imaginary);
+    logic signed [7:0] part = imaginary ? sample[15:8] : sample[7:0];
+    return longint'(part);
+  endfunction
+
+  function automatic void expect_block(int block, int start, output logic [43:0] want [BLOCK_BINS]);
+    for (int c = 0; c < WIN_CHANNELS; c++) begin
+      int channel = (start + c) % 128;
+      longint v_re [BRANCHES];
+      longint v_im [BRANCHES];
+      longint x_re [BRANCHES];
+      longint x_im [BRANCHES];
+
+      for (int n = 0; n < BRANCHES; n++) begin
+        longint taps_re [TAPS];
+        longint taps_im [TAPS];
+        longint coef [TAPS];
+        for (int k = 0; k < TAPS; k++) begin
+          logic [15:0] sample = store[ring(block - k)][n][channel];
+          taps_re[k] = sample_part(sample, 0);
+          taps_im[k] = sample_part(sample, 1);
+          coef[k] = longint'($signed(coef_model[TAPS * n + k]));
+        end
+        v_re[n] = fir_branch(taps_re, coef);
+        v_im[n] = fir_branch(taps_im, coef);
+      end
+
+      if (!fft32(v_re, v_im, x_re, x_im))
+        fail($sformatf("model FFT left 18 bits in block %0d channel %0d", block, channel));
+
+      for (int k = 0; k < KEPT_BINS; k++) begin
+        int bin = kept_bin(k);
+        longint gain = longint'(gain_model[k]);
+        logic [31:0] data = pack_bin(apply_gain(x_re[bin], gain), apply_gain(x_im[bin], gain));
+        want[KEPT_BINS * c + k] = {channel[6:0], bin[4:0], data};
+      end
+    end
+  endfunction
+
+  // ------------------------------------------------------------------
+  // Window runs
+  // ------------------------------------------------------------------
+
+  typedef enum int {OFF, WAITING, RUNNING, DRAINING} window_mode_t;
+
+  window_mode_t mode [4] = '{OFF, OFF, OFF, OFF};
+  bit [3:0] ctrl = '0;
+  bit [3:0] need_low = '0;
+  bit [3:0] enable_after_drain = '0;
+  int start_reg [4] = '{0, 0, 0, 0};
+  bit start_refused = 0;
+  bit bist_active = 0;
+
+  int run_id [4] = '{0, 0, 0, 0};
+  int run_start [4];
+  int first_min [4];
+  int first_max [4];
+  int last_min [4];
+  int last_max [4];
+  int prev_block [4];
+  longint prev_first [4];
+  int run_blocks [4] = '{0, 0, 0, 0};
+  longint drain_deadline [4];
+  longint drain_end [4] = '{-1, -1, -1, -1};
+  int blocks_done [4] = '{0, 0, 0, 0};
+  int file_blocks_done [4] = '{0, 0, 0, 0};
+
+  function automatic longint delay_bound();
+    return delay_known ? longint'(first_delay) : longint'(LAST_FRAME_START + 7 + LATENCY_LIMIT);
+  endfunction
+
+  function automatic void open_run(int w, longint seen_from, longint seen_to);
+    mode[w] = RUNNING;
+    run_id[w]++;
+    run_start[w] = start_reg[w];
+    first_min[w] = boundary_at_or_after(seen_from + 24) + 3;
+    first_max[w] = boundary_at_or_after(seen_to + 32) + 3;
+    last_min[w] = 1 << 30;
+    last_max[w] = 1 << 30;
+    prev_block[w] = -1;
+    run_blocks[w] = 0;
+    enable_after_drain[w] = 0;
+  endfunction
+
+  function automatic void stop_run(int w, longint seen_from, longint seen_to);
+    mode[w] = DRAINING;
+    last_min[w] = block_containing(seen_from);
+    last_max[w] = block_containing(seen_to);
+    drain_deadline[w] = boundary_time(last_max[w]) + delay_bound() + BLOCK_CYCLES + 4;
+  endfunction
+
+  function automatic void window_enabled(int w, longint t);
+    if (need_low[w])
+      return;
+    case (mode[w])
+      OFF:
+        if (framer == LOCKED && !bist_active)
+          open_run(w, t - SEEN_EARLY, t + SEEN_LATE);
+        else
+          mode[w] = WAITING;
+      DRAINING:
+        enable_after_drain[w] = 1;
+      default: ;
+    endcase
+  endfunction
+
+  function automatic void window_disabled(int w, longint t);
+    need_low[w] = 0;
+    enable_after_drain[w] = 0;
+    case (mode[w])
+      RUNNING: stop_run(w, t - SEEN_EARLY, t + SEEN_LATE);
+      WAITING: mode[w] = OFF;
+      default: ;
+    endcase
+  endfunction
+
+  function automatic void drain_ended(int w, longint t);
+    drain_end[w] = t;
+    mode[w] = OFF;
+    if (ctrl[w] && !need_low[w]) begin
+      if (framer == LOCKED && !bist_active)
+        open_run(w, t - 2, t + SEEN_LATE);
+      else
+        mode[w] = WAITING;
+    end
+  endfunction
+
+  function automatic void on_lock();
+    for (int w = 0; w < 4; w++)
+      if (mode[w] == WAITING && !bist_active)
+        open_run(w, lock_cycle - FRAME_CYCLES, lock_cycle + FRAME_CYCLES + SEEN_LATE);
+  endfunction
+
+  function automatic void on_realign();
+    for (int w = 0; w < 4; w++) begin
+      mask_lane(w, cycle);
+      lane_mask_global[w] = cycle;
+      case (mode[w])
+        RUNNING: mode[w] = WAITING;
+        DRAINING: mode[w] = (ctrl[w] && enable_after_drain[w]) ? WAITING : OFF;
+        default: ;
+      endcase
+    end
+  endfunction
+
+  function automatic void bist_requested(longint t);
+    bist_active = 1;
+    for (int w = 0; w < 4; w++)
+      if (mode[w] == RUNNING)
+        stop_run(w, t - 2, t + 2 * SEEN_LATE);
+  endfunction
+
+  function automatic void bist_finished(longint seen_from, longint seen_to);
+    bist_active = 0;
+    for (int w = 0; w < 4; w++)
+      if (mode[w] == WAITING && ctrl[w] && framer == LOCKED)
+        open_run(w, seen_from, seen_to);
+  endfunction
+
+  // ------------------------------------------------------------------
+  // Output checker
+  // ------------------------------------------------------------------
+
+  bit lane_active [4] = '{0, 0, 0, 0};
+  int lane_block [4];
+  int lane_run [4];
+  int lane_start [4];
+  longint lane_first [4];
+  longint lane_mask [4] = '{NEVER, NEVER, NEVER, NEVER};
+  longint lane_mask_global [4] = '{-1, -1, -1, -1};
+  bit lane_lost [4] = '{0, 0, 0, 0};
+  logic [43:0] lane_want [4][BLOCK_BINS];
+  logic [31:0] hold_data [4] = '{0, 0, 0, 0};
+  logic [11:0] hold_tag [4] = '{0, 0, 0, 0};
+  bit rst_n_before = 0;
+
+  bit delay_known = 0;
+  int first_delay = 0;
+  int worst_latency = -1;
+  int latency_blocks = 0;
+
+  bit counting = 0;
+  longint counted_cycles = 0;
+  longint counted_bins = 0;
+
+  // compare against the generated cases as well, for the workload and the edge case
+  int file_case = 0;
+  int file_mismatches = 0;
+
+  function automatic void mask_lane(int w, longint t);
+    if (lane_active[w] && lane_mask[w] > t)
+      lane_mask[w] = t;
+  endfunction
+
+  function automatic bit history_ok(int block, int w, longint t);
+    int slot = ring(block);
+    for (int k = 0; k < TAPS; k++) begin
+      int older = ring(block - k);
+      if (block_number[older] != block - k || block_epoch[older] != block_epoch[slot]) begin
+        fail($sformatf("lane %0d: valid block %0d at cycle %0d does not follow %0d blocks taken on one alignment",
+                       w, block, t, TAPS));
+        return 0;
+      end
+      if (k > 0 && !block_whole[older]) begin
+        fail($sformatf("lane %0d: valid block %0d at cycle %0d uses block %0d, which was not taken whole",
+                       w, block, t, block - k));
+        return 0;
+      end
+    end
+    return 1;
+  endfunction
+
+  function automatic void file_compare(int w, int block);
+    int loop = block_loop[ring(block)];
+    int base;
+    if (file_case == 0 || loop < 0)
+      return;
+    if (file_case == 1)
+      base = (w * LOOP_BLOCKS + loop) * BLOCK_BINS;
+    else if (w == 1 && lane_start[w] == EDGE_START)
+      base = loop * BLOCK_BINS;
+    else
+      return;
+    for (int i = 0; i < BLOCK_BINS; i++) begin
+      logic [43:0] model = file_case == 1 ? file_expect[base + i] : file_edge_expect[base + i];
+      if (model !== lane_want[w][i]) begin
+        file_mismatches++;
+        fail($sformatf("lane %0d block %0d bin %0d: bench scoreboard %011h, Python model %011h",
+                       w, block, i, lane_want[w][i], model));
+        return;
+      end
+    end
+    file_blocks_done[w]++;
+  endfunction
+
+  function automatic void start_block(int w, logic [31:0] data, logic [11:0] tag);
+    int start = mode[w] == OFF ? start_reg[w] : run_start[w];
+    int ready = LAST_FRAME_START + last_slot(start);
+    int block = -1;
+    int latency;
+
+    lane_active[w] = 1;
+    lane_first[w] = cycle;
+    lane_mask[w] = NEVER;
+    lane_lost[w] = 1;
+    lane_run[w] = run_id[w];
+    lane_start[w] = start;
+
+    for (int back = 0; back < 3; back++) begin
+      int candidate = last_block - back;
+      if (candidate >= 0 && block_number[ring(candidate)] == candidate) begin
+        longint gap = cycle - (block_time[ring(candidate)] + ready);
+        if (gap >= 1 && gap <= LATENCY_LIMIT)
+          block = candidate;
+      end
+    end
+
+    if (mode[w] == OFF || mode[w] == WAITING) begin
+      fail($sformatf("lane %0d: valid bin %03h at cycle %0d while the window is off", w, tag, cycle));
+      return;
+    end
+    if (block < 0) begin
+      fail($sformatf("lane %0d: first bin at cycle %0d is %0d cycles after the last sample of block %0d (limit %0d)",
+                     w, cycle, cycle - (last_boundary + ready), last_block, LATENCY_LIMIT));
+      return;
+    end
+    if (cycle > lane_mask_global[w] + MASK_SLACK && block_time[ring(block)] <= lane_mask_global[w]) begin
+      fail($sformatf("lane %0d: block %0d taken before the realignment leaves at cycle %0d", w, block, cycle));
+      return;
+    end
+    if (block > last_max[w]) begin
+      fail($sformatf("lane %0d: block %0d at cycle %0d follows the last block %0d of a stopped window",
+                     w, block, cycle, last_max[w]));
+      return;
+    end
+    if (prev_block[w] < 0) begin
+      if (block < first_min[w] || block > first_max[w]) begin
+        fail($sformatf("lane %0d: first valid block is %0d, expected %0d to %0d (the fourth block taken after the start)",
+                       w, block, first_min[w], first_max[w]));
+        return;
+      end
+    end else if (block != prev_block[w] + 1 || cycle != prev_first[w] + BLOCK_CYCLES) begin
+      fail($sformatf("lane %0d: block %0d starts at cycle %0d, expected block %0d at cycle %0d",
+                     w, block, cycle, prev_block[w] + 1, prev_first[w] + BLOCK_CYCLES));
+      return;
+    end
+    if (!history_ok(block, w, cycle))
+      return;
+
+    latency = int'(cycle - (block_time[ring(block)] + ready));
+    if (!delay_known) begin
+      delay_known = 1;
+      first_delay = int'(cycle - block_time[ring(block)]);
+      $display("%s: first bin of block %0d on lane %0d at cycle %0d, %0d cycles after the block start, latency %0d",
+               test_name, block, w, cycle, first_delay, latency);
+    end else if (cycle - block_time[ring(block)] != first_delay) begin
+      fail($sformatf("lane %0d: block %0d leaves %0d cycles after its start, earlier blocks %0d",
+                     w, block, cycle - block_time[ring(block)], first_delay));
+    end
+    if (latency > worst_latency)
+      worst_latency = latency;
+    latency_blocks++;
+
+    lane_block[w] = block;
+    lane_lost[w] = 0;
+    prev_block[w] = block;
+    prev_first[w] = cycle;
+    run_blocks[w]++;
+    expect_block(block, start, lane_want[w]);
+  endfunction
+
+  function automatic void check_bin(int w, int position, logic [31:0] data, logic [11:0] tag);
+    int c = position / 32;
+    int bin = position % 32;
+    logic [43:0] want;
+    if (lane_lost[w])
+      return;
+    want = lane_want[w][KEPT_BINS * c + bin_to_kept(bin)];
+    if ({tag, data} !== want)
+      fail($sformatf("lane %0d block %0d channel %0d bin %0d: expected tag %03h data %08h, got tag %03h data %08h",
+                     w, lane_block[w], c, bin, want[43:32], want[31:0], tag, data));
+  endfunction
+
+  function automatic void end_block(int w, bit whole);
+    lane_active[w] = 0;
+    if (lane_lost[w])
+      return;
+    if (whole) begin
+      blocks_done[w]++;
+      file_compare(w, lane_block[w]);
+    end
+    if (mode[w] == DRAINING && lane_run[w] == run_id[w] && lane_block[w] >= last_max[w])
+      drain_ended(w, cycle);
+  endfunction
+
+  function automatic void check_lane(int w);
+    bit valid = out_valid[w];
+    logic [31:0] data = out_data[32 * w +: 32];
+    logic [11:0] tag = out_tag[12 * w +: 12];
+
+    if (lane_active[w]) begin
+      int position = int'(cycle - lane_first[w]);
+      bit kept = is_kept(position % 32);
+      if (valid) begin
+        if (cycle > lane_mask[w] + MASK_SLACK)
+          fail($sformatf("lane %0d: bin of block %0d leaves at cycle %0d, after the lane was masked at %0d",
+                         w, lane_block[w], cycle, lane_mask[w]));
+        if (!kept)
+          fail($sformatf("lane %0d: valid on discarded bin %0d at cycle %0d", w, position % 32, cycle));
+        else
+          check_bin(w, position, data, tag);
+      end else begin
+        if (kept) begin
+          if (cycle < lane_mask[w])
+            fail($sformatf("lane %0d: bin %0d of channel %0d of block %0d missing at cycle %0d",
+                           w, position % 32, position / 32, lane_block[w], cycle));
+          end_block(w, 0);
+        end
+        if (data !== hold_data[w] || tag !== hold_tag[w])
+          fail($sformatf("lane %0d: data or tag changed while out_valid low at cycle %0d", w, cycle));
+      end
+      if (lane_active[w] && position == BLOCK_CYCLES - 1)
+        end_block(w, 1);
+    end else begin
+      if (valid) begin
+        start_block(w, data, tag);
+        check_bin(w, 0, data, tag);
+      end else begin
+        if (data !== hold_data[w] || tag !== hold_tag[w])
+          fail($sformatf("lane %0d: data or tag changed while out_valid low at cycle %0d", w, cycle));
+        if (mode[w] != OFF && mode[w] != WAITING && prev_block[w] >= 0 && lane_run[w] == run_id[w]
+            && cycle == prev_first[w] + BLOCK_CYCLES && prev_block[w] + 1 <= last_min[w])
+          fail($sformatf("lane %0d: block %0d missing at cycle %0d, the window still runs", w, prev_block[w] + 1, cycle));
+        if (mode[w] == RUNNING || mode[w] == DRAINING)
+          if (prev_block[w] < 0 && first_min[w] <= last_max[w]
+              && cycle == boundary_time(first_max[w]) + delay_bound() + 1)
+            fail($sformatf("lane %0d: first valid block (%0d to %0d) did not leave by cycle %0d",
+                           w, first_min[w], first_max[w], cycle));
+        if (mode[w] == DRAINING && cycle >= drain_deadline[w])
+          drain_ended(w, cycle);
+      end
+    end
+    hold_data[w] = data;
+    hold_tag[w] = tag;
+  endfunction
+
+  function automatic void check_outputs();
+    if (!rst_n) begin
+      if (!rst_n_before && (out_valid !== '0 || out_data !== '0 || out_tag !== '0))
+        fail("outputs not cleared by rst_n");
+      for (int w = 0; w < 4; w++) begin
+        lane_active[w] = 0;
+        hold_data[w] = '0;
+        hold_tag[w] = '0;
+      end
+      return;
+    end
+    for (int w = 0; w < 4; w++)
+      check_lane(w);
+    if (counting) begin
+      counted_cycles++;
+      counted_bins += $countones(out_valid);
+    end
+  endfunction
+
+  always @(negedge clk) begin
+    cycle++;
+    check_outputs();
+    rst_n_before = rst_n;
+    drive_stream();
+  end
+
+  // ------------------------------------------------------------------
+  // Resets
+  // ------------------------------------------------------------------
+
+  task automatic assert_core_reset();
+    @(negedge clk);
+    rst_n = 0;
+    for (int w = 0; w < 4; w++) begin
+      if (lane_active[w])
+        end_block(w, 0);
+      lane_mask_global[w] = cycle;
+      mode[w] = OFF;
+      enable_after_drain[w] = 0;
+      need_low[w] = ctrl[w];
+    end
+    framer = HUNTING;
+    hunt_from = NEVER;
+    epoch++;
+    bist_active = 0;
+    frame_errors_model = 0;
+    realigns_model = 0;
+    frame_error_seen = 0;
+    realign_seen = 0;
+    foreach (coef_model[i]) coef_model[i] = '0;
+    foreach (gain_model[i]) gain_model[i] = '0;
+  endtask
+
+  task automatic release_core_reset();
+    @(negedge clk);
+    rst_n = 1;
+    hunt_from = cycle + 4;
+  endtask
+
+  task automatic pulse_core_reset(int cycles);
+    assert_core_reset();
+    repeat (cycles - 1) @(negedge clk);
+    release_core_reset();
+  endtask
+
+  task automatic assert_register_reset();
+    @(negedge mclk);
+    mrst_n = 0;
+    for (int w = 0; w < 4; w++) begin
+      if (ctrl[w])
+        window_disabled(w, cycle);
+      need_low[w] = 0;
+      start_reg[w] = 0;
+    end
+    ctrl = '0;
+    start_refused = 0;
+  endtask
+
+  task automatic release_register_reset();
+    @(negedge mclk);
+    mrst_n = 1;
+  endtask
+
+  task automatic pulse_register_reset(int cycles);
+    assert_register_reset();
+    repeat (cycles - 1) @(negedge mclk);
+    release_register_reset();
+  endtask
+
+  task automatic pulse_tap_reset(int cycles);
+    @(negedge tck);
+    trst_n = 0;
+    repeat (cycles) @(negedge tck);
+    trst_n = 1;
+  endtask
+
+  // ------------------------------------------------------------------
+  // Register port
+  // ------------------------------------------------------------------
+
+  longint ack_cycle = 0;
+  bit reg_aborted = 0;
+  int reg_wait = 0;
+  bit reg_ack_before = 0;
+  bit reg_req_before = 0;
+
+  always @(negedge mclk) begin
+    if (mrst_n && !reg_ack && reg_rdata !== '0)
+      fail($sformatf("reg_rdata %08h while reg_ack is low", reg_rdata));
+    if (mrst_n && reg_ack && !reg_ack_before && !reg_req_before)
+      fail("reg_ack rose without a request");
+    reg_ack_before = reg_ack;
+    reg_req_before = reg_req;
+  end
+
+  function automatic int answer_limit(logic [11:0] address);
+    return address < 12'h010 ? MCLK_LIMIT : CLK_LIMIT;
+  endfunction
+
+  // Four-phase access. The address, data and direction are set one cycle ahead of the request.
+  // The access is dropped when mrst_n is asserted, as the host would be reset with it.
+  task automatic reg_access(input bit write, input logic [11:0] address, input logic [31:0] wdata,
+                            output logic [31:0] rdata, input int limit);
+    int waited = 0;
+    reg_aborted = 0;
+    rdata = '0;
+    @(negedge mclk);
+    while (reg_ack)
+      @(negedge mclk);
+    reg_write = write;
+    reg_addr = address;
+    reg_wdata = wdata;
+    @(negedge mclk);
+    reg_req = 1;
+    do begin
+      @(negedge mclk);
+      waited++;
+      if (!mrst_n) begin
+        reg_req = 0;
+        reg_aborted = 1;
+        return;
+      end
+      if (waited == 40000) begin
+        fail($sformatf("no reg_ack for address %03h after %0d mclk cycles", address, waited));
+        reg_req = 0;
+        reg_aborted = 1;
+        return;
+      end
+    end while (!reg_ack);
+    rdata = reg_rdata;
+    ack_cycle = cycle;
+    reg_wait = waited;
+    if (limit > 0 && waited > limit)
+      fail($sformatf("address %03h answered after %0d mclk cycles, limit %0d", address, waited, limit));
+    reg_req = 0;
+    waited = 0;
+    do begin
+      @(negedge mclk);
+      waited++;
+    end while (reg_ack && waited < 8);
+    if (waited > 2)
+      fail($sformatf("reg_ack for address %03h fell %0d cycles after reg_req", address, waited));
+  endtask
+
+  task automatic reg_read(input logic [11:0] address, output logic [31:0] value);
+    reg_access(0, address, '0, value, answer_limit(address));
+  endtask
+
+  task automatic reg_write_word(input logic [11:0] address, input logic [31:0] value);
+    logic [31:0] ignored;
+    reg_access(1, address, value, ignored, answer_limit(address));
+  endtask
+
+  task automatic expect_read(input logic [11:0] address, input logic [31:0] want, input logic [31:0] mask = '1);
+    logic [31:0] value;
+    reg_read(address, value);
+    if ((value & mask) !== (want & mask))
+      fail($sformatf("register %03h reads %08h, expected %08h (mask %08h)", address, value, want, mask));
+  endtask
+
+  task automatic set_ctrl(input bit [3:0] value);
+    bit [3:0] previous = ctrl;
+    reg_write_word(ADDR_CTRL, {28'b0, value});
+    ctrl = value;
+    for (int w = 0; w < 4; w++) begin
+      if (value[w] && !previous[w])
+        window_enabled(w, ack_cycle);
+      if (!value[w])
+        window_disabled(w, ack_cycle);
+    end
+  endtask
+
+  // a START write while the enable is set is refused, and one during a drain waits
+  task automatic set_start(int w, int value);
+    logic [31:0] ignored;
+    reg_access(1, ADDR_START + w, value, ignored, 0);
+    if (ctrl[w])
+      start_refused = 1;
+    else
+      start_reg[w] = value;
+  endtask
+
+  task automatic write_coef(int index, logic [15:0] value, bit accepted);
+    reg_write_word(ADDR_COEF + index, {16'b0, value});
+    if (accepted)
+      coef_model[index] = value;
+  endtask
+
+  task automatic write_gain(int index, logic [15:0] value, bit accepted);
+    reg_write_word(ADDR_GAIN + index, {16'b0, value});
+    if (accepted)
+      gain_model[index] = value;
+  endtask
+
+  function automatic logic [15:0] random_coef();
+    return 16'($signed($urandom_range(0, 24000)) - 12000);
+  endfunction
+
+  task automatic load_file_set(bit edge_set);
+    for (int i = 0; i < COEF_WORDS; i++)
+      write_coef(i, edge_set ? file_edge_coef[i] : file_coef[i], 1);
+    for (int k = 0; k < KEPT_BINS; k++)
+      write_gain(k, file_gain[k], 1);
+  endtask
+
+  task automatic load_random_set();
+    for (int i = 0; i < COEF_WORDS; i++)
+      write_coef(i, random_coef(), 1);
+    for (int k = 0; k < KEPT_BINS; k++)
+      write_gain(k, 16'($urandom_range(16'h2000, 16'h6000)), 1);
+  endtask
+
+  // A short set for runs that reload after every rst_n. Every tap of four spread branches
+  // and six gains are written, so a wrong frame phase or a stale history still shows.
+  task automatic load_short_set();
+    int branches [4] = '{0, 11, 22, 31};
+    int gains [6] = '{0, 5, 11, 12, 18, 23};
+    foreach (branches[i])
+      for (int k = 0; k < TAPS; k++)
+        write_coef(TAPS * branches[i] + k, random_coef(), 1);
+    foreach (gains[i])
+      write_gain(gains[i], 16'($urandom_range(16'h3000, 16'h5000)), 1);
+  endtask
+
+  task automatic check_table();
+    for (int i = 0; i < COEF_WORDS; i++)
+      expect_read(ADDR_COEF + i, {16'b0, coef_model[i]});
+    for (int k = 0; k < KEPT_BINS; k++)
+      expect_read(ADDR_GAIN + k, {16'b0, gain_model[k]});
+  endtask
+
+  function automatic logic [31:0] status_model();
+    logic [31:0] value = '0;
+    for (int w = 0; w < 4; w++)
+      value[w] = mode[w] == RUNNING || mode[w] == DRAINING;
+    value[4] = framer == LOCKED;
+    value[5] = bist_active;
+    value[8] = start_refused;
+    return value;
+  endfunction
+
+  task automatic check_counters();
+    expect_read(ADDR_CSTATUS, {29'b0, realign_seen, frame_error_seen}, 32'h6);
+    expect_read(ADDR_FRAME_ERRORS, frame_errors_model);
+    expect_read(ADDR_REALIGNS, realigns_model);
+  endtask
+
+  // ------------------------------------------------------------------
+  // TAP
+  // ------------------------------------------------------------------
+
+  longint update_cycle = 0;
+
+  task automatic tap_step(input bit mode_select, input bit data_in, output bit data_out);
+    @(negedge tck);
+    tms = mode_select;
+    tdi = data_in;
+    @(posedge tck);
+    data_out = tdo;
+  endtask
+
+  task automatic tap_idle(int cycles);
+    bit ignored;
+    repeat (cycles) tap_step(0, 0, ignored);
+  endtask
+
+  task automatic tap_logic_reset();
+    bit ignored;
+    repeat (5) tap_step(1, 0, ignored);
+    tap_step(0, 0, ignored);
+  endtask
+
+  // from Run-Test/Idle back to Run-Test/Idle
+  task automatic tap_shift_ir(input logic [3:0] instruction, output logic [3:0] captured);
+    bit ignored;
+    tap_step(1, 0, ignored);
+    tap_step(1, 0, ignored);
+    tap_step(0, 0, ignored);
+    tap_step(0, 0, ignored);
+    for (int i = 0; i < 4; i++)
+      tap_step(i == 3, instruction[i], captured[i]);
+    tap_step(1, 0, ignored);
+    tap_step(0, 0, ignored);
+  endtask
+
+  task automatic tap_shift_dr(input int length, input logic [63:0] data_in, output logic [63:0] data_out);
+    bit ignored;
+    data_out = '0;
+    tap_step(1, 0, ignored);
+    tap_step(0, 0, ignored);
+    tap_step(0, 0, ignored);
+    for (int i = 0; i < length; i++)
+      tap_step(i == length - 1, data_in[i], data_out[i]);
+    tap_step(1, 0, ignored);
+    update_cycle = cycle;
+    tap_step(0, 0, ignored);
+  endtask
+
+  task automatic tap_instruction(input logic [3:0] instruction);
+    logic [3:0] captured;
+    tap_shift_ir(instruction, captured);
+    if (captured !== IR_CAPTURE)
+      fail($sformatf("instruction register captured %04b, expected %04b", captured, IR_CAPTURE));
+  endtask
+
+  task automatic tap_read_idcode(input bit select);
+    logic [63:0] value;
+    if (select)
+      tap_instruction(IR_IDCODE);
+    tap_shift_dr(32, '0, value);
+    if (value[31:0] !== IDCODE_VALUE)
+      fail($sformatf("IDCODE reads %08h, expected %08h", value[31:0], IDCODE_VALUE));
+  endtask
+
+  // one-bit bypass: the pattern comes back a cycle late behind the captured zero
+  task automatic tap_check_bypass(input logic [3:0] instruction);
+    logic [63:0] value;
+    logic [15:0] pattern = 16'($urandom);
+    tap_instruction(instruction);
+    tap_shift_dr(17, {47'b0, 1'b0, pattern}, value);
+    if (value[16:0] !== {pattern, 1'b0})
+      fail($sformatf("instruction %04b: bypass returned %05h for %04h", instruction, value[16:0], pattern));
+  endtask
+
+  task automatic tap_bist_status(output logic [17:0] status);
+    logic [63:0] value;
+    tap_instruction(IR_MBIST_STATUS);
+    tap_shift_dr(18, '0, value);
+    status = value[17:0];
+  endtask
+
+  task automatic tap_bist_request(bit value);
+    logic [63:0] ignored;
+    tap_instruction(IR_MBIST_START);
+    tap_shift_dr(1, {63'b0, value}, ignored);
+  endtask
+
+  // ------------------------------------------------------------------
+  // Waits
+  // ------------------------------------------------------------------
+
+  task automatic wait_cycles(int cycles);
+    repeat (cycles) @(negedge clk);
+  endtask
+
+  task automatic wait_boundary(int offset);
+    int target = boundary_at_or_after(cycle + 1);
+    while (cycle < boundary_time(target) + offset)
+      @(negedge clk);
+  endtask
+
+  task automatic wait_lock();
+    longint limit = cycle + 4 * BLOCK_CYCLES;
+    while (framer != LOCKED && cycle < limit)
+      @(negedge clk);
+    if (framer != LOCKED)
+      fail("bench framer did not lock");
+  endtask
+
+  // wait until window w has sent count more whole blocks
+  task automatic wait_blocks(int w, int count);
+    int target = blocks_done[w] + count;
+    longint limit = cycle + (count + 6) * BLOCK_CYCLES;
+    while (blocks_done[w] < target && cycle < limit)
+      @(negedge clk);
+    if (blocks_done[w] < target)
+      fail($sformatf("lane %0d sent %0d of %0d expected blocks", w, count - (target - blocks_done[w]), count));
+  endtask
+
+  task automatic wait_off(int w);
+    longint limit = cycle + 6 * BLOCK_CYCLES;
+    while (mode[w] != OFF && cycle < limit)
+      @(negedge clk);
+    if (mode[w] != OFF)
+      fail($sformatf("window %0d did not finish its drain", w));
+  endtask
+
+  task automatic wait_all_off();
+    for (int w = 0; w < 4; w++)
+      wait_off(w);
+  endtask
+
+  // ------------------------------------------------------------------
+  // Common start-up
+  // ------------------------------------------------------------------
+
+  task automatic power_on();
+    phase("reset");
+    rst_n = 0;
+    mrst_n = 0;
+    trst_n = 0;
+    repeat (20) @(negedge mclk);
+    trst_n = 1;
+    mrst_n = 1;
+    release_core_reset();
+    wait_lock();
+    wait_cycles(8);
+    expect_read(ADDR_ID, ID_VALUE);
+    expect_read(ADDR_STATUS, 32'h10);
+  endtask
+
+  task automatic finish_run();
+    if (counted_cycles > 0)
+      $display("FIGURE bins_per_cycle %0.3f", real'(counted_bins) / real'(counted_cycles));
+    if (latency_blocks > 0)
+      $display("FIGURE latency_cycles %0d", worst_latency);
+    $display("%s: %0d blocks checked on lanes 0 to 3 (%0d, %0d, %0d, %0d), %0d errors",
+             test_name, blocks_done.sum(), blocks_done[0], blocks_done[1], blocks_done[2], blocks_done[3], errors);
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL %s: %0d errors", test_name, errors);
+    $finish;
+  endtask
+
+  // ------------------------------------------------------------------
+  // Tests
+  // ------------------------------------------------------------------
+
+  task automatic test_workload();
+    use_file = 1;
+    file_case = 1;
+    power_on();
+
+    phase("load the prototype coefficients and the ripple gains");
+    load_file_set(0);
+    for (int w = 0; w < 4; w++)
+      set_start(w, file_start[w]);
+
+    phase("enable four windows");
+    set_ctrl(4'hf);
+    for (int w = 0; w < 4; w++)
+      wait_blocks(w, 2);
+
+    phase("measure six blocks at full load");
+    wait_boundary(int'(delay_bound()));
+    counting = 1;
+    wait_cycles(LOOP_BLOCKS * BLOCK_CYCLES);
+    counting = 0;
+    if (counted_bins != 3 * counted_cycles)
+      fail($sformatf("%0d bins in %0d cycles, expected three a cycle", counted_bins, counted_cycles));
+    for (int w = 0; w < 4; w++)
+      if (file_blocks_done[w] < LOOP_BLOCKS)
+        fail($sformatf("lane %0d: %0d blocks compared with the Python model, expected %0d",
+                       w, file_blocks_done[w], LOOP_BLOCKS));
+
+    phase("check the status and counters");
+    expect_read(ADDR_STATUS, status_model());
+    check_counters();
+    expect_read(ADDR_CSTATUS, 0);
+
+    phase("disable and drain");
+    set_ctrl(4'h0);
+    wait_all_off();
+    wait_cycles(64);
+    expect_read(ADDR_STATUS, 32'h10);
+  endtask
+
+  task automatic test_one_window();
+    power_on();
+
+    phase("load a random set");
+    load_random_set();
+    set_start(3, 127);
+
+    phase("run window 3 at start 127");
+    set_ctrl(4'h8);
+    wait_blocks(3, 4);
+
+    phase("disable in mid-block and drain");
+    wait_boundary(100);
+    set_ctrl(4'h0);
+    wait_off(3);
+    wait_cycles(2 * BLOCK_CYCLES);
+
+    phase("restart at start 0 on fresh history");
+    set_start(3, 0);
+    set_ctrl(4'h8);
+    wait_blocks(3, 2);
+    expect_read(ADDR_STATUS, status_model());
+    check_counters();
+    set_ctrl(4'h0);
+    wait_off(3);
+  endtask
+
+  task automatic test_idle();
+    power_on();
+
+    phase("load a set with every window off");
+    load_short_set();
+    check_table();
+    expect_read(ADDR_CSTATUS, 0);
+
+    phase("run the stream with no window for four blocks");
+    wait_cycles(4 * BLOCK_CYCLES);
+    if (blocks_done.sum() != 0)
+      fail("a lane sent blocks with every window off");
+    expect_read(ADDR_STATUS, 32'h10);
+    check_counters();
+  endtask
+
+  // every start channel once, 32 rounds of four windows
+  task automatic test_starts();
+    int sent [4];
+    int last_first;
+
+    power_on();
+    phase("load a random set");
+    load_random_set();
+
+    for (int round = 0; round < 32; round++) begin
+      if (round % 8 == 0)
+        phase($sformatf("starts %0d to %0d of each window", round, round + 7));
+      sent = blocks_done;
+      wait_boundary(64);
+      for (int w = 0; w < 4; w++)
+        set_start(w, 32 * w + round);
+      set_ctrl(4'hf);
+
+      // stop while the first valid block is being taken, so that it is also the last
+      last_first = first_max[0];
+      for (int w = 1; w < 4; w++)
+        if (first_max[w] > last_first)
+          last_first = first_max[w];
+      while (cycle < boundary_time(last_first) + 100)
+        @(negedge clk);
+      set_ctrl(4'h0);
+      wait_all_off();
+      for (int w = 0; w < 4; w++)
+        if (blocks_done[w] == sent[w])
+          fail($sformatf("window %0d sent no block at start %0d", w, 32 * w + round));
+    end
+    check_counters();
+  endtask
+
+  initial begin
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    void'($value$plusargs("seed=%d", seed));
+    void'($urandom(seed));
+    read_cases();
+
+    case (test_name)
+      "workload": test_workload();
+      "one_window": test_one_window();
+      "idle": test_idle();
+      "starts": test_starts();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+  // watchdog
+  initial begin
+    #2ms;
+    fail("watchdog: the run did not finish in 2 ms of simulated time");
+    finish_run();
+  end
+
+endmodule
