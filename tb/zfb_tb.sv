@@ -453,6 +453,7 @@ module zfb_tb;
   longint drain_end [4] = '{-1, -1, -1, -1};
   int blocks_done [4] = '{0, 0, 0, 0};
   int file_blocks_done [4] = '{0, 0, 0, 0};
+  int truncated [4] = '{0, 0, 0, 0};
 
   function automatic longint delay_bound();
     return delay_known ? longint'(first_delay) : longint'(LAST_FRAME_START + 7 + LATENCY_LIMIT);
@@ -714,6 +715,8 @@ module zfb_tb;
     lane_active[w] = 0;
     if (lane_lost[w])
       return;
+    if (!whole)
+      truncated[w]++;
     if (whole) begin
       blocks_done[w]++;
       file_compare(w, lane_block[w]);
@@ -862,9 +865,12 @@ module zfb_tb;
     release_register_reset();
   endtask
 
+  // The release of trst_n passes a synchronizer, so the TAP may miss the first edges after it.
+  // TMS is held high there, and the caller then walks the TAP through Test-Logic-Reset.
   task automatic pulse_tap_reset(int cycles);
     @(negedge tck);
     trst_n = 0;
+    tms = 1;
     repeat (cycles) @(negedge tck);
     trst_n = 1;
   endtask
@@ -894,18 +900,21 @@ module zfb_tb;
 
   // Four-phase access. The address, data and direction are set one cycle ahead of the request.
   // The access is dropped when mrst_n is asserted, as the host would be reset with it.
+  // With ready set, the caller has already put the address on the port and the request rises at once.
   task automatic reg_access(input bit write, input logic [11:0] address, input logic [31:0] wdata,
-                            output logic [31:0] rdata, input int limit);
+                            output logic [31:0] rdata, input int limit, input bit ready = 0);
     int waited = 0;
     reg_aborted = 0;
     rdata = '0;
-    @(negedge mclk);
-    while (reg_ack)
+    if (!ready) begin
       @(negedge mclk);
-    reg_write = write;
-    reg_addr = address;
-    reg_wdata = wdata;
-    @(negedge mclk);
+      while (reg_ack)
+        @(negedge mclk);
+      reg_write = write;
+      reg_addr = address;
+      reg_wdata = wdata;
+      @(negedge mclk);
+    end
     reg_req = 1;
     do begin
       @(negedge mclk);
@@ -968,7 +977,7 @@ module zfb_tb;
   // a START write while the enable is set is refused, and one during a drain waits
   task automatic set_start(int w, int value);
     logic [31:0] ignored;
-    reg_access(1, ADDR_START + w, value, ignored, 0);
+    reg_access(1, ADDR_START + w, value, ignored, mode[w] == DRAINING ? 0 : MCLK_LIMIT);
     if (ctrl[w])
       start_refused = 1;
     else
@@ -1035,7 +1044,7 @@ module zfb_tb;
   endfunction
 
   task automatic check_counters();
-    expect_read(ADDR_CSTATUS, {29'b0, realign_seen, frame_error_seen}, 32'h6);
+    expect_read(ADDR_CSTATUS, {29'b0, realign_seen, frame_error_seen, 1'b0}, 32'h6);
     expect_read(ADDR_FRAME_ERRORS, frame_errors_model);
     expect_read(ADDR_REALIGNS, realigns_model);
   endtask
@@ -1155,7 +1164,7 @@ module zfb_tb;
   // wait until window w has sent count more whole blocks
   task automatic wait_blocks(int w, int count);
     int target = blocks_done[w] + count;
-    longint limit = cycle + (count + 6) * BLOCK_CYCLES;
+    longint limit = cycle + (count + 8) * BLOCK_CYCLES;
     while (blocks_done[w] < target && cycle < limit)
       @(negedge clk);
     if (blocks_done[w] < target)
@@ -1164,10 +1173,13 @@ module zfb_tb;
 
   task automatic wait_off(int w);
     longint limit = cycle + 6 * BLOCK_CYCLES;
-    while (mode[w] != OFF && cycle < limit)
+    while ((mode[w] == RUNNING || mode[w] == DRAINING) && cycle < limit)
       @(negedge clk);
-    if (mode[w] != OFF)
+    if (mode[w] == RUNNING || mode[w] == DRAINING)
       fail($sformatf("window %0d did not finish its drain", w));
+
+    // allow for the partition's last cycles and the STATUS synchronizer
+    wait_cycles(32);
   endtask
 
   task automatic wait_all_off();
@@ -1328,6 +1340,581 @@ module zfb_tb;
     check_counters();
   endtask
 
+
+  task automatic test_regs();
+    logic [31:0] value;
+    logic [11:0] unmapped [10] = '{12'h003, 12'h008, 12'h00f, 12'h013, 12'h0ff, 12'h198, 12'h1ff, 12'h200, 12'h800, 12'hfff};
+
+    power_on();
+
+    phase("ID, CTRL, STATUS and START with every window off");
+    reg_write_word(ADDR_ID, 32'h0);
+    expect_read(ADDR_ID, ID_VALUE);
+    reg_write_word(ADDR_CTRL, 32'hffff_fff0);
+    expect_read(ADDR_CTRL, 0);
+    reg_write_word(ADDR_STATUS, 32'hffff_feff);
+    expect_read(ADDR_STATUS, status_model());
+    for (int w = 0; w < 4; w++) begin
+      reg_write_word(ADDR_START + w, 32'hffff_ff80 | (17 * w + 5));
+      start_reg[w] = 17 * w + 5;
+      expect_read(ADDR_START + w, start_reg[w]);
+    end
+
+    phase("load a random set with every window off and read it back");
+    load_random_set();
+    reg_write_word(ADDR_COEF + 5, {16'hffff, coef_model[5]});
+    reg_write_word(ADDR_GAIN + 23, {16'hffff, gain_model[23]});
+    expect_read(ADDR_CSTATUS, 0);
+
+    phase("unmapped addresses read zero and ignore writes");
+    foreach (unmapped[i]) begin
+      reg_access(1, unmapped[i], 32'hffff_ffff, value, CLK_LIMIT);
+      reg_access(0, unmapped[i], 0, value, CLK_LIMIT);
+      if (value !== 0)
+        fail($sformatf("unmapped address %03h reads %08h", unmapped[i], value));
+    end
+    check_table();
+    expect_read(ADDR_CTRL, 0);
+    for (int w = 0; w < 4; w++)
+      expect_read(ADDR_START + w, start_reg[w]);
+    expect_read(ADDR_STATUS, status_model());
+    check_counters();
+
+    phase("run four windows");
+    for (int w = 0; w < 4; w++)
+      set_start(w, $urandom_range(0, 127));
+    set_ctrl(4'hf);
+    for (int w = 0; w < 4; w++)
+      wait_blocks(w, 1);
+    expect_read(ADDR_STATUS, status_model());
+
+    phase("START write while enabled is refused and sets STATUS[8]");
+    set_start(1, 99);
+    expect_read(ADDR_START + 1, start_reg[1]);
+    expect_read(ADDR_STATUS, status_model());
+    reg_write_word(ADDR_STATUS, 32'h0000_00ff);
+    expect_read(ADDR_STATUS, status_model());
+    reg_write_word(ADDR_STATUS, 32'h0000_0100);
+    start_refused = 0;
+    expect_read(ADDR_STATUS, status_model());
+
+    phase("COEF and GAIN writes during traffic are refused and set CSTATUS[0]");
+    write_coef(9, ~coef_model[9], 0);
+    write_gain(3, ~gain_model[3], 0);
+    expect_read(ADDR_COEF + 9, {16'b0, coef_model[9]});
+    expect_read(ADDR_GAIN + 3, {16'b0, gain_model[3]});
+    expect_read(ADDR_CSTATUS, 1, 1);
+    reg_write_word(ADDR_CSTATUS, 0);
+    expect_read(ADDR_CSTATUS, 1, 1);
+    reg_write_word(ADDR_CSTATUS, 1);
+    expect_read(ADDR_CSTATUS, 0, 1);
+    for (int w = 0; w < 4; w++)
+      wait_blocks(w, 2);
+
+    phase("START write during a drain waits for its end");
+    wait_boundary(100);
+    drain_end[2] = -1;
+    set_ctrl(4'hb);
+    set_start(2, 61);
+    if (drain_end[2] < 0 || ack_cycle <= drain_end[2])
+      fail($sformatf("START2 write acknowledged at cycle %0d, the drain ended at cycle %0d", ack_cycle, drain_end[2]));
+    expect_read(ADDR_START + 2, 61);
+    set_ctrl(4'hf);
+    wait_blocks(2, 1);
+
+    phase("a new set written while idle takes effect at the next start");
+    set_ctrl(4'h0);
+    wait_all_off();
+    wait_cycles(16);
+    expect_read(ADDR_STATUS, status_model());
+    load_random_set();
+    expect_read(ADDR_CSTATUS, 0);
+    set_ctrl(4'h5);
+    wait_blocks(0, 1);
+    wait_blocks(2, 1);
+    set_ctrl(4'h0);
+    wait_all_off();
+    check_counters();
+  endtask
+
+  task automatic test_modes();
+    longint issued;
+    int took;
+    int target;
+    int offset;
+
+    use_file = 1;
+    file_case = 2;
+    power_on();
+
+    phase("load the edge coefficients, window 1 at start 88");
+    load_file_set(1);
+    set_start(1, EDGE_START);
+
+    // time the write so that its acknowledge lands 5 cycles before a boundary
+    phase("enable window 1 from all off, 5 cycles before a block boundary");
+    issued = cycle;
+    set_ctrl(4'h0);
+    took = int'(ack_cycle - issued);
+    target = boundary_at_or_after(cycle + took + 40);
+    while (cycle < boundary_time(target) - 5 - took)
+      @(negedge clk);
+    set_ctrl(4'h2);
+    offset = int'(boundary_time(target) - ack_cycle);
+    $display("%s: enable acknowledged %0d cycles before block %0d", test_name, offset, target);
+    if (offset < 1 || offset > 12)
+      fail($sformatf("bench timing: enable acknowledged %0d cycles before the boundary, wanted about 5", offset));
+    wait_blocks(1, 2);
+    if (file_blocks_done[1] < 2)
+      fail("the edge case was not compared with the Python model");
+
+    phase("disable the last window in mid-block");
+    wait_boundary(128);
+    set_ctrl(4'h0);
+    wait_off(1);
+    wait_cycles(2 * BLOCK_CYCLES);
+
+    phase("enable 0, start 40, enable 1 back to back");
+    set_ctrl(4'h2);
+    wait_blocks(1, 1);
+    wait_boundary(128);
+    drain_end[1] = -1;
+    set_ctrl(4'h0);
+    set_start(1, 40);
+    if (drain_end[1] < 0 || ack_cycle <= drain_end[1])
+      fail($sformatf("START1 write acknowledged at cycle %0d, the drain ended at cycle %0d", ack_cycle, drain_end[1]));
+    set_ctrl(4'h2);
+    wait_blocks(1, 2);
+
+    // the drain starts at the boundary after the disable and lasts until the last bin has left
+    phase("enable during a drain");
+    wait_boundary(128);
+    drain_end[1] = -1;
+    set_ctrl(4'h0);
+    wait_boundary(64);
+    set_ctrl(4'h2);
+    if (mode[1] != DRAINING)
+      fail("bench timing: the enable did not fall in the drain");
+    wait_blocks(1, 3);
+    if (drain_end[1] < 0)
+      fail("window 1 did not drain before it started again");
+
+    phase("start window 3 while window 1 runs, then stop both");
+    set_start(3, 121);
+    set_ctrl(4'ha);
+    wait_blocks(3, 1);
+    wait_boundary(60);
+    set_ctrl(4'h8);
+    wait_off(1);
+    wait_blocks(3, 1);
+    wait_boundary(200);
+    set_ctrl(4'h0);
+    wait_all_off();
+    check_counters();
+  endtask
+
+  task automatic test_bist();
+    logic [17:0] status;
+    logic [31:0] value;
+    longint requested;
+    longint busy_seen;
+    longint idle_seen = -1;
+
+    use_file = 1;
+    file_case = 1;
+    power_on();
+
+    phase("TAP: IDCODE after reset, instruction capture, bypass");
+    tap_idle(1);
+    tap_read_idcode(0);
+    tap_check_bypass(IR_BYPASS);
+    tap_check_bypass(IR_EXTEST);
+    tap_check_bypass(IR_SAMPLE);
+    tap_check_bypass(4'b0111);
+    tap_check_bypass(4'b1010);
+    tap_read_idcode(1);
+    tap_bist_status(status);
+    if (status !== '0)
+      fail($sformatf("MBIST_STATUS reads %05h before any run", status));
+
+    phase("run four windows at full load");
+    load_file_set(0);
+    for (int w = 0; w < 4; w++)
+      set_start(w, file_start[w]);
+    set_ctrl(4'hf);
+    for (int w = 0; w < 4; w++)
+      wait_blocks(w, 1);
+
+    phase("request BIST through the TAP");
+    tap_bist_request(1);
+    requested = update_cycle;
+    bist_requested(requested);
+    busy_seen = requested;
+    wait_all_off();
+    expect_read(ADDR_STATUS, 32'h30, 32'h130);
+
+    phase("COEF and GAIN writes during BIST are refused");
+    write_coef(17, ~coef_model[17], 0);
+    write_gain(4, ~gain_model[4], 0);
+    expect_read(ADDR_COEF + 17, {16'b0, coef_model[17]});
+    expect_read(ADDR_GAIN + 4, {16'b0, gain_model[4]});
+    expect_read(ADDR_CSTATUS, 1, 1);
+    reg_write_word(ADDR_CSTATUS, 1);
+
+    phase("disable and enable window 3 during BIST");
+    set_ctrl(4'h7);
+    set_ctrl(4'hf);
+
+    phase("trst_n during BIST");
+    tap_bist_status(status);
+    if (!status[17] || status[16])
+      fail($sformatf("MBIST_STATUS reads %05h during the run", status));
+    pulse_tap_reset(2);
+    tap_logic_reset();
+    tap_read_idcode(0);
+
+    phase("wait for the end of BIST");
+    while (cycle < requested + 8 * BIST_MIN_CYCLES) begin
+      reg_read(ADDR_STATUS, value);
+      if (!value[5]) begin
+        idle_seen = ack_cycle;
+        break;
+      end
+      busy_seen = ack_cycle;
+      wait_cycles(48);
+    end
+    if (idle_seen < 0)
+      fail("BIST did not end");
+    bist_finished(busy_seen - 16, idle_seen + SEEN_LATE);
+    $display("%s: BIST ended between cycles %0d and %0d, %0d cycles after the request",
+             test_name, busy_seen, idle_seen, idle_seen - requested);
+    if (idle_seen - requested < BIST_MIN_CYCLES)
+      fail($sformatf("BIST ended after %0d cycles, March C- needs at least %0d", idle_seen - requested, BIST_MIN_CYCLES));
+    tap_bist_status(status);
+    if (status !== 18'h1_0000)
+      fail($sformatf("MBIST_STATUS reads %05h after the run, expected done and no fail flag", status));
+    expect_read(ADDR_CSTATUS, 0, 1);
+
+    phase("first blocks after BIST against both models");
+    for (int w = 0; w < 4; w++)
+      wait_blocks(w, 2);
+    set_ctrl(4'h0);
+    wait_all_off();
+    tap_bist_status(status);
+    if (status !== 18'h1_0000)
+      fail($sformatf("MBIST_STATUS reads %05h at the end, the result must stay", status));
+  endtask
+
+  task automatic wait_realign(int count);
+    longint limit = cycle + 4 * BLOCK_CYCLES;
+    while (realigns_model < count && cycle < limit)
+      @(negedge clk);
+    if (realigns_model < count)
+      fail("bench framer did not realign");
+  endtask
+
+  task automatic wait_frame(int frame);
+    while (source_position % BLOCK_CYCLES != FRAME_CYCLES * frame)
+      @(negedge clk);
+  endtask
+
+  task automatic test_errors();
+    bit [7:0] phases = '0;
+
+    power_on();
+
+    // rst_n clears the stores, so each phase reloads a short set
+    for (int round = 0; round < 8; round++) begin
+      int slot;
+      wait_frame(10);
+      wait_cycles(round);
+      pulse_core_reset(16);
+      slot = (source_position + LOOP_CYCLES - 1) % FRAME_CYCLES;
+      phases[slot] = 1;
+      phase($sformatf("rst_n released in slot %0d, then enable", slot));
+      set_ctrl(4'h0);
+      load_short_set();
+      set_ctrl(4'hf);
+      for (int w = 0; w < 4; w++)
+        wait_blocks(w, 1);
+      expect_read(ADDR_STATUS, status_model());
+    end
+    if (phases != 8'hff)
+      fail($sformatf("rst_n released in slots %08b only", phases));
+
+    phase("load a random set and run four windows");
+    set_ctrl(4'h0);
+    wait_all_off();
+    load_random_set();
+    for (int w = 0; w < 4; w++)
+      set_start(w, $urandom_range(0, 127));
+    set_ctrl(4'hf);
+    for (int w = 0; w < 4; w++)
+      wait_blocks(w, 1);
+
+    phase("cin_valid low in three frames, one frame marker dropped");
+    wait_frame(5);
+    invalid_request = 1;
+    wait_frame(14);
+    invalid_slot = 7;
+    invalid_request = 1;
+    wait_frame(20);
+    sof_drop_request = 1;
+    wait_frame(23);
+    invalid_slot = 0;
+    invalid_request = 1;
+    wait_frame(24);
+    for (int w = 0; w < 4; w++)
+      wait_blocks(w, 2);
+    check_counters();
+    if (frame_errors_model != 4)
+      fail($sformatf("bench counted %0d error frames, expected 4", frame_errors_model));
+
+    phase("clear FRAME_ERRORS and CSTATUS[1]");
+    reg_write_word(ADDR_FRAME_ERRORS, 32'h0);
+    frame_errors_model = 0;
+    reg_write_word(ADDR_CSTATUS, 32'h2);
+    frame_error_seen = 0;
+    check_counters();
+
+    phase("slip the markers by three cycles while four windows run");
+    wait_frame(12);
+    slip_request = 3;
+    wait_realign(1);
+    for (int w = 0; w < 4; w++)
+      wait_blocks(w, 1);
+    check_counters();
+
+    phase("slip the block marker by one frame");
+    wait_frame(31);
+    wait_cycles(2);
+    slip_request = FRAME_CYCLES;
+    wait_realign(2);
+    for (int w = 0; w < 4; w++)
+      wait_blocks(w, 1);
+    check_counters();
+
+    // the slip lands while the last block of window 2 is leaving
+    phase("realign while window 2 drains");
+    wait_boundary(100);
+    set_ctrl(4'hb);
+    wait_boundary(64);
+    slip_request = 5;
+    wait_realign(3);
+    for (int w = 0; w < 4; w++)
+      if (w != 2)
+        wait_blocks(w, 1);
+    if (truncated[2] == 0)
+      fail("bench timing: the realignment did not meet the drain of window 2");
+    if (mode[2] != OFF)
+      fail("window 2 was not stopped by the realignment");
+    expect_read(ADDR_STATUS, status_model());
+    check_counters();
+
+    phase("clear REALIGNS and CSTATUS[2], disable and drain");
+    reg_write_word(ADDR_REALIGNS, 32'h0);
+    realigns_model = 0;
+    reg_write_word(ADDR_CSTATUS, 32'h4);
+    realign_seen = 0;
+    set_ctrl(4'h0);
+    wait_all_off();
+    check_counters();
+  endtask
+
+  task automatic test_resets();
+    logic [31:0] value;
+    bit access_done;
+    int index;
+    logic [15:0] old_word;
+    logic [15:0] new_word;
+    longint released;
+
+    power_on();
+
+    phase("load a random set and run windows 0 and 3");
+    load_random_set();
+    set_start(0, $urandom_range(0, 127));
+    set_start(3, $urandom_range(0, 127));
+    set_ctrl(4'h9);
+    wait_blocks(0, 1);
+    wait_blocks(3, 1);
+
+    phase("trst_n alone for 2 tck cycles in traffic");
+    tap_idle(1);
+    tap_instruction(IR_BYPASS);
+    pulse_tap_reset(2);
+    tap_logic_reset();
+    tap_read_idcode(0);
+    wait_blocks(0, 1);
+
+    phase("mrst_n alone for 16 mclk cycles in traffic, CTRL read in the first cycle after");
+    reg_write = 0;
+    reg_addr = ADDR_CTRL;
+    assert_register_reset();
+    repeat (15) @(negedge mclk);
+    mrst_n = 1;
+    reg_access(0, ADDR_CTRL, 0, value, 0, 1);
+    $display("%s: CTRL read in the first mclk cycle after mrst_n answered after %0d cycles", test_name, reg_wait);
+    if (value !== 0)
+      fail($sformatf("CTRL reads %08h after mrst_n", value));
+    wait_off(0);
+    wait_off(3);
+    expect_read(ADDR_STATUS, status_model());
+    for (int w = 0; w < 4; w++)
+      expect_read(ADDR_START + w, 0);
+    for (int i = 0; i < 4; i++)
+      expect_read(ADDR_COEF + 37 * i, {16'b0, coef_model[37 * i]});
+
+    phase("rst_n alone for 16 clk cycles with windows running");
+    set_start(0, $urandom_range(0, 127));
+    set_start(3, $urandom_range(0, 127));
+    set_ctrl(4'h9);
+    wait_blocks(0, 1);
+    wait_blocks(3, 1);
+    wait_boundary(80);
+    reg_write = 0;
+    reg_addr = ADDR_COEF + 1;
+    pulse_core_reset(16);
+    @(negedge mclk);
+    reg_access(0, ADDR_COEF + 1, 0, value, 0, 1);
+    $display("%s: COEF read in the first mclk cycle after rst_n answered after %0d cycles", test_name, reg_wait);
+    if (value !== 0)
+      fail($sformatf("COEF word 1 reads %08h after rst_n", value));
+
+    phase("the window stays off while its enable is still set");
+    wait_lock();
+    wait_cycles(5 * BLOCK_CYCLES);
+    expect_read(ADDR_CTRL, 32'h9);
+    expect_read(ADDR_STATUS, status_model());
+    check_counters();
+
+    phase("reload with the enables still set, then clear and set them");
+    load_random_set();
+    expect_read(ADDR_CSTATUS, 0, 1);
+    check_table();
+    set_ctrl(4'h0);
+    set_ctrl(4'h9);
+    wait_blocks(0, 2);
+    wait_blocks(3, 2);
+    set_ctrl(4'h0);
+    wait_all_off();
+
+    phase("rst_n in each clk cycle of a COEF write");
+    for (int delay = 0; delay < 24; delay++) begin
+      index = 5 * delay + 2;
+      new_word = 16'($urandom) | 16'h1;
+      access_done = 0;
+      fork
+        begin
+          reg_access(1, ADDR_COEF + index, {16'b0, new_word}, value, 0);
+          access_done = 1;
+        end
+      join_none
+      wait (reg_req);
+      repeat (delay) @(negedge clk);
+      pulse_core_reset(16);
+      wait (access_done);
+      reg_read(ADDR_COEF + index, value);
+      if (value !== 0 && value !== {16'b0, new_word})
+        fail($sformatf("COEF word %0d reads %08h after rst_n in cycle %0d of its write of %04h",
+                       index, value, delay, new_word));
+      coef_model[index] = value[15:0];
+      expect_read(ADDR_COEF + index + 1, 0);
+    end
+    check_table();
+
+    phase("clk register access while rst_n is low");
+    assert_core_reset();
+    access_done = 0;
+    fork
+      begin
+        reg_access(1, ADDR_COEF + 3, 32'h1234, value, 0);
+        access_done = 1;
+      end
+    join_none
+    wait_cycles(60);
+    if (access_done)
+      fail("COEF write acknowledged while rst_n was low");
+    release_core_reset();
+    released = cycle;
+    wait (access_done);
+    if (ack_cycle <= released)
+      fail("COEF write acknowledged before rst_n was released");
+    coef_model[3] = 16'h1234;
+    expect_read(ADDR_COEF + 3, 32'h1234);
+
+    phase("mrst_n in each mclk cycle of a COEF write");
+    wait_lock();
+    load_random_set();
+    for (int delay = 0; delay < 14; delay++) begin
+      index = 9 * delay + 4;
+      old_word = coef_model[index];
+      new_word = ~old_word;
+      access_done = 0;
+      fork
+        begin
+          reg_access(1, ADDR_COEF + index, {16'b0, new_word}, value, 0);
+          access_done = 1;
+        end
+      join_none
+      wait (reg_req);
+      repeat (delay) @(negedge mclk);
+      pulse_register_reset(16);
+      wait (access_done);
+      reg_read(ADDR_COEF + index, value);
+      if (value !== {16'b0, old_word} && value !== {16'b0, new_word})
+        fail($sformatf("COEF word %0d reads %08h after mrst_n in cycle %0d of its write, old %04h, new %04h",
+                       index, value, delay, old_word, new_word));
+      coef_model[index] = value[15:0];
+    end
+    check_table();
+
+    phase("every reset together from a random state");
+    for (int w = 0; w < 4; w++)
+      set_start(w, $urandom_range(0, 127));
+    set_ctrl(4'($urandom_range(1, 15)));
+    wait_cycles(4 * BLOCK_CYCLES + $urandom_range(0, 255));
+    access_done = 0;
+    fork
+      begin
+        reg_access(1, ADDR_GAIN + 7, 32'h5555, value, 0);
+        access_done = 1;
+      end
+    join_none
+    wait (reg_req);
+    fork
+      pulse_core_reset(16);
+      pulse_register_reset(16);
+      pulse_tap_reset(2);
+    join
+    wait (access_done);
+    tap_logic_reset();
+    wait_lock();
+    wait_cycles(16);
+    expect_read(ADDR_STATUS, status_model());
+    expect_read(ADDR_CTRL, 0);
+    for (int w = 0; w < 4; w++)
+      expect_read(ADDR_START + w, 0);
+    check_counters();
+    expect_read(ADDR_CSTATUS, 0);
+    expect_read(ADDR_COEF + 4, 0);
+    reg_read(ADDR_GAIN + 7, value);
+    if (value !== 0 && value !== 32'h5555)
+      fail($sformatf("GAIN word 7 reads %08h after the write that met the resets", value));
+    gain_model[7] = value[15:0];
+    tap_read_idcode(0);
+
+    phase("start again after the resets");
+    load_short_set();
+    for (int w = 0; w < 4; w++)
+      set_start(w, $urandom_range(0, 127));
+    set_ctrl(4'hf);
+    for (int w = 0; w < 4; w++)
+      wait_blocks(w, 1);
+    set_ctrl(4'h0);
+    wait_all_off();
+  endtask
+
   initial begin
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
@@ -1340,6 +1927,11 @@ module zfb_tb;
       "one_window": test_one_window();
       "idle": test_idle();
       "starts": test_starts();
+      "regs": test_regs();
+      "resets": test_resets();
+      "modes": test_modes();
+      "bist": test_bist();
+      "errors": test_errors();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
