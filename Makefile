@@ -1,0 +1,86 @@
+# Cassowary-ZFB flow
+
+SHELL := /bin/bash
+STAGE := flow/stage.sh
+YOSYS := yosys -c
+OPENROAD := openroad -no_init -exit
+
+KIT := flow/config/kit.tcl
+SESSION := flow/session.tcl $(KIT)
+PART := build/zfb_part
+TOP := build/zfb_top
+PART_RTL := rtl/zfb_pkg.sv rtl/zfb_part.sv $(sort $(wildcard rtl/part_*.sv rtl/zfb_sram_*.sv))
+TOP_RTL := rtl/zfb_top.sv $(sort $(wildcard rtl/top_*.sv)) rtl/zfb_clock_gate.sv rtl/zfb_sync.sv $(PART_RTL)
+ABSTRACT := $(PART)/abstract
+ABSTRACT_VIEWS := $(ABSTRACT)/zfb_part.lef $(ABSTRACT)/zfb_part_slow.lib $(ABSTRACT)/zfb_part_fast.lib $(ABSTRACT)/zfb_part_typ.lib
+
+.PHONY: all synth-part scan-part floorplan-part pdn-part gpl-part place-part abstract-part \
+        synth-top scan-top floorplan-top pdn-top gpl-top place-top taps-count early-part early-top clean
+
+all: place-part place-top
+
+# Partition
+synth-part:
+	@$(STAGE) zfb_part synth $(PART)/1_synth.v -- flow/synth.tcl $(KIT) flow/config/zfb_part.tcl $(PART_RTL) -- $(YOSYS) flow/synth.tcl
+
+scan-part: synth-part
+	@$(STAGE) zfb_part scan $(PART)/2_scan.odb -- flow/scan.tcl $(SESSION) flow/config/zfb_part.tcl $(PART)/1_synth.v -- $(OPENROAD) flow/scan.tcl
+
+floorplan-part: scan-part
+	@$(STAGE) zfb_part floorplan $(PART)/2_floorplan.odb -- flow/floorplan_part.tcl $(SESSION) flow/config/zfb_part.tcl $(PART)/2_scan.odb -- $(OPENROAD) flow/floorplan_part.tcl
+
+pdn-part: floorplan-part
+	@$(STAGE) zfb_part pdn $(PART)/2_pdn.odb -- flow/pdn_part.tcl $(SESSION) flow/config/zfb_part.tcl $(PART)/2_floorplan.odb -- $(OPENROAD) flow/pdn_part.tcl
+
+gpl-part: pdn-part
+	@$(STAGE) zfb_part gpl $(PART)/3_gpl.odb -- flow/gpl.tcl flow/stitch.tcl $(SESSION) flow/config/zfb_part.tcl constraints/zfb_part.sdc $(PART)/2_pdn.odb -- $(OPENROAD) flow/gpl.tcl
+
+place-part: gpl-part
+	@$(STAGE) zfb_part place $(PART)/3_place.odb -- flow/place.tcl $(SESSION) flow/config/zfb_part.tcl constraints/zfb_part.sdc $(PART)/3_gpl.odb -- $(OPENROAD) flow/place.tcl
+
+# Write each timing view in a session of its own, so no corner's arcs leak into another.
+abstract-part: place-part
+	@for corner in slow fast typ; do \
+	  $(STAGE) zfb_part abstract_$$corner $(ABSTRACT)/zfb_part_$$corner.lib -- flow/abstract.tcl $(SESSION) flow/config/zfb_part.tcl constraints/zfb_part.sdc $(PART)/3_place.odb -- env CORNER=$$corner $(OPENROAD) flow/abstract.tcl || exit 1; \
+	done
+
+# Top
+synth-top:
+	@$(STAGE) zfb_top synth $(TOP)/1_synth.v -- flow/synth.tcl $(KIT) flow/config/zfb_top.tcl $(TOP_RTL) -- $(YOSYS) flow/synth.tcl
+
+scan-top: synth-top abstract-part
+	@$(STAGE) zfb_top scan $(TOP)/2_scan.odb -- flow/scan.tcl $(SESSION) flow/config/zfb_top.tcl $(TOP)/1_synth.v $(ABSTRACT_VIEWS) $(PART)/scan_chains.txt -- $(OPENROAD) flow/scan.tcl
+
+floorplan-top: scan-top
+	@$(STAGE) zfb_top floorplan $(TOP)/2_floorplan.odb -- flow/floorplan_top.tcl $(SESSION) flow/config/zfb_top.tcl $(TOP)/2_scan.odb -- $(OPENROAD) flow/floorplan_top.tcl
+
+pdn-top: floorplan-top
+	@$(STAGE) zfb_top pdn $(TOP)/2_pdn.odb -- flow/pdn_top.tcl $(SESSION) flow/config/zfb_top.tcl $(TOP)/2_floorplan.odb -- $(OPENROAD) flow/pdn_top.tcl
+
+gpl-top: pdn-top
+	@$(STAGE) zfb_top gpl $(TOP)/3_gpl.odb -- flow/gpl.tcl flow/stitch.tcl $(SESSION) flow/config/zfb_top.tcl constraints/zfb_top.sdc $(TOP)/2_pdn.odb -- $(OPENROAD) flow/gpl.tcl
+
+place-top: gpl-top
+	@$(STAGE) zfb_top place $(TOP)/3_place.odb -- flow/place.tcl $(SESSION) flow/config/zfb_top.tcl constraints/zfb_top.sdc $(TOP)/3_gpl.odb -- $(OPENROAD) flow/place.tcl
+
+# Partition size against taps per branch
+taps-count:
+	@for taps in 3 4 5; do \
+	  $(STAGE) zfb_part/taps$$taps synth $(PART)/taps$$taps/1_synth.v -- flow/synth.tcl $(KIT) flow/config/zfb_part.tcl $(PART_RTL) -- env TAPS=$$taps $(YOSYS) flow/synth.tcl || exit 1; \
+	done
+	@echo "taps,cells,cells_without_buffers,registers,cell_area_um2,macros,macro_area_um2" > runs/taps.csv
+	@for taps in 3 4 5; do \
+	  read -r _ cells _ logic _ registers _ area _ macros _ macro_area < $(PART)/taps$$taps/synth_counts.txt; \
+	  echo "$$taps,$$cells,$$logic,$$registers,$$area,$$macros,$$macro_area" >> runs/taps.csv; \
+	done
+	@cat runs/taps.csv
+
+# Constraints against the locked limits before routing
+early-part: gpl-part
+	signoff run signoff/zfb_part.toml --early $(PART)/3_gpl.odb
+
+early-top: synth-top
+	signoff run signoff/zfb_top.toml --early $(TOP)/1_synth.v
+
+clean:
+	rm -rf $(PART) $(TOP)
