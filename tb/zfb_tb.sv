@@ -103,9 +103,15 @@ module zfb_tb;
   endtask
 
   // clocks, each with its exact period and no common edges
+  // Split the clk period into two whole picoseconds, because half of 8.695 ns would round up.
   initial begin
+    real high;
     void'($value$plusargs("period_ns=%f", clk_period));
-    forever #(clk_period / 2.0) clk = ~clk;
+    high = $floor(clk_period * 500.0) / 1000.0;
+    forever begin
+      #(clk_period - high) clk = 1;
+      #(high) clk = 0;
+    end
   end
 
   initial begin
@@ -1728,6 +1734,7 @@ module zfb_tb;
     logic [15:0] old_word;
     logic [15:0] new_word;
     longint released;
+    int took_new = 0;
 
     power_on();
 
@@ -1819,8 +1826,10 @@ module zfb_tb;
         fail($sformatf("COEF word %0d reads %08h after rst_n in cycle %0d of its write of %04h",
                        index, value, delay, new_word));
       coef_model[index] = value[15:0];
+      took_new += value[15:0] == new_word;
       expect_read(ADDR_COEF + index + 1, 0);
     end
+    $display("%s: %0d of 24 writes hit by rst_n kept the new word, the rest read zero", test_name, took_new);
     check_table();
 
     phase("clk register access while rst_n is low");
@@ -1844,6 +1853,7 @@ module zfb_tb;
     expect_read(ADDR_COEF + 3, 32'h1234);
 
     phase("mrst_n in each mclk cycle of a COEF write");
+    took_new = 0;
     wait_lock();
     load_random_set();
     for (int delay = 0; delay < 14; delay++) begin
@@ -1866,7 +1876,9 @@ module zfb_tb;
         fail($sformatf("COEF word %0d reads %08h after mrst_n in cycle %0d of its write, old %04h, new %04h",
                        index, value, delay, old_word, new_word));
       coef_model[index] = value[15:0];
+      took_new += value[15:0] == new_word;
     end
+    $display("%s: %0d of 14 writes hit by mrst_n took the new word, the rest kept the old one", test_name, took_new);
     check_table();
 
     phase("every reset together from a random state");
