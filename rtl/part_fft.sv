@@ -33,36 +33,34 @@ module part_fft (
   assign stage_im[0] = 18'(signed'(turn_data[31:16]));
 
   for (genvar stage = 0; stage < STAGES; stage++) begin : g_stage
-    logic [4:0] index;
+    logic [4:0] index_next;
 
-    // register each stage's position to keep the count off the butterfly paths
-    always_ff @(posedge clk) begin
-      index <= read_count[4:0] - 5'(stage_offset(stage) - 1);
-    end
+    // position of the sample that reaches the stage in the next cycle
+    assign index_next = read_count[4:0] - 5'(stage_offset(stage) - 1);
 
     if (stage < STAGES - 1) begin : g_inner
       part_fft_stage #(
         .STAGE (stage),
         .OUT_W (18)
       ) u_stage (
-        .clk    (clk),
-        .index  (index),
-        .in_re  (stage_re[stage]),
-        .in_im  (stage_im[stage]),
-        .out_re (stage_re[stage+1]),
-        .out_im (stage_im[stage+1])
+        .clk        (clk),
+        .index_next (index_next),
+        .in_re      (stage_re[stage]),
+        .in_im      (stage_im[stage]),
+        .out_re     (stage_re[stage+1]),
+        .out_im     (stage_im[stage+1])
       );
     end else begin : g_last
       part_fft_stage #(
         .STAGE (stage),
         .OUT_W (16)
       ) u_stage (
-        .clk    (clk),
-        .index  (index),
-        .in_re  (stage_re[stage]),
-        .in_im  (stage_im[stage]),
-        .out_re (bin_re),
-        .out_im (bin_im)
+        .clk        (clk),
+        .index_next (index_next),
+        .in_re      (stage_re[stage]),
+        .in_im      (stage_im[stage]),
+        .out_re     (bin_re),
+        .out_im     (bin_im)
       );
     end
   end

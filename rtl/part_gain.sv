@@ -17,13 +17,19 @@ module part_gain (
   output logic [11:0]  out_tag
 );
 
-  // register the broadcast
-  logic [15:0] gain;
+  // register the broadcast, with a gain copy for each part
+  logic [15:0] gain_re;
+  logic [15:0] gain_im;
   logic [4:0]  bin;
   logic [6:0]  start;
 
+  (* keep *)
   always_ff @(posedge clk) begin
-    gain <= bc_gain;
+    gain_re <= bc_gain;
+    gain_im <= bc_gain;
+  end
+
+  always_ff @(posedge clk) begin
     bin <= bc_bin;
     start <= win_start;
   end
@@ -40,15 +46,19 @@ module part_gain (
     end
   end
 
-  // scale by the unsigned gain
-  logic signed [32:0] product_re;
-  logic signed [32:0] product_im;
+  // scale by the upper and lower gain bytes apart
+  logic signed [23:0] high_re;
+  logic signed [23:0] low_re;
+  logic signed [23:0] high_im;
+  logic signed [23:0] low_im;
   logic [4:0]         product_bin;
   logic [2:0]         product_channel;
 
   always_ff @(posedge clk) begin
-    product_re <= 33'(signed'(bin_data[15:0])) * 33'(signed'({1'b0, gain}));
-    product_im <= 33'(signed'(bin_data[31:16])) * 33'(signed'({1'b0, gain}));
+    high_re <= 24'(signed'(bin_data[15:0])) * 24'(signed'({1'b0, gain_re[15:8]}));
+    low_re <= 24'(signed'(bin_data[15:0])) * 24'(signed'({1'b0, gain_re[7:0]}));
+    high_im <= 24'(signed'(bin_data[31:16])) * 24'(signed'({1'b0, gain_im[15:8]}));
+    low_im <= 24'(signed'(bin_data[31:16])) * 24'(signed'({1'b0, gain_im[7:0]}));
     product_bin <= bin;
     product_channel <= bin_count[7:5];
   end
@@ -61,8 +71,8 @@ module part_gain (
   logic [15:0]        scaled_im;
 
   assign keep = block_valid && (product_bin < 5'd12 || product_bin >= 5'd20);
-  assign rounded_re = 19'((product_re + 33'sd8192) >>> 14);
-  assign rounded_im = 19'((product_im + 33'sd8192) >>> 14);
+  assign rounded_re = 19'(((33'(high_re) <<< 8) + 33'(low_re) + 33'sd8192) >>> 14);
+  assign rounded_im = 19'(((33'(high_im) <<< 8) + 33'(low_im) + 33'sd8192) >>> 14);
   assign scaled_re = rounded_re > 19'sd32767 ? 16'h7fff : rounded_re < -19'sd32768 ? 16'h8000 : rounded_re[15:0];
   assign scaled_im = rounded_im > 19'sd32767 ? 16'h7fff : rounded_im < -19'sd32768 ? 16'h8000 : rounded_im[15:0];
 
