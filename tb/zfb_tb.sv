@@ -847,8 +847,9 @@ module zfb_tb;
     release_core_reset();
   endtask
 
-  task automatic assert_register_reset();
-    @(negedge mclk);
+  task automatic assert_register_reset(bit now = 0);
+    if (!now)
+      @(negedge mclk);
     mrst_n = 0;
     for (int w = 0; w < 4; w++) begin
       if (ctrl[w])
@@ -865,8 +866,8 @@ module zfb_tb;
     mrst_n = 1;
   endtask
 
-  task automatic pulse_register_reset(int cycles);
-    assert_register_reset();
+  task automatic pulse_register_reset(int cycles, bit now = 0);
+    assert_register_reset(now);
     repeat (cycles - 1) @(negedge mclk);
     release_register_reset();
   endtask
@@ -1856,8 +1857,8 @@ module zfb_tb;
     took_new = 0;
     wait_lock();
     load_random_set();
-    for (int delay = 0; delay < 14; delay++) begin
-      index = 9 * delay + 4;
+    for (int delay = 0; delay < 15; delay++) begin
+      index = 8 * delay + 5;
       old_word = coef_model[index];
       new_word = ~old_word;
       access_done = 0;
@@ -1868,8 +1869,9 @@ module zfb_tb;
         end
       join_none
       wait (reg_req);
-      repeat (delay) @(negedge mclk);
-      pulse_register_reset(16);
+      if (delay > 0)
+        repeat (delay - 1) @(negedge mclk);
+      pulse_register_reset(16, delay == 0);
       wait (access_done);
       reg_read(ADDR_COEF + index, value);
       if (value !== {16'b0, old_word} && value !== {16'b0, new_word})
@@ -1878,7 +1880,7 @@ module zfb_tb;
       coef_model[index] = value[15:0];
       took_new += value[15:0] == new_word;
     end
-    $display("%s: %0d of 14 writes hit by mrst_n took the new word, the rest kept the old one", test_name, took_new);
+    $display("%s: %0d of 15 writes hit by mrst_n took the new word, the rest kept the old one", test_name, took_new);
     check_table();
 
     phase("every reset together from a random state");
