@@ -19,7 +19,7 @@ module part_fft (
     int offset;
     offset = 2;
     for (int previous = 0; previous < stage; previous++) begin
-      offset += (1 << previous) + (previous < 2 ? 1 : 3);
+      offset += (1 << previous) + (previous < 2 ? 1 : previous == 2 ? 3 : 4);
     end
     return offset;
   endfunction

@@ -109,12 +109,17 @@ module part_fft_stage #(
     assign twiddled_re = rotated_re;
     assign twiddled_im = rotated_im;
   end else begin : g_twiddle
+    logic [4:0]         index;
     logic [3:0]         power;
     logic signed [15:0] twiddle_re;
     logic signed [15:0] twiddle_im;
 
-    // look up the twiddle for the next sample, unity in the first half span
-    assign power = 4'((index_next & 5'(SPAN - 1)) << (4 - STAGE));
+    always_ff @(posedge clk) begin
+      index <= index_next;
+    end
+
+    // look up the twiddle for the next cycle, unity in the first half span
+    assign power = 4'((index & 5'(SPAN - 1)) << (4 - STAGE));
 
     always_comb begin
       case (power)
@@ -135,7 +140,7 @@ module part_fft_stage #(
         4'd14:   {twiddle_re, twiddle_im} = {-16'sd15137, -16'sd6270};
         default: {twiddle_re, twiddle_im} = {-16'sd16069, -16'sd3196};
       endcase
-      if (!index_next[STAGE]) begin
+      if (!index[STAGE]) begin
         {twiddle_re, twiddle_im} = {16'sd16384, 16'sd0};
       end
     end
@@ -156,8 +161,18 @@ module part_fft_stage #(
       weight_im <= twiddle_re + twiddle_im;
     end
 
+    // register the sum of the parts with the parts
+    logic signed [18:0] operand_sum;
+    logic signed [17:0] operand_re;
+    logic signed [17:0] operand_im;
+
+    always_ff @(posedge clk) begin
+      operand_sum <= 19'(in_re) + 19'(in_im);
+      operand_re <= in_re;
+      operand_im <= in_im;
+    end
+
     // multiply by the upper and lower weight bytes apart
-    logic signed [18:0] in_sum;
     logic signed [26:0] common_high;
     logic signed [26:0] common_low;
     logic signed [25:0] re_high;
@@ -165,15 +180,13 @@ module part_fft_stage #(
     logic signed [25:0] im_high;
     logic signed [25:0] im_low;
 
-    assign in_sum = 19'(in_re) + 19'(in_im);
-
     always_ff @(posedge clk) begin
-      common_high <= 27'(in_sum) * 27'(signed'(weight_common[15:8]));
-      common_low <= 27'(in_sum) * 27'(signed'({1'b0, weight_common[7:0]}));
-      re_high <= 26'(in_re) * 26'(signed'(weight_re[15:8]));
-      re_low <= 26'(in_re) * 26'(signed'({1'b0, weight_re[7:0]}));
-      im_high <= 26'(in_im) * 26'(signed'(weight_im[15:8]));
-      im_low <= 26'(in_im) * 26'(signed'({1'b0, weight_im[7:0]}));
+      common_high <= 27'(operand_sum) * 27'(signed'(weight_common[15:8]));
+      common_low <= 27'(operand_sum) * 27'(signed'({1'b0, weight_common[7:0]}));
+      re_high <= 26'(operand_re) * 26'(signed'(weight_re[15:8]));
+      re_low <= 26'(operand_re) * 26'(signed'({1'b0, weight_re[7:0]}));
+      im_high <= 26'(operand_im) * 26'(signed'(weight_im[15:8]));
+      im_low <= 26'(operand_im) * 26'(signed'({1'b0, weight_im[7:0]}));
     end
 
     // add the shifted partial products and round
@@ -191,16 +204,16 @@ module part_fft_stage #(
     end
 
     // delay the butterfly control by the multiplier stages
-    logic [1:0] combine_pipe;
+    logic [2:0] combine_pipe;
 
     always_ff @(posedge clk) begin
-      combine_pipe <= {combine_pipe[0], index_next[STAGE]};
+      combine_pipe <= {combine_pipe[1:0], index_next[STAGE]};
     end
 
     (* keep *)
     always_ff @(posedge clk) begin
-      combine_re <= combine_pipe[1];
-      combine_im <= combine_pipe[1];
+      combine_re <= combine_pipe[2];
+      combine_im <= combine_pipe[2];
     end
 
     assign rotate_re = 1'b0;

@@ -15,8 +15,8 @@ package zfb_pkg;
 
   // partition pipeline, in cycles after the block's reference cycle P
   // (win_block_start at the partition pins)
-  localparam int GAIN_BASE = 275;
-  localparam int OUT_BASE = 278;
+  localparam int GAIN_BASE = 277;
+  localparam int OUT_BASE = 280;
 
   // cycles a draining partition runs after the boundary at which win_valid falls
   localparam int DRAIN_CYCLES = OUT_BASE + 4;
