@@ -23,14 +23,15 @@ set_clock_uncertainty -setup 0.26 [get_clocks clk]
 set_clock_uncertainty -hold 0.05 [get_clocks clk]
 
 # Test mode and scan enable
-# Both are low in functional and BIST operation. Shift holds both high, so
-# every flop takes its scan input and every clock gate is open. The
+# Both are low in functional and BIST operation and high in shift. The
 # implementation flow sets ::test_ports_free to leave them unheld, because
 # repair skips constant nets and the shift paths need repair as well.
 set zfb_test_free [expr {[info exists ::test_ports_free] && $::test_ports_free}]
 if {!$zfb_test_free} {
   set zfb_test_value [expr {$zfb_mode eq "shift" ? 1 : 0}]
+  # test_mode is low in operation and high in shift, where it blocks the memories' own enables
   set_case_analysis $zfb_test_value [get_ports test_mode]
+  # scan_en is low in operation and high in shift, where every flop takes its scan input
   set_case_analysis $zfb_test_value [get_ports scan_en]
 }
 

@@ -18,15 +18,16 @@ source flow/stitch.tcl
 buffer_ports -inputs -outputs
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
-  if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] in {POWER GROUND CLOCK} || $net eq "NULL"} {
+  if {[$bterm getIoType] ne "INPUT" || [$bterm getName] in $clock_ports || $net eq "NULL"} {
     continue
   }
   set loads [$net getITerms]
-  set first_master [[[[lindex $loads 0] getInst] getMaster] getName]
-  if {[llength $loads] == 1 && [string match sg13g2_buf_* $first_master]} {
+  if {[llength $loads] == 0} {
+    puts "gpl: input [$bterm getName] drives nothing"
     continue
   }
-  if {[$bterm getName] eq "clk"} {
+  set first_master [[[[lindex $loads 0] getInst] getMaster] getName]
+  if {[llength $loads] == 1 && [string match sg13g2_buf_* $first_master]} {
     continue
   }
   insert_buffer -buffer_cell $port_driver -net [get_nets [$net getName]] -buffer_name "input_[$bterm getName]"

@@ -298,3 +298,25 @@ for {set k 0} {$k < $chain_count} {incr k} {
 }
 close $handle
 puts "scan: $total flops in $chain_count chains, $latches lockup latches"
+
+# Compare every chain of the block with the mean, the partitions' four times over
+if {[info exists part_scan_record]} {
+  set lengths {}
+  set handle [open $part_scan_record]
+  foreach line [split [string trim [read $handle]] "\n"] {
+    lappend lengths {*}[lrepeat 4 [lindex $line 1]]
+  }
+  close $handle
+  set handle [open $out/scan_chains.txt]
+  foreach line [split [string trim [read $handle]] "\n"] {
+    lappend lengths [lindex $line 1]
+  }
+  close $handle
+  set mean [expr {[tcl::mathop::+ {*}$lengths] / double([llength $lengths])}]
+  set worst 0.0
+  foreach length $lengths {
+    set worst [expr {max($worst, abs($length - $mean) / $mean)}]
+  }
+  set verdict [expr {$worst <= 0.10 ? "within" : "OUTSIDE"}]
+  puts [format "scan: %d chains, mean %.1f flops, worst %.1f%% from the mean, %s 10%%" [llength $lengths] $mean [expr {100 * $worst}] $verdict]
+}

@@ -66,6 +66,16 @@ opt_clean -purge
 hilomap -singleton -hicell {*}$tie_high -locell {*}$tie_low
 insbuf -buf sg13g2_buf_1 A X
 
+# Drop parameters from black-box instances, which OpenROAD can't read
+foreach module $black_boxes {
+  set dump [tee -q -s result.string dump t:$module]
+  foreach parameter [lsort -unique [regexp -all -inline -line {^\s*parameter \\(\S+)} $dump]] {
+    if {![string match "*parameter*" $parameter]} {
+      setparam -unset $parameter t:$module
+    }
+  }
+}
+
 # Report and write
 tee -o $out/synth_check.txt check -mapped
 set stat_args {}

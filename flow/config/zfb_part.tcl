@@ -37,6 +37,7 @@ set pin_strap_count 31
 set macro_strap_pitch 20.0
 
 # Scan
+set clock_ports {clk}
 set scan_chains {0 1 2 3}
 
 # Placement

@@ -15,3 +15,46 @@ set block_lefs {build/zfb_part/abstract/zfb_part.lef}
 foreach corner {slow fast typ} {
   set block_libs($corner) [list build/zfb_part/abstract/zfb_part_$corner.lib]
 }
+
+# Floorplan
+# Sizes are derived in doc/flow.rst. Every figure is a whole number of sites
+# (0.48 um) across and rows (3.78 um) high.
+set part_width 1597.44
+set part_height 1065.96
+set channel_width 48.00
+set spine_height 332.64
+set margin_x 28.80
+set margin_y 37.80
+set core_inset_x 3.84
+set core_inset_y 3.78
+set part_halo 4.0
+set part_master zfb_part
+set part_places {
+  u_part0 {north west R0}
+  u_part1 {north east MY}
+  u_part2 {south west MX}
+  u_part3 {south east R180}
+}
+set macro_orientation {u_part0 R0 u_part1 MY u_part2 MX u_part3 R180}
+set west_pins {cin_*}
+set east_pins {out_*}
+set south_pins {mclk mrst_n reg_* tck trst_n tms tdi tdo test_mode scan_en scan_in* scan_out*}
+set edge_pin_pitch 0.84
+set south_pin_pitch 0.96
+
+# Power grid
+set rail_width 0.44
+set strap_width 4.0
+set strap_pitch 20.0
+set top_strap_width 10.0
+set top_strap_pitch 50.0
+set edge_rail_width 12.0
+set taps_per_rail 3
+
+# Scan
+set clock_ports {clk mclk tck}
+set scan_chains {16 17 18 19 20}
+
+# Placement
+set place_density 0.60
+set part_scan_record build/zfb_part/scan_chains.txt

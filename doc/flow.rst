@@ -1,0 +1,323 @@
+Implementation flow
+===================
+
+Cassowary-ZFB is implemented with the project's own Yosys and OpenROAD Tcl
+scripts, one script per stage, driven by the ``Makefile``. Each stage reads the
+checkpoint of the stage before it (a netlist or an ``.odb``) and writes its own
+under ``build/zfb_part/`` or ``build/zfb_top/``. The partition ``zfb_part`` is
+built first, and the top ``zfb_top`` uses its abstract views.
+
+Running the flow
+----------------
+
+You run a stage with ``make``, which runs every earlier stage of that level
+whose inputs have changed. A stage reruns when the content of its inputs
+(scripts, settings, RTL, constraints and the previous checkpoint) or its
+command changes, not their dates. ``flow/stage.sh`` keeps a hash of them in
+``build/LEVEL/STAGE.hash`` and the log in ``build/LEVEL/STAGE.log``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - what it does
+     - checkpoint
+   * - ``synth-part``, ``synth-top``
+     - synthesis
+     - ``1_synth.v``
+   * - ``scan-part``, ``scan-top``
+     - scan flop replacement
+     - ``2_scan.odb``
+   * - ``floorplan-part``, ``floorplan-top``
+     - outline, macros, pins
+     - ``2_floorplan.odb``
+   * - ``pdn-part``, ``pdn-top``
+     - power grid
+     - ``2_pdn.odb``
+   * - ``gpl-part``, ``gpl-top``
+     - global placement, scan stitching, port buffers
+     - ``3_gpl.odb``
+   * - ``place-part``, ``place-top``
+     - repair, detailed placement, timing reports
+     - ``3_place.odb``
+   * - ``abstract-part``
+     - partition LEF and Liberty for the top
+     - ``abstract/``
+   * - ``taps-count``
+     - partition synthesis at 3, 4 and 5 taps
+     - ``runs/taps.csv``
+   * - ``early-part``, ``early-top``
+     - ``signoff run --early`` on the placed partition or the top netlist
+     -
+
+OpenROAD runs with 8 threads for the partition and 4 for the top. Yosys runs
+with ``TMPDIR=/tmp`` for ABC.
+
+``make gpl-part`` stops with an error on an unconstrained endpoint, on any
+warning while the SDC is read (a name that matches nothing), on a macro outside
+the core, off the manufacturing grid, overlapping another or in the wrong
+orientation, and on a supply pin that no supply net reaches.
+
+Settings by stage
+-----------------
+
+The kit's views are named in ``flow/config/kit.tcl`` and each level's settings
+in ``flow/config/zfb_part.tcl`` and ``flow/config/zfb_top.tcl``, grouped by
+stage. Technology, cell LEF and cell Liberty come from the ORFS IHP SG13G2
+platform, which is what sign-off reads. The two-port SRAM views come from the
+PDK's ``sg13g2_sram`` library.
+
+Synthesis
+~~~~~~~~~
+
+``read_slang`` elaborates the RTL. The SRAMs and ``sg13g2_slgcp_1`` are read as
+black boxes from their Liberty, and the top reads ``zfb_part`` as a black box.
+The flow runs ``synth -flatten -booth``, maps carry chains to Kogge-Stone
+adders, names every flop after its output (``splitnets``,
+``rename -wire``), and maps to the slow Liberty with ABC's delay script
+(``strash; dch; map; buffer; upsize; dnsize``) at the 8.695 ns period. The
+platform's dont-use list applies, and the scan flops are kept out of mapping.
+
+Parameter sweeps pass ``-G TAPS=N`` to ``read_slang``. ``chparam`` does not
+work here, because ``read_slang`` elaborates at read time and Yosys then reports
+``zfb_part`` as not parametric.
+
+The counts in ``synth_counts.txt`` and ``cell_counts.txt`` leave out the
+mapper's buffers, which the scan stage removes with ``remove_buffers``.
+
+Scan
+~~~~
+
+``flow/scan.tcl`` replaces every flop with its scan twin
+(``sg13g2_dfrbpq_1`` becomes ``sg13g2_sdfrbpq_1``) and ties every ``SCE`` to
+``scan_en``. The chains are stitched after global placement by
+``flow/stitch.tcl``. It traces each flop's clock to its port, cuts the block
+into strips of equal flop count (one per chain), orders each strip by nearest
+neighbour from its ``scan_in`` pin, and moves ``scan_out`` from its tie cell to
+the last flop. A flop whose output feeds only one other flop's data input may be
+a synchronizer's first stage and never ends a chain or a clock-domain segment.
+Where the clock changes inside a chain, an ``sg13g2_dllrq_1`` lockup latch
+(``RESET_B`` tied high) is clocked by the segment that launches into it. Flops
+of another clock go in the middle of a chain, so every chain starts and ends on
+a ``clk`` flop.
+
+The partition has four chains (``scan_in[3:0]``). The top stitches its own flops
+into ``scan_in[20:16]``, and ``scan_in[15:0]`` reach the partitions through the
+RTL. ``scan_chains.txt`` lists the lengths, and the top's stage prints the
+spread of all 21 chains against their mean.
+
+Floorplan
+~~~~~~~~~
+
+Both levels use tracks at 0.48 um in x and 0.42 um in y on Metal1 to Metal5,
+on the cells' grid. Signals stay on Metal1 to Metal5.
+
+Partition:
+
+* The three history banks sit in a row along the north edge in R0, so their
+  pins face south to the logic, with 40 um between them.
+* The corner turn sits at the centre of the south edge in MX, pins facing north.
+* Rows within 40 um of a macro are cut.
+* Every pin is on Metal2 on the south edge at a 1.44 um pitch. Window and
+  broadcast pins lie west of the corner turn, and output, BIST, test and reset
+  pins east of it. ``clk`` sits at the east end, which faces the die centre in
+  ``u_part0``.
+
+Top:
+
+* ``u_part0`` (R0) north-west, ``u_part1`` (MY) north-east, ``u_part2`` (MX)
+  south-west and ``u_part3`` (R180) south-east, so every partition's pins and
+  ``clk`` face the spine and the die centre.
+* ``cin_*``, ``clk`` and ``rst_n`` are on the west edge, centred on the spine,
+  with ``clk`` in the middle. ``out_*`` are on the east edge. The register port,
+  TAP and test pins are on the south edge, centred under the channel between
+  the southern partitions.
+
+Power grid
+~~~~~~~~~~
+
+Partition:
+
+* Metal1 rails on every row.
+* Metal5 straps 1.8 um wide across the core, 52.92 um apart for each net, in the
+  middle of a row. A strap over a rail blocks that rail's via stack to
+  TopMetal1, and pdngen then reports the rail as unconnected.
+* A macro grid over each SRAM with Metal5 straps 2.2 um wide every 10 um,
+  alternating nets, crossing the Metal4 pins ``VDD!``, ``VDDARRAY!`` and
+  ``VSS!``. ``VDDARRAY!`` joins ``VDD``.
+* TopMetal1 straps 6 um wide, full height, as the block's supply pins: 31 VDD
+  straps 50 um apart and 30 VSS straps midway between them. Both sets are
+  symmetric about both centre lines, which the stage checks, so the mirrored
+  copies land on the same grid.
+
+Top:
+
+* Metal1 rails in the spine, channels and margins.
+* TopMetal1 straps 4 um wide every 10 um, alternating nets, in the spine,
+  channels and margins. pdngen keeps them off the partitions.
+* TopMetal2 straps 10 um wide every 25 um, alternating nets, across the die.
+  A macro grid joins them to the partitions' TopMetal1 pins with
+  ``add_pdn_connect`` alone (2,604 via arrays a net).
+* A 12 um TopMetal2 rail of each net along the north and south edges, VDD
+  outermost. Three taps a rail on each edge, at one sixth, one half and five
+  sixths of the die width, are written to ``build/zfb_top/power_sources.toml``
+  in the form that sign-off's ``[power]`` table takes.
+
+Placement
+~~~~~~~~~
+
+Global placement is routability and timing driven, at a target density of 0.60.
+After it the chains are stitched, every port gets a buffer (``insert_buffer``
+for ``test_mode`` and ``scan_en``, which ``buffer_ports`` skips), and
+``repair_tie_fanout`` gives each constant input its own tie cell. The placement
+stage runs ``repair_design`` and ``repair_timing -setup``, detailed placement
+and mirroring, checks the placement, macros and supplies, and reports timing at
+the slow corner with both the slow (1.08 V, 125 C) and fast (1.32 V, -40 C)
+Liberty loaded, parasitics estimated from placement. The reports are in
+``build/LEVEL/reports/``.
+
+Abstract views
+~~~~~~~~~~~~~~
+
+``make abstract-part`` writes ``zfb_part.lef`` with ``write_abstract_lef`` and
+one Liberty model for each corner with ``write_timing_model``, each corner in a
+session of its own. The models are read from the SDC without its driving cell,
+since ``write_timing_model`` would count it into every arc. They come from the
+placed partition with ideal clocks, so the top's timing against them is an
+estimate until the partition has a clock tree.
+
+Constraints
+-----------
+
+``constraints/zfb_part.sdc`` and ``constraints/zfb_top.sdc`` take the mode
+(``func``, ``shift`` or ``mbist``) from the Tcl variable ``sdc_mode`` or, under
+sign-off, from ``SIGNOFF_MODE``, and default to ``func``. They can be read again
+after clock-tree synthesis, with ``clock_tree_built`` set, and then measure port
+budgets against the registers' mean clock arrival. The flow sets
+``test_ports_free`` so that ``test_mode`` and ``scan_en`` are not held by case
+analysis. Repair skips constant nets, and the shift paths need repair too.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - func, mbist
+     - shift
+   * - ``clk``
+     - 8.695 ns
+     - 50 ns
+   * - ``mclk``
+     - 20 ns
+     - 50 ns
+   * - ``tck``
+     - 50 ns
+     - 50 ns
+
+Every clock has 0.26 ns setup and 0.05 ns hold uncertainty, every input is
+driven by ``sg13g2_buf_4``, every output drives 10 fF, and cells and nets are
+derated by 5% early and late.
+
+.. list-table:: Port budgets (ns, maximum with a minimum of 0)
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - input
+     - output
+   * - ``cin_*``
+     - ``clk``
+     - 3.9
+     -
+   * - ``out_*``
+     - ``clk``
+     -
+     - 4.3
+   * - ``reg_*``
+     - ``mclk``
+     - 9.0
+     - 9.0
+   * - ``tms``, ``tdi``, ``tdo``
+     - ``tck``
+     - 15.0
+     - 15.0
+   * - ``scan_in*``, ``scan_out*`` (top)
+     - ``clk``
+     - 3.0
+     - 3.0
+   * - every partition port
+     - ``clk``
+     - 4.0
+     - 4.0
+
+The TAP budget gives the board's JTAG chain and pads 30% of the ``tck`` period
+each way. The partition budget comes from the top, which launches every
+partition input from a flop and captures every output in a flop, up to about
+1.5 mm away for the broadcast. That side takes clock-to-output or setup plus
+buffered wire, about 2 ns at the slow corner, so each side gets 4.0 ns and the
+partition keeps 4.7 ns for its first and last stage.
+
+``test_mode`` and ``scan_en`` are held at 0 in ``func`` and ``mbist`` and at 1
+in ``shift``, where every reset is also held released. Crossings between
+``clk`` and ``mclk`` and between ``clk`` and ``tck`` are bounded by
+``set_max_delay -ignore_clock_latency`` of one ``clk`` period with
+``set_false_path -hold``. No path runs between ``mclk`` and ``tck``. Each reset
+port is bounded by one period of its own clock in the same way. There are no
+clock groups and no full false paths.
+
+Partition size
+--------------
+
+The outline was set from the first scan-inserted synthesis at 4 taps, plus 20%
+for the clock tree, hold and repair, at 53% utilization (cells and macros over
+the core) and an aspect of 1.5:1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - cells after scan, without buffers
+     - 471,664 um2
+   * - plus 20%
+     - 565,997 um2
+   * - macros
+     - 323,212 um2
+   * - core area at 53%
+     - 1,677,753 um2
+   * - core (280 rows, 3308 sites)
+     - 1587.84 x 1058.40 um
+   * - die (4.80 um and 3.78 um margins)
+     - 1597.44 x 1065.96 um
+
+The bank row needs 3 x 419.95 um plus two 40 um gaps, 1339.85 um, which
+leaves 124 um on either side. The corner turn (685.49 um) leaves 411 um of
+south edge on each side for the pins.
+
+Top size
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - width: 2 x 28.80 margin + 2 x 1597.44 partitions + 48.00 channel
+     - 3300.48 um
+   * - height: 2 x 37.80 margin + 2 x 1065.96 partitions + 332.64 spine
+     - 2540.16 um
+
+The spine holds every top-level cell. Its 332.64 um (88 rows) across
+3243 um hold the first scan-inserted top synthesis (476,712 um2) plus 20% at
+53%, and the 261 west pins at 0.84 um take 219 um of it. The channels between
+the western and eastern partitions are 48 um wide, within the 60 um limit, and
+hold only buffers and TopMetal1 straps. The southern channel carries the 130
+register-port, TAP and test nets to the spine, which take about 27 um of
+Metal2 and Metal4 tracks. The 37.8 um margins carry the edge rails and, on the
+south edge, the same nets from their pins to the channel.
+
+What was run
+------------
+
+Every stage above has run at both levels. ``runs/runs.csv`` has the figures of
+each run and ``runs/*.rst`` the runs that decided something. Clock-tree
+synthesis, routing, IR drop and the sign-off decks have not been run yet.

@@ -1,0 +1,105 @@
+# Top-level floorplan
+
+source flow/session.tcl
+open_stage 2_scan slow
+set block [ord::get_db_block]
+
+# Set die and core
+set die_width [expr {2 * $margin_x + 2 * $part_width + $channel_width}]
+set die_height [expr {2 * $margin_y + 2 * $part_height + $spine_height}]
+initialize_floorplan -site $site \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $core_inset_x $core_inset_y [expr {$die_width - $core_inset_x}] [expr {$die_height - $core_inset_y}]]
+puts "floorplan: die $die_width x $die_height um"
+
+# Make tracks on the cell grid
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+  make_tracks $layer -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
+}
+make_tracks TopMetal1 -x_offset 1.64 -x_pitch 2.28 -y_offset 1.64 -y_pitch 2.28
+make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
+
+# Place the partitions in a 2x2 around the spine, pins facing it
+set west_x $margin_x
+set east_x [expr {$margin_x + $part_width + $channel_width}]
+set south_y $margin_y
+set north_y [expr {$margin_y + $part_height + $spine_height}]
+set placed 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $part_master} {
+    continue
+  }
+  set name [$inst getName]
+  if {![dict exists $part_places $name]} {
+    error "floorplan: no place for partition $name"
+  }
+  lassign [dict get $part_places $name] row column orientation
+  set x [expr {$column eq "west" ? $west_x : $east_x}]
+  set y [expr {$row eq "south" ? $south_y : $north_y}]
+  place_macro -macro_name $name -location [list $x $y] -orientation $orientation
+  incr placed
+}
+if {$placed != 4} {
+  error "floorplan: found $placed partitions, not 4"
+}
+
+# Remove rows under the partitions
+cut_rows -halo_width_x $part_halo -halo_width_y $part_halo
+
+# Collect pins by name pattern
+proc pins_matching {block patterns} {
+  set found {}
+  foreach bterm [$block getBTerms] {
+    foreach pattern $patterns {
+      if {[string match $pattern [$bterm getName]]} {
+        lappend found [$bterm getName]
+        break
+      }
+    }
+  }
+  return [lsort -dictionary $found]
+}
+
+# Place pins in a row centred on a point of an edge
+proc place_row {names edge centre pitch layer} {
+  global die_width die_height
+  set position [expr {$centre - ([llength $names] - 1) * $pitch / 2.0}]
+  foreach name $names {
+    switch $edge {
+      west  { set location [list 0.5 $position]; set size {1.0 0.3} }
+      east  { set location [list [expr {$die_width - 0.5}] $position]; set size {1.0 0.3} }
+      south { set location [list $position 0.5]; set size {0.3 1.0} }
+    }
+    place_pin -pin_name $name -layer $layer -location $location -pin_size $size -force_to_die_boundary
+    set position [expr {$position + $pitch}]
+  }
+}
+
+# Put the coarse input, clk and rst_n on the west end of the spine, clk in the middle
+set spine_centre [expr {$margin_y + $part_height + $spine_height / 2.0}]
+set inputs [pins_matching $block $west_pins]
+set half [expr {[llength $inputs] / 2}]
+set west [concat [lrange $inputs 0 [expr {$half - 1}]] clk rst_n [lrange $inputs $half end]]
+place_row $west west $spine_centre $edge_pin_pitch Metal3
+puts "floorplan: [llength $west] pins on the west edge"
+
+# Put the output lanes on the east end of the spine
+set east [pins_matching $block $east_pins]
+place_row $east east $spine_centre $edge_pin_pitch Metal3
+puts "floorplan: [llength $east] pins on the east edge"
+
+# Put the register port, TAP and test pins on the south edge under the channel
+set south [pins_matching $block $south_pins]
+set channel_centre [expr {$die_width / 2.0}]
+place_row $south south $channel_centre $south_pin_pitch Metal2
+puts "floorplan: [llength $south] pins on the south edge"
+
+# Check that every signal pin is placed
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] ni {POWER GROUND} && [llength [$bterm getBPins]] == 0} {
+    error "floorplan: pin [$bterm getName] has no place"
+  }
+}
+
+report_design_area
+write_db $out/2_floorplan.odb

@@ -1,0 +1,65 @@
+# Top-level power grid
+
+source flow/session.tcl
+open_stage 2_floorplan slow
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set die_width [expr {[$die dx] / double($dbu)}]
+set die_height [expr {[$die dy] / double($dbu)}]
+set core_left [expr {[[$block getCoreArea] xMin] / double($dbu)}]
+set core_bottom [expr {[[$block getCoreArea] yMin] / double($dbu)}]
+
+# Connect supplies
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Core grid: rails, TopMetal1 in the spine, channels and margins, TopMetal2 across the die
+# pdngen keeps the TopMetal1 straps off the partitions, whose own TopMetal1 pins
+# carry the supply there.
+define_pdn_grid -name core -voltage_domains CORE
+add_pdn_stripe -grid core -layer Metal1 -width $rail_width -followpins
+add_pdn_stripe -grid core -layer TopMetal1 -width $strap_width -pitch $strap_pitch \
+  -offset [expr {$strap_pitch / 4.0}] -spacing [expr {$strap_pitch / 2.0 - $strap_width}] -extend_to_boundary
+add_pdn_stripe -grid core -layer TopMetal2 -width $top_strap_width -pitch $top_strap_pitch \
+  -offset [expr {$margin_y + $top_strap_pitch / 4.0 - $core_bottom}] \
+  -spacing [expr {$top_strap_pitch / 2.0 - $top_strap_width}] -extend_to_boundary
+
+# Run a TopMetal2 rail of each net along the north and south edges
+set south_vdd [expr {$core_bottom + $edge_rail_width / 2.0 + 6.0}]
+set south_vss [expr {$south_vdd + $edge_rail_width + 2.0}]
+set north_vdd [expr {$die_height - $south_vdd}]
+set north_vss [expr {$die_height - $south_vss}]
+foreach {net y} [list VDD $south_vdd VSS $south_vss VDD $north_vdd VSS $north_vss] {
+  add_pdn_stripe -grid core -layer TopMetal2 -width $edge_rail_width -offset [expr {$y - $core_bottom}] \
+    -pitch $die_height -number_of_straps 1 -nets $net -extend_to_boundary
+}
+add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
+
+# Join the partitions' TopMetal1 pins from TopMetal2
+define_pdn_grid -name partitions -macro -cells $part_master -voltage_domains CORE -halo {0 0 0 0} -grid_over_boundary
+add_pdn_connect -grid partitions -layers {TopMetal1 TopMetal2}
+
+pdngen
+
+# Write the supply taps, three a rail on each edge
+set handle [open $out/power_sources.toml w]
+puts $handle "\[power\]"
+foreach net {VDD VSS} {
+  set points {}
+  foreach y [list [set south_[string tolower $net]] [set north_[string tolower $net]]] {
+    for {set tap 1} {$tap <= $taps_per_rail} {incr tap} {
+      set x [expr {$die_width * (2 * $tap - 1) / (2.0 * $taps_per_rail)}]
+      lappend points [format {["TopMetal2", %.2f, %.2f]} $x $y]
+    }
+  }
+  puts $handle "sources.$net = \[[join $points {, }]\]"
+}
+close $handle
+puts "pdn: supply taps written to $out/power_sources.toml"
+
+check_supplies -floorplanning
+write_db $out/2_pdn.odb
