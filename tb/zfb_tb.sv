@@ -581,7 +581,6 @@ module zfb_tb;
 
   // compare against the generated cases as well, for the workload and the edge case
   int file_case = 0;
-  int file_mismatches = 0;
 
   function automatic void mask_lane(int w, longint t);
     if (lane_active[w] && lane_mask[w] > t)
@@ -620,7 +619,6 @@ module zfb_tb;
     for (int i = 0; i < BLOCK_BINS; i++) begin
       logic [43:0] model = file_case == 1 ? file_expect[base + i] : file_edge_expect[base + i];
       if (model !== lane_want[w][i]) begin
-        file_mismatches++;
         fail($sformatf("lane %0d block %0d bin %0d: bench scoreboard %011h, Python model %011h",
                        w, block, i, lane_want[w][i], model));
         return;
