@@ -5,3 +5,28 @@ design = "designs/zfb_part.json"
 synth = "build/zfb_part/1_synth.v"
 odb = "build/zfb_part/6_final.odb"
 gds = "build/zfb_part/6_final.gds"
+
+# Modes
+# The SDC takes its mode from sdc_mode. Shift holds test_mode and scan_en high
+# and runs the clock at 20 MHz, func and mbist hold both low.
+[[mode]]
+name = "func"
+sdc = ["constraints/zfb_part.sdc"]
+vars = { sdc_mode = "func" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/zfb_part.sdc"]
+vars = { sdc_mode = "shift" }
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/zfb_part.sdc"]
+vars = { sdc_mode = "mbist" }
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan flops and chains are inserted and stitched after synthesis, so the RTL's scan outputs are tied low and the chains exist only in the layout"

@@ -1,0 +1,58 @@
+# Back-end settings
+
+# Clock tree
+# Liberty allows a fanout of 8 on every net, the tree's leaves included.
+set cts_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set cts_root_buffer sg13g2_buf_16
+set cts_cluster_size 8
+set cts_cluster_diameter 60
+set cts_buffer_distance 100
+
+# Early clock for the memories
+# The memory clock pins hang on an earlier branch of the tree, about 0.6 ns
+# ahead of the flops around them. This buys hold on the macro inputs and
+# setup on the read paths, and costs setup on the address, which has slack.
+set sram_clock_pins {A_CLK B_CLK A_BIST_CLK B_BIST_CLK}
+set sram_clock_lead 0.6
+set sram_clock_buffer sg13g2_buf_4
+set sram_neighbour_radius 150.0
+
+# Repair after the tree
+set hold_margin 0.04
+set setup_margin 0.0
+
+# Global routing
+set signal_layers Metal2-Metal5
+set clock_layers Metal2-Metal5
+set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set antenna_diode sg13g2_antennanp
+set antenna_iterations 5
+set antenna_margin 10
+
+# Filler, no decaps
+# Decap cells break M1.b next to the router's Metal1, so only plain fill is used.
+set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# Detailed routing
+set route_threads 8
+set route_end_iteration 64
+
+# Stream out
+set cell_gds $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds
+set sram_gds {}
+foreach master $sram_masters {
+  lappend sram_gds $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/$master.gds
+}
+
+# Reports
+proc report_corners {stage} {
+  foreach corner {slow fast} {
+    set scene [sta::find_scene $corner]
+    foreach {check side} {setup max hold min} {
+      set worst [sta::worst_slack_scene $scene $side]
+      set total [sta::total_negative_slack_scene_cmd $scene $side]
+      puts [format "%s: %s %s wns %.3f tns %.3f" $stage $corner $check [expr {min(0.0, $worst * 1e9)}] [expr {$total * 1e9}]]
+      puts [format "%s: %s %s worst slack %.3f" $stage $corner $check [expr {$worst * 1e9}]]
+    }
+  }
+}

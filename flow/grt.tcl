@@ -1,0 +1,46 @@
+# Global routing
+
+source flow/session.tcl
+source flow/config/back_end.tcl
+open_stage 4_cts {slow fast}
+set ::clock_tree_built 1
+read_constraints func
+source $platform_dir/setRC.tcl
+set_dont_use $dont_use
+set_propagated_clock [all_clocks]
+set reports $out/reports
+file mkdir $reports
+
+# Route globally on the cell grid's tracks
+set_routing_layers -signal $signal_layers -clock $clock_layers
+foreach {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -congestion_iterations 50 -congestion_report_file $reports/grt_congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_corners grt
+
+# Repair timing on the routed wires
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_connect
+global_route -end_incremental -congestion_report_file $reports/grt_congestion_repair.rpt
+estimate_parasitics -global_routing
+report_corners grt
+
+# Repair antennas and route the diodes
+repair_antennas $antenna_diode -iterations $antenna_iterations -ratio_margin $antenna_margin
+global_connect
+check_placement -verbose
+estimate_parasitics -global_routing
+
+# Report by corner
+report_checks -path_delay max -corner slow -group_path_count 5 -sort_by_slack -fields {slew cap fanout} > $reports/grt_setup.txt
+report_checks -path_delay min -corner fast -group_path_count 5 -sort_by_slack > $reports/grt_hold.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/grt_electrical.txt
+report_corners grt
+report_design_area
+write_db $out/5_1_grt.odb
