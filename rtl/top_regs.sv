@@ -129,8 +129,11 @@ module top_regs (
                 if (reg_addr == 12'h002 && reg_wdata[8]) begin
                   refused <= 1'b0;
                 end
-                if (start_register) begin
-                  start[7*window+:7] <= reg_wdata[6:0];
+                // Write each start through a constant slice, because a variable slice under the reset lost its writes in synthesis
+                for (int index = 0; index < 4; index++) begin
+                  if (start_register && window == 2'(index)) begin
+                    start[7*index+:7] <= reg_wdata[6:0];
+                  end
                 end
               end else begin
                 reg_rdata <= local_data;
