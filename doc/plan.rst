@@ -371,3 +371,96 @@ The latency of a block is counted from the cycle in which the last sample of
 the block's frame 31 for the window's eight channels is on ``cin_data``, to the
 cycle in which bin 0 of window channel 0 of that block is on ``out_data``. The
 limit is 64 cycles, and the design target is 56 or less.
+
+The cycle counts below are for the worst case, a window whose eight channels
+all arrive in slot 0 (starts 0 to 8). ``T`` is the cycle of the last sample on
+``cin_data`` and ``P`` the partition's reference cycle of the block, so the word
+of branch 31 reaches the partition pins in slot 0 at ``P + 248``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - event
+     - cycle
+     - cycles
+   * - input register, capture or spine register, presentation register
+     - word of branch 31 at the partition pins
+     - ``T + 10`` (``P + 248``)
+     - 10
+   * - input register, history read, filter (multiply 2, add 2, round 1)
+     - channel 0 of branch 31 written to the corner turn
+     - ``T + 17``
+     - 7
+   * - corner-turn reads of channel 0 in bit-reversed order
+     - last FFT input of channel 0 registered
+     - ``T + 27`` (``P + 265``)
+     - 10
+   * - FFT, five stages
+     - bin 0 of channel 0 out of the FFT
+     - ``T + 40`` (``P + 278``)
+     - 13
+   * - gain multiply, output register
+     - bin 0 at the partition pins (``OUT_BASE`` = 280)
+     - ``T + 42``
+     - 2
+   * - spine or near-east register, east output register
+     - bin 0 on ``out_data``
+     - ``T + 44``
+     - 2
+
+The block latency is therefore 44 cycles for starts 0 to 8, and 41 to 43 for
+the others, whose last channel arrives later in the frame. The testbench
+measures it for every start and reports the worst (``FIGURE latency_cycles``).
+
+Size and taps
+-------------
+
+The number of taps per branch is a parameter of the partition, with one
+history bank for every tap but the first. Synthesis of the partition at 3, 4
+and 5 taps (``make taps-count``, mapper buffers left out) gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - taps
+     - cells
+     - flops
+     - cell area (um2)
+     - macros
+   * - 3
+     - 30,076
+     - 3,047
+     - 411,191
+     - 3
+   * - 4
+     - 32,797
+     - 3,229
+     - 444,860
+     - 4
+   * - 5
+     - 35,732
+     - 3,439
+     - 481,958
+     - 5
+
+A tap is worth about 2,900 cells. The planned 18,000 cells of a partition was
+low by more than that at every tap count, so the tap count is not its cause.
+The difference is in the FFT's pipelined complex multipliers and in the kit's
+flops, which all have a reset pin, so every datapath flop gets a tie cell. Four
+taps are kept, which keeps the 16 macros, and the planned size is corrected to
+the synthesis figures: about 32,800 cells a partition and 23,500 in the top,
+mapper buffers left out. The specification's cell limits of 36,000 (partition)
+and 30,000 (top) hold these counts.
+
+Floorplan
+---------
+
+The partition is a 1.5:1 rectangle. Its outline was set from the first
+scan-inserted synthesis: 471,664 um2 of cells plus 20%, and 323,212 um2 of
+macros, at 53% give a core of 1587.84 x 1058.40 um and a die of
+1597.44 x 1065.96 um. The top places the four partitions in a 2x2 around a
+332.64 um spine, with a 48 um channel between the western and eastern
+partitions, in a die of 3300.48 x 2540.16 um. The placement of macros, pins
+and power straps, and the derivation of these sizes, are given in
+:doc:`flow`.
