@@ -30,3 +30,12 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan flops and chains are inserted and stitched after synthesis, so the RTL's scan outputs are tied low and the chains exist only in the layout"
+
+# The partition's port budgets come from the top, which launches every
+# partition input from a flop and captures every output in a flop.
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "sg13g2_buf_4"
+load_ff = 10.0
