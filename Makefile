@@ -49,7 +49,7 @@ synth-top:
 	@$(STAGE) zfb_top synth $(TOP)/1_synth.v -- flow/synth.tcl $(KIT) flow/config/zfb_top.tcl $(TOP_RTL) -- $(YOSYS) flow/synth.tcl
 
 scan-top: synth-top abstract-part
-	@$(STAGE) zfb_top scan $(TOP)/2_scan.odb -- flow/scan.tcl $(SESSION) flow/config/zfb_top.tcl $(TOP)/1_synth.v $(ABSTRACT_VIEWS) $(PART)/scan_chains.txt -- $(OPENROAD) flow/scan.tcl
+	@$(STAGE) zfb_top scan $(TOP)/2_scan.odb -- flow/scan.tcl $(SESSION) flow/config/zfb_top.tcl $(TOP)/1_synth.v $(ABSTRACT_VIEWS) -- $(OPENROAD) flow/scan.tcl
 
 floorplan-top: scan-top
 	@$(STAGE) zfb_top floorplan $(TOP)/2_floorplan.odb -- flow/floorplan_top.tcl $(SESSION) flow/config/zfb_top.tcl $(TOP)/2_scan.odb -- $(OPENROAD) flow/floorplan_top.tcl
@@ -58,7 +58,7 @@ pdn-top: floorplan-top
 	@$(STAGE) zfb_top pdn $(TOP)/2_pdn.odb -- flow/pdn_top.tcl $(SESSION) flow/config/zfb_top.tcl $(TOP)/2_floorplan.odb -- $(OPENROAD) flow/pdn_top.tcl
 
 gpl-top: pdn-top
-	@$(STAGE) zfb_top gpl $(TOP)/3_gpl.odb -- flow/gpl.tcl flow/stitch.tcl $(SESSION) flow/config/zfb_top.tcl constraints/zfb_top.sdc $(TOP)/2_pdn.odb -- $(OPENROAD) flow/gpl.tcl
+	@$(STAGE) zfb_top gpl $(TOP)/3_gpl.odb -- flow/gpl.tcl flow/stitch.tcl $(SESSION) flow/config/zfb_top.tcl constraints/zfb_top.sdc $(TOP)/2_pdn.odb $(PART)/scan_chains.txt -- $(OPENROAD) flow/gpl.tcl
 
 place-top: gpl-top
 	@$(STAGE) zfb_top place $(TOP)/3_place.odb -- flow/place.tcl $(SESSION) flow/config/zfb_top.tcl constraints/zfb_top.sdc $(TOP)/3_gpl.odb -- $(OPENROAD) flow/place.tcl

@@ -318,6 +318,39 @@ south edge, the same nets from their pins to the channel.
 What was run
 ------------
 
-Every stage above has run at both levels. ``runs/runs.csv`` has the figures of
-each run and ``runs/*.rst`` the runs that decided something. Clock-tree
-synthesis, routing, IR drop and the sign-off decks have not been run yet.
+Every stage above has run at both levels, and ``make taps-count`` has written
+``runs/taps.csv``. ``runs/runs.csv`` has the figures of each run and
+``runs/*.rst`` the runs that decided something. The stage times of the latest
+runs, on 8 threads for the partition and 4 for the top, were:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - partition (s)
+     - top (s)
+   * - synthesis
+     - 30
+     - 15
+   * - scan
+     - 2
+     - 2
+   * - floorplan
+     - 1
+     - 1
+   * - power grid
+     - 6
+     - 6
+   * - global placement
+     - 69
+     - 195
+   * - placement
+     - 40
+     - 40
+   * - abstract, each corner
+     - 4
+     -
+
+Global routing was run once outside the flow to judge congestion.
+Clock-tree synthesis, detailed routing, IR drop and the sign-off decks have not
+been run.

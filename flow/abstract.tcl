@@ -17,6 +17,21 @@ set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name zfb_part_$corner -cell_name zfb_part $views/zfb_part_$corner.lib
 
 # Write the abstract once, from the slow session
+# write_abstract_lef starts the obstructions at the die edge, over the pins, so
+# the top's router could not reach them. The obstructions are moved up to the
+# core edge, leaving the pin strip free.
 if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $views/zfb_part.lef
+  set lef $views/zfb_part.lef
+  write_abstract_lef -bloat_occupied_layers $lef
+  set handle [open $lef]
+  set text [read $handle]
+  close $handle
+  set obstructions [string first "  OBS" $text]
+  set head [string range $text 0 [expr {$obstructions - 1}]]
+  set tail [string range $text $obstructions end]
+  set moved [regsub -all -line {^(\s*RECT\s+\S+)\s+0\s+} $tail "\\1 $margin_y " tail]
+  set handle [open $lef w]
+  puts -nonewline $handle "$head$tail"
+  close $handle
+  puts "abstract: $moved obstructions moved off the pin edge"
 }

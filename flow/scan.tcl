@@ -28,7 +28,7 @@ proc count_cells {block} {
     if {[string match sg13g2_buf_* $name]} {
       incr buffers
     }
-    if {[$master isSequential]} {
+    if {[$master isSequential] && ![string match *gcp* $name]} {
       incr flops
     }
   }

@@ -7,6 +7,8 @@ set threads 8
 set rtl_files [concat rtl/zfb_pkg.sv rtl/zfb_part.sv [lsort [glob rtl/part_*.sv rtl/zfb_sram_*.sv]]]
 set black_boxes {}
 set clock_period_ps 8695
+
+# Hardened blocks, none below the partition
 set block_lefs {}
 foreach corner {slow fast typ} {
   set block_libs($corner) {}
@@ -25,6 +27,7 @@ set history_master RM_IHPSG13_2P_256x16_c2_bm_bist
 set turn_master RM_IHPSG13_2P_512x32_c2_bm_bist
 set input_pins {win_* bc_*}
 set output_pins {out_* bist_* test_mode scan_* rst_n}
+set macro_orientation [list $history_master R0 $turn_master MX]
 
 # Power grid
 set rail_width 0.44
@@ -37,9 +40,8 @@ set pin_strap_count 31
 set macro_strap_pitch 20.0
 
 # Scan
-set clock_ports {clk}
 set scan_chains {0 1 2 3}
 
 # Placement
+set clock_ports {clk}
 set place_density 0.60
-set macro_orientation [list $history_master R0 $turn_master MX]

@@ -52,9 +52,9 @@ set edge_rail_width 12.0
 set taps_per_rail 3
 
 # Scan
-set clock_ports {clk mclk tck}
 set scan_chains {16 17 18 19 20}
+set part_scan_record build/zfb_part/scan_chains.txt
 
 # Placement
+set clock_ports {clk mclk tck}
 set place_density 0.60
-set part_scan_record build/zfb_part/scan_chains.txt
