@@ -51,6 +51,11 @@ and 0.51 ns in ``func`` with them held. The worst paths, at the slow corner::
    scan_en -> u_fft.g_stage[4].g_last.u_stage.delay_re[1][41]$_DFF_P_/SCE                     0.08 (flow)
    u_fft.g_stage[2].g_inner.u_stage.g_eighth.first[7] -> ...g_eighth.rotated_re[17]$_DFF_P_/D 0.51 (func)
 
-Global routing of part-4 (a check outside the flow, all layers at 0.3 adjustment) left no overflow, at 19% of the Metal2 to Metal5 capacity. Hold is -0.56 ns before the clock tree, on the SRAM data inputs
-(``u_turn.u_sram.u_macro/A_DIN[26]`` -0.23 ns at the fast corner), which the
-clock-tree stage is to repair. Detailed routing, DRC and IR drop were not run.
+Global routing of part-4, a check outside the flow with 0.3 adjustment on
+every layer, left no overflow at 19% of the Metal2 to Metal5 capacity.
+
+Hold is -0.56 ns before the clock tree, on the corner turn's data inputs
+(``u_turn.u_sram.u_macro/A_DIN[26]``, whose hold time at the slow corner is
+0.91 ns, and -0.23 ns at the fast corner), as the plan's review expected. The
+clock-tree stage is to clock the macros early and repair the rest. Detailed
+routing, DRC and IR drop were not run.

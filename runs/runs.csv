@@ -4,4 +4,4 @@ part-2,zfb_part,place,-3.18,-261.63,-0.37,not run,not run,835125
 part-3,zfb_part,place,0.00,0.00,-0.57,not run,not run,839962
 part-4,zfb_part,place,0.00,0.00,-0.56,0 (global route check),not run,859960
 top-1,zfb_top,place,-0.19,-9.97,0.09,1792 (global route check),not run,7339059
-top-2,zfb_top,place,-0.02,-0.26,0.09,pending,not run,7339041
+top-2,zfb_top,place,-0.02,-0.26,0.09,0 (global route check),not run,7339041

@@ -41,16 +41,22 @@ the pin strip stays free.
      - TNS flow (ns)
      - worst slack func (ns)
      - hold (ns)
+     - global route overflow
    * - top-1
      - -0.19
      - -9.97
      - 0.67
      - 0.09
+     - 1,792
    * - top-2
      - -0.02
      - -0.26
      - 0.64
      - 0.09
+     - 0
+
+The global route of top-2 took 5 minutes in place of 22, at 58% of Metal3 and
+49% of all signal layers.
 
 In top-2 the worst ``func`` path runs from
 ``g_window[0].u_selector.lane_slot[1]`` to
