@@ -65,7 +65,9 @@
       "+test=resets",
       "+test=modes",
       "+test=bist",
-      "+test=errors"
+      "+test=errors",
+      "+test=framing",
+      "+test=windows"
     ],
     "instance": "dut.u_part0"
   },

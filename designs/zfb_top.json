@@ -87,7 +87,9 @@
       "+test=resets",
       "+test=modes",
       "+test=bist",
-      "+test=errors"
+      "+test=errors",
+      "+test=framing",
+      "+test=windows"
     ]
   },
   "spec": "doc/plan.rst",

@@ -179,6 +179,8 @@ module zfb_tb;
   bit invalid_request = 0;
   int invalid_slot = 3;
   bit sof_drop_request = 0;
+  bit checking_fault = 0;
+  int checking_slip = 0;
 
   function automatic logic [255:0] random_word();
     logic [255:0] word;
@@ -217,6 +219,13 @@ module zfb_tb;
       if (sof_drop_request && sof && !sob) begin
         sof = 0;
         sof_drop_request = 0;
+      end
+
+      // put a stray frame marker in slot 3 of frame 1 while the framer checks its first frames
+      if (checking_fault && framer_checking() && source_position % BLOCK_CYCLES == FRAME_CYCLES + 3) begin
+        sof = 1;
+        checking_fault = 0;
+        slip_request = checking_slip;
       end
       if (use_file && sob)
         loop_block = source_position / BLOCK_CYCLES;
@@ -298,6 +307,10 @@ module zfb_tb;
     block_loop[slot] = loop_block;
     block_whole[slot] = 0;
     block_number[slot] = last_block;
+  endfunction
+
+  function automatic bit framer_checking();
+    return framer == CHECKING;
   endfunction
 
   function automatic void end_frame();
@@ -951,6 +964,49 @@ module zfb_tb;
       fail($sformatf("reg_ack for address %03h fell %0d cycles after reg_req", address, waited));
   endtask
 
+  // Raise the request before mrst_n and hold it through the reset. The port must take it
+  // once mrst_n has been released and answer it exactly once.
+  task automatic request_over_register_reset(input bit write, input logic [11:0] address,
+                                             input logic [31:0] wdata, output logic [31:0] rdata);
+    int waited = 0;
+    rdata = '0;
+    @(negedge mclk);
+    while (reg_ack)
+      @(negedge mclk);
+    reg_write = write;
+    reg_addr = address;
+    reg_wdata = wdata;
+    @(negedge mclk);
+    reg_req = 1;
+    assert_register_reset(1);
+    repeat (16) begin
+      @(negedge mclk);
+      if (reg_ack)
+        fail($sformatf("reg_ack high for address %03h while mrst_n is low", address));
+    end
+    mrst_n = 1;
+    do begin
+      @(negedge mclk);
+      waited++;
+    end while (!reg_ack && waited < 64);
+    if (!reg_ack) begin
+      fail($sformatf("request for address %03h held through mrst_n was never answered", address));
+      reg_req = 0;
+      return;
+    end
+    rdata = reg_rdata;
+    reg_req = 0;
+    $display("%s: request for %03h held through mrst_n answered %0d mclk cycles after the release",
+             test_name, address, waited);
+    waited = 0;
+    do begin
+      @(negedge mclk);
+      waited++;
+    end while (reg_ack && waited < 8);
+    if (waited > 2)
+      fail($sformatf("reg_ack for address %03h fell %0d cycles after reg_req", address, waited));
+  endtask
+
   task automatic reg_read(input logic [11:0] address, output logic [31:0] value);
     reg_access(0, address, '0, value, answer_limit(address));
   endtask
@@ -1136,6 +1192,18 @@ module zfb_tb;
     tap_instruction(IR_MBIST_STATUS);
     tap_shift_dr(18, '0, value);
     status = value[17:0];
+  endtask
+
+  // Hold TMS low, so that only trst_n can bring back IDCODE.
+  task automatic tap_reset_check(input logic [3:0] instruction);
+    tap_instruction(instruction);
+    @(negedge tck);
+    trst_n = 0;
+    tms = 0;
+    repeat (2) @(negedge tck);
+    trst_n = 1;
+    tap_idle(4);
+    tap_read_idcode(0);
   endtask
 
   task automatic tap_bist_request(bit value);
@@ -1608,6 +1676,91 @@ module zfb_tb;
     tap_bist_status(status);
     if (status !== 18'h1_0000)
       fail($sformatf("MBIST_STATUS reads %05h at the end, the result must stay", status));
+
+    // trst_n during the first run cleared the request, so a single write of 1 is a rising edge
+    phase("second run after trst_n with a single write of 1, a request during it ignored");
+    tap_bist_request(1);
+    bist_polled_run(update_cycle, 1);
+
+    phase("a request left at 1 starts no run");
+    tap_bist_request(1);
+    wait_cycles(BLOCK_CYCLES);
+    tap_bist_status(status);
+    if (status !== 18'h1_0000)
+      fail($sformatf("MBIST_STATUS reads %05h after a second write of 1, expected no new run", status));
+    expect_read(ADDR_STATUS, 32'h10, 32'h3f);
+
+    phase("third run after writing 0 and then 1");
+    tap_bist_request(0);
+    tap_bist_request(1);
+    bist_polled_run(update_cycle, 0);
+
+    phase("trst_n leaves the result");
+    tap_reset_check(IR_MBIST_STATUS);
+    tap_bist_status(status);
+    if (status !== 18'h1_0000)
+      fail($sformatf("MBIST_STATUS reads %05h after trst_n, expected the last result", status));
+
+    phase("windows start again after the runs");
+    set_ctrl(4'h5);
+    wait_blocks(0, 1);
+    wait_blocks(2, 1);
+    set_ctrl(4'h0);
+    wait_all_off();
+  endtask
+
+  // Poll MBIST_STATUS until the run ends. With withdraw set, a request written 0 and then 1
+  // during the run must be ignored.
+  task automatic bist_polled_run(input longint requested, input bit withdraw);
+    logic [17:0] status;
+    logic [31:0] value;
+    int polls = 0;
+    longint ended = -1;
+
+    bist_requested(requested);
+    while (cycle < requested + 8 * BIST_MIN_CYCLES) begin
+      tap_bist_status(status);
+      if (!status[17]) begin
+        ended = cycle;
+        break;
+      end
+      polls++;
+      if (status[16] || status[15:0] !== '0)
+        fail($sformatf("MBIST_STATUS reads %05h while busy, expected done and every fail flag clear", status));
+      if (withdraw && polls == 4) begin
+        tap_bist_request(0);
+        tap_bist_request(1);
+      end
+
+      // every window is in its bist state, so all four running bits are set
+      if (polls % 8 == 0) begin
+        reg_read(ADDR_STATUS, value);
+        if (value[5] && value[5:0] !== 6'h3f)
+          fail($sformatf("STATUS reads %08h during BIST, expected busy, locked and every window running", value));
+      end
+    end
+    if (ended < 0) begin
+      fail("BIST did not end");
+      return;
+    end
+    if (polls == 0)
+      fail("BIST did not start: MBIST_STATUS never showed busy");
+    bist_finished(ended - 8 * SEEN_LATE, ended + SEEN_LATE);
+    $display("%s: BIST ended by cycle %0d, %0d cycles after the request, %0d polls while busy",
+             test_name, ended, ended - requested, polls);
+    if (ended - requested < BIST_MIN_CYCLES)
+      fail($sformatf("BIST ended after %0d cycles, March C- needs at least %0d", ended - requested, BIST_MIN_CYCLES));
+    if (status !== 18'h1_0000)
+      fail($sformatf("MBIST_STATUS reads %05h at the end of the run, expected done and no fail flag", status));
+
+    // a request that was ignored must not start a run later
+    wait_cycles(2 * BLOCK_CYCLES);
+    reg_read(ADDR_STATUS, value);
+    if (value[5])
+      fail("BIST busy again after the run, a request made during it was not ignored");
+    tap_bist_status(status);
+    if (status !== 18'h1_0000)
+      fail($sformatf("MBIST_STATUS reads %05h after the run, expected done and no fail flag", status));
   endtask
 
   task automatic wait_realign(int count);
@@ -1682,6 +1835,26 @@ module zfb_tb;
     frame_error_seen = 0;
     check_counters();
 
+    // The port is left idle with the clear still on reg_addr and reg_write, which must not
+    // repeat it, so the error frames that follow are counted.
+    phase("error frames after a counter clear while the port idles");
+    reg_write_word(ADDR_FRAME_ERRORS, 32'h0);
+    frame_errors_model = 0;
+    wait_frame(6);
+    invalid_request = 1;
+    wait_frame(9);
+    invalid_request = 1;
+    wait_frame(12);
+    if (frame_errors_model != 2)
+      fail($sformatf("bench counted %0d error frames, expected 2", frame_errors_model));
+    expect_read(ADDR_FRAME_ERRORS, 2);
+    reg_write_word(ADDR_CSTATUS, 32'h2);
+    frame_error_seen = 0;
+    wait_frame(20);
+    invalid_request = 1;
+    wait_frame(23);
+    check_counters();
+
     phase("slip the markers by three cycles while four windows run");
     wait_frame(12);
     slip_request = 3;
@@ -1726,6 +1899,144 @@ module zfb_tb;
     check_counters();
   endtask
 
+  task automatic wait_checking_fault();
+    longint limit = cycle + 3 * BLOCK_CYCLES;
+    while (checking_fault && cycle < limit)
+      @(negedge clk);
+    if (checking_fault)
+      fail("bench timing: the stray marker never met a checking framer");
+  endtask
+
+  task automatic test_framing();
+    power_on();
+
+    phase("rst_n, window 0 enabled while hunting, a stray marker in the first checked frame");
+    wait_frame(10);
+    checking_fault = 1;
+    checking_slip = 0;
+    pulse_core_reset(16);
+    set_ctrl(4'h1);
+    wait_checking_fault();
+    wait_cycles(100);
+    if (framer != HUNTING)
+      fail("bench framer did not return to hunting after the stray marker");
+    expect_read(ADDR_STATUS, 32'h0, 32'h1f);
+    wait_lock();
+    wait_blocks(0, 2);
+    expect_read(ADDR_STATUS, status_model());
+
+    phase("load a random set and run windows 1 and 2");
+    set_ctrl(4'h0);
+    wait_all_off();
+    load_random_set();
+    for (int w = 0; w < 4; w++)
+      set_start(w, $urandom_range(0, 127));
+    set_ctrl(4'h6);
+    wait_blocks(1, 1);
+    wait_blocks(2, 1);
+
+    phase("realign with window 0 off, a stray marker while checking, then a 5-cycle slip");
+    wait_frame(12);
+    checking_fault = 1;
+    checking_slip = 5;
+    slip_request = 3;
+    wait_realign(1);
+    wait_checking_fault();
+    wait_cycles(100);
+
+    // windows 1 and 2 wait in starting for the lock, window 0 stays off
+    expect_read(ADDR_STATUS, 32'h6, 32'h1f);
+    wait_lock();
+    wait_blocks(1, 2);
+    wait_blocks(2, 2);
+    expect_read(ADDR_STATUS, status_model());
+    check_counters();
+
+    phase("realign while windows 0 and 1 drain");
+    set_ctrl(4'h7);
+    wait_blocks(0, 1);
+    wait_boundary(100);
+    set_ctrl(4'h4);
+    wait_boundary(64);
+    slip_request = 5;
+    wait_realign(2);
+    wait_blocks(2, 2);
+    for (int w = 0; w < 2; w++)
+      if (mode[w] != OFF)
+        fail($sformatf("window %0d was not stopped by the realignment", w));
+    if (truncated[0] == 0 || truncated[1] == 0)
+      fail("bench timing: the realignment did not meet the drains of windows 0 and 1");
+    expect_read(ADDR_STATUS, status_model());
+    check_counters();
+
+    phase("realign with windows 0 and 1 off and 2 running");
+    wait_frame(12);
+    slip_request = 2;
+    wait_realign(3);
+    wait_blocks(2, 2);
+    expect_read(ADDR_STATUS, status_model());
+    check_counters();
+    set_ctrl(4'h0);
+    wait_all_off();
+  endtask
+
+  // each window alone from all off through starting, running and draining
+  task automatic test_windows();
+    int index;
+    logic [15:0] word;
+
+    power_on();
+    phase("load a random set");
+    load_random_set();
+
+    for (int w = 0; w < 4; w++) begin
+      phase($sformatf("window %0d alone: starting", w));
+      set_start(w, $urandom_range(0, 127));
+      wait_boundary(20);
+      set_ctrl(4'(1 << w));
+      wait_cycles(16);
+      expect_read(ADDR_STATUS, status_model());
+      index = 33 * w + 7;
+      write_coef(index, ~coef_model[index], 0);
+      expect_read(ADDR_CSTATUS, 1, 1);
+      reg_write_word(ADDR_CSTATUS, 1);
+      expect_read(ADDR_COEF + index, {16'b0, coef_model[index]});
+      if (run_blocks[w] != 0)
+        fail($sformatf("bench timing: window %0d sent a block before its starting checks ended", w));
+
+      phase($sformatf("window %0d alone: running", w));
+      wait_blocks(w, 1);
+      write_gain(5 * w + 2, ~gain_model[5 * w + 2], 0);
+      expect_read(ADDR_CSTATUS, 1, 1);
+      reg_write_word(ADDR_CSTATUS, 1);
+      expect_read(ADDR_STATUS, status_model());
+
+      phase($sformatf("window %0d alone: draining", w));
+      wait_boundary(100);
+      set_ctrl(4'h0);
+      wait_boundary(20);
+      if (mode[w] != DRAINING)
+        fail($sformatf("bench timing: window %0d is not draining", w));
+      expect_read(ADDR_STATUS, status_model());
+      write_coef(index + 1, ~coef_model[index + 1], 0);
+      expect_read(ADDR_CSTATUS, 1, 1);
+      reg_write_word(ADDR_CSTATUS, 1);
+      if (mode[w] != DRAINING)
+        fail($sformatf("bench timing: the drain of window %0d ended before the refused write", w));
+
+      // write as soon as the last bin has left, the window must be off by then
+      phase($sformatf("window %0d alone: off", w));
+      while (mode[w] == DRAINING)
+        @(negedge clk);
+      word = ~coef_model[index];
+      write_coef(index, word, 1);
+      expect_read(ADDR_CSTATUS, 0, 1);
+      expect_read(ADDR_COEF + index, {16'b0, word});
+      expect_read(ADDR_STATUS, 32'h10);
+    end
+    check_counters();
+  endtask
+
   task automatic test_resets();
     logic [31:0] value;
     bit access_done;
@@ -1751,6 +2062,8 @@ module zfb_tb;
     pulse_tap_reset(2);
     tap_logic_reset();
     tap_read_idcode(0);
+    tap_reset_check(IR_BYPASS);
+    tap_reset_check(IR_MBIST_START);
     wait_blocks(0, 1);
 
     phase("mrst_n alone for 16 mclk cycles in traffic, CTRL read in the first cycle after");
@@ -1851,6 +2164,55 @@ module zfb_tb;
     coef_model[3] = 16'h1234;
     expect_read(ADDR_COEF + 3, 32'h1234);
 
+    phase("clk register accesses issued around the release of rst_n");
+    for (int delay = 0; delay < 12; delay++) begin
+      index = 9 * delay + 6;
+      new_word = 16'($urandom) | 16'h8;
+      assert_core_reset();
+      wait_cycles(16);
+      access_done = 0;
+      fork
+        begin
+          if (delay % 2 == 0)
+            reg_access(1, ADDR_COEF + index, {16'b0, new_word}, value, 0);
+          else
+            reg_access(0, ADDR_GAIN + delay, 0, value, 0);
+          access_done = 1;
+        end
+      join_none
+      wait (reg_req);
+      repeat (delay / 2) @(negedge clk);
+      release_core_reset();
+      wait (access_done);
+      if (delay % 2 == 0) begin
+        coef_model[index] = new_word;
+        expect_read(ADDR_COEF + index, {16'b0, new_word});
+        expect_read(ADDR_GAIN + delay, 0);
+        expect_read(ADDR_COEF + index, {16'b0, new_word});
+      end else if (value !== 0) begin
+        fail($sformatf("GAIN word %0d reads %08h in a read that met the release of rst_n", delay, value));
+      end
+    end
+    wait_lock();
+
+    phase("requests held high through mrst_n");
+    request_over_register_reset(1, ADDR_COEF + 77, 32'h0000_3c5a, value);
+    coef_model[77] = 16'h3c5a;
+    expect_read(ADDR_COEF + 77, 32'h3c5a);
+    request_over_register_reset(0, ADDR_COEF + 77, 0, value);
+    if (value !== 32'h3c5a)
+      fail($sformatf("COEF word 77 read held through mrst_n returned %08h", value));
+    request_over_register_reset(0, ADDR_ID, 0, value);
+    if (value !== ID_VALUE)
+      fail($sformatf("ID read held through mrst_n returned %08h", value));
+    request_over_register_reset(1, ADDR_START + 2, 32'd45, value);
+    start_reg[2] = 45;
+    expect_read(ADDR_START + 2, 45);
+    request_over_register_reset(0, ADDR_GAIN + 9, 0, value);
+    if (value !== {16'b0, gain_model[9]})
+      fail($sformatf("GAIN word 9 read held through mrst_n returned %08h", value));
+    check_table();
+
     phase("mrst_n in each mclk cycle of a COEF write");
     took_new = 0;
     wait_lock();
@@ -1944,6 +2306,8 @@ module zfb_tb;
       "modes": test_modes();
       "bist": test_bist();
       "errors": test_errors();
+      "framing": test_framing();
+      "windows": test_windows();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
