@@ -15,7 +15,8 @@ ABSTRACT := $(PART)/abstract
 ABSTRACT_VIEWS := $(ABSTRACT)/zfb_part.lef $(ABSTRACT)/zfb_part_slow.lib $(ABSTRACT)/zfb_part_fast.lib $(ABSTRACT)/zfb_part_typ.lib
 
 .PHONY: all synth-part scan-part floorplan-part pdn-part gpl-part place-part abstract-part \
-        synth-top scan-top floorplan-top pdn-top gpl-top place-top taps-count early-part early-top clean
+        synth-top scan-top floorplan-top pdn-top gpl-top place-top taps-count early-part early-top \
+        check-floorplan ci clean
 
 all: place-part place-top
 
@@ -43,6 +44,9 @@ abstract-part: place-part
 	@for corner in slow fast typ; do \
 	  $(STAGE) zfb_part abstract_$$corner $(ABSTRACT)/zfb_part_$$corner.lib -- flow/abstract.tcl $(SESSION) flow/config/zfb_part.tcl constraints/zfb_part.sdc $(PART)/3_place.odb -- env CORNER=$$corner $(OPENROAD) flow/abstract.tcl || exit 1; \
 	done
+
+# Partition back end
+include flow/back_end.mk
 
 # Top
 synth-top:
@@ -81,6 +85,15 @@ early-part: gpl-part
 
 early-top: synth-top
 	signoff run signoff/zfb_top.toml --early $(TOP)/1_synth.v
+
+# Floorplan and scan targets of the placed partition
+# The check reads the legalized placement, because tie cells and port buffers
+# added after global placement stand next to the macro pins until then.
+check-floorplan: place-part
+	DATABASE=$(PART)/3_place.odb CHAINS=$(PART)/scan_chains.txt $(OPENROAD) flow/check_floorplan.tcl
+
+ci:
+	bash tests/ci.sh
 
 clean:
 	rm -rf $(PART) $(TOP)

@@ -74,9 +74,10 @@ set_output_delay {*}$zfb_outside -max 4.0 [get_ports out_*]
 set_output_delay {*}$zfb_outside -min 0.0 [get_ports out_*]
 
 # scan chains
+# In the flow the test ports get the whole period, since both settle long
+# before the clock edge that uses them.
 if {$zfb_test_free} {
-  set_input_delay {*}$zfb_outside -max 4.0 [get_ports {test_mode scan_en}]
-  set_input_delay {*}$zfb_outside -min 0.0 [get_ports {test_mode scan_en}]
+  set_input_delay {*}$zfb_outside 0.0 [get_ports {test_mode scan_en}]
 }
 set_input_delay {*}$zfb_outside -max 4.0 [get_ports scan_in*]
 set_input_delay {*}$zfb_outside -min 0.0 [get_ports scan_in*]

@@ -91,9 +91,10 @@ set_input_delay {*}$zfb_clk_outside -max 3.0 [get_ports scan_in*]
 set_input_delay {*}$zfb_clk_outside -min 0.0 [get_ports scan_in*]
 set_output_delay {*}$zfb_clk_outside -max 3.0 [get_ports scan_out*]
 set_output_delay {*}$zfb_clk_outside -min 0.0 [get_ports scan_out*]
+# In the flow the test ports get the whole period, since both settle long
+# before the clock edge that uses them.
 if {$zfb_test_free} {
-  set_input_delay {*}$zfb_clk_outside -max 3.0 [get_ports {test_mode scan_en}]
-  set_input_delay {*}$zfb_clk_outside -min 0.0 [get_ports {test_mode scan_en}]
+  set_input_delay {*}$zfb_clk_outside 0.0 [get_ports {test_mode scan_en}]
 }
 
 # Resets

@@ -8,6 +8,7 @@ set_dont_use $dont_use
 set block [ord::get_db_block]
 
 # Place globally, routability and timing driven
+set_routing_layers -signal $min_routing_layer-$max_routing_layer
 global_placement -routability_driven -timing_driven -density $place_density
 
 # Stitch the scan chains by placement

@@ -42,6 +42,8 @@ set macro_strap_pitch 20.0
 # Scan
 set scan_chains {0 1 2 3}
 
-# Placement
+# Placement and routing
+set min_routing_layer Metal2
+set max_routing_layer Metal5
 set clock_ports {clk}
 set place_density 0.60

@@ -55,6 +55,8 @@ set taps_per_rail 3
 set scan_chains {16 17 18 19 20}
 set part_scan_record build/zfb_part/scan_chains.txt
 
-# Placement
+# Placement and routing
+set min_routing_layer Metal2
+set max_routing_layer Metal5
 set clock_ports {clk mclk tck}
 set place_density 0.60
