@@ -26,22 +26,25 @@ step() {
 # require the tools that the flow and sign-off use
 step tools bash -c 'for tool in yosys openroad verilator iverilog signoff python3; do command -v $tool >/dev/null || { echo "missing tool: $tool"; exit 1; }; done'
 
-# hold the model to its own checks
+# hold the model to its own checks, and the generated cases to the model
 step model python3 model/test_model.py
+step cases python3 tests/cases/gen_cases.py --check
 
-# check the locked limits, design and bench at both levels
-step signoff-part signoff run signoff/zfb_part.toml --only lock,design,bench,mutants --out build/ci/signoff_part
-step signoff-top signoff run signoff/zfb_top.toml --only lock,design,bench,mutants --out build/ci/signoff_top
+# check the locked limits, design, bench and mutants at both levels
+step signoff-part signoff run signoff/zfb_part.toml --only lock,design,bench,mutants -j 8 --out build/ci/signoff_part
+step signoff-top signoff run signoff/zfb_top.toml --only lock,design,bench,mutants -j 8 --out build/ci/signoff_top
 
-# take the partition through global placement
-step gpl-part make gpl-part
+# take the partition through placement and write its abstract, then synthesize the top
+step flow-part make gpl-part place-part abstract-part
+step synth-top make synth-top
 
 # judge constraints on the placed partition and the synthesized top
-step early-part signoff run signoff/zfb_part.toml --early build/zfb_part/3_gpl.odb --out build/ci/early_part
-step early-top signoff run signoff/zfb_top.toml --early build/zfb_top/1_synth.v --out build/ci/early_top
+step early-part signoff run signoff/zfb_part.toml --early build/zfb_part/3_gpl.odb -j 8 --out build/ci/early_part
+step early-top signoff run signoff/zfb_top.toml --early build/zfb_top/1_synth.v -j 8 --out build/ci/early_top
 
-# hold the placed partition to the floorplan and scan targets
+# hold the placed partition to the floorplan and scan targets, and show the check failing on a damaged copy
 step floorplan make check-floorplan
+step floorplan-fault tests/check_floorplan_fault.sh
 
 echo "ci: failed steps: ${failures[*]:-none}"
 echo "$passed passed, $failed failed"
