@@ -49,6 +49,12 @@ command changes, not their dates. ``flow/stage.sh`` keeps a hash of them in
    * - ``early-part``, ``early-top``
      - ``signoff run --early`` on the placed partition or the top netlist
      -
+   * - ``check-floorplan``
+     - floorplan and scan targets of the legalized partition
+     -
+   * - ``ci``
+     - the integration steps in ``tests/ci.sh``
+     -
 
 OpenROAD runs with 8 threads for the partition and 4 for the top. Yosys runs
 with ``TMPDIR=/tmp`` for ABC.
@@ -110,7 +116,8 @@ Floorplan
 ~~~~~~~~~
 
 Both levels use tracks at 0.48 um in x and 0.42 um in y on Metal1 to Metal5,
-on the cells' grid. Signals stay on Metal1 to Metal5.
+on the cells' grid. Signals stay on Metal1 to Metal5, and placement estimates
+routing on Metal2 to Metal5.
 
 Partition:
 
@@ -186,6 +193,11 @@ since ``write_timing_model`` would count it into every arc. They come from the
 placed partition with ideal clocks, so the top's timing against them is an
 estimate until the partition has a clock tree.
 
+``write_abstract_lef -bloat_occupied_layers`` starts every obstruction at the
+die edge, over the pins, and the top's global router then found no track into
+them (1,792 overflows in ``runs/top-1.rst``). The stage moves the obstructions
+up to the core edge, 3.78 um in, so the pin strip stays free.
+
 Constraints
 -----------
 
@@ -195,7 +207,9 @@ sign-off, from ``SIGNOFF_MODE``, and default to ``func``. They can be read again
 after clock-tree synthesis, with ``clock_tree_built`` set, and then measure port
 budgets against the registers' mean clock arrival. The flow sets
 ``test_ports_free`` so that ``test_mode`` and ``scan_en`` are not held by case
-analysis. Repair skips constant nets, and the shift paths need repair too.
+analysis. Repair skips constant nets, and the shift paths need repair too. The
+flow then gives both ports the whole period, since they settle long before the
+clock edge that uses them.
 
 .. list-table::
    :header-rows: 1
@@ -320,8 +334,8 @@ What was run
 
 Every stage above has run at both levels, and ``make taps-count`` has written
 ``runs/taps.csv``. ``runs/runs.csv`` has the figures of each run and
-``runs/*.rst`` the runs that decided something. The stage times of the latest
-runs, on 8 threads for the partition and 4 for the top, were:
+``runs/*.rst`` the runs that decided something. The stage times of the runs,
+on 8 threads for the partition and 4 for the top, were:
 
 .. list-table::
    :header-rows: 1
@@ -331,26 +345,27 @@ runs, on 8 threads for the partition and 4 for the top, were:
      - top (s)
    * - synthesis
      - 30
-     - 15
+     - 15 to 24
    * - scan
      - 2
-     - 2
+     - 2 to 3
    * - floorplan
      - 1
      - 1
    * - power grid
-     - 6
-     - 6
+     - 6 to 7
+     - 5 to 7
    * - global placement
-     - 69
-     - 195
+     - 67 to 98
+     - 193 to 301
    * - placement
-     - 40
-     - 40
+     - 40 to 54
+     - 40 to 49
    * - abstract, each corner
-     - 4
+     - 3 to 5
      -
 
-Global routing was run once outside the flow to judge congestion.
-Clock-tree synthesis, detailed routing, IR drop and the sign-off decks have not
-been run.
+Global routing was run outside the flow to judge congestion. The partition's
+stages after placement are in ``flow/back_end.mk`` and not covered here. The
+top has not been taken past placement, and IR drop has not been analysed at
+either level.

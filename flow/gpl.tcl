@@ -34,7 +34,7 @@ foreach bterm [$block getBTerms] {
   insert_buffer -buffer_cell $port_driver -net [get_nets [$net getName]] -buffer_name "input_[$bterm getName]"
 }
 
-# Give every flop without a reset its own tie cell
+# Give every constant input its own tie cell
 repair_tie_fanout -separation 1.0 sg13g2_tiehi/L_HI
 repair_tie_fanout -separation 1.0 sg13g2_tielo/L_LO
 

@@ -5,3 +5,5 @@ part-3,zfb_part,place,0.00,0.00,-0.57,not run,not run,839962
 part-4,zfb_part,place,0.00,0.00,-0.56,0 (global route check),not run,859960
 top-1,zfb_top,place,-0.19,-9.97,0.09,1792 (global route check),not run,7339059
 top-2,zfb_top,place,-0.02,-0.26,0.09,0 (global route check),not run,7339041
+part-5,zfb_part,place,0.00,0.00,-0.55,0 (global route check),not run,860075
+top-3,zfb_top,place,0.00,0.00,0.09,12 (global route check),not run,7341277

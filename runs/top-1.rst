@@ -54,13 +54,23 @@ the pin strip stays free.
      - 0.64
      - 0.09
      - 0
+   * - top-3
+     - 0.00
+     - 0.00
+     - 0.58
+     - 0.09
+     - 12
 
 The global route of top-2 took 5 minutes in place of 22, at 58% of Metal3 and
-49% of all signal layers.
+49% of all signal layers. top-3 is the same flow on part-5's views, with the
+test ports' whole-period budget and placement on Metal2 to Metal5. Its global
+route left 12 overflows (10 on Metal5, 2 on Metal3), all in the spine at
+x = 2131 to 2153 um, between the east partitions' output pins.
 
-In top-2 the worst ``func`` path runs from
+In top-2 and top-3 the worst ``func`` path runs from
 ``g_window[0].u_selector.lane_slot[1]`` to
-``g_window[3].u_selector.win_data[14]`` (0.64 ns). Synthesis merged the equal
+``g_window[3].u_selector.win_data[14]`` (0.64 ns) and ``win_data[2]``
+(0.58 ns). Synthesis merged the equal
 slot registers of the four selectors, so one register in the north-west serves
 the south-east selector. The flow-mode misses are the reset bypass
 (``u_core_reset.released`` to ``g_window[2].u_selector.win_data[3]``, recovery,
