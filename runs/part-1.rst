@@ -51,3 +51,23 @@ Fix
 
 Synthesis maps every ``$lcu`` to a Kogge-Stone adder, for 5% more area. The
 buffer trees are handled in part-2.
+
+Outline
+-------
+
+This run's scan stage gave the figures that set the partition outline:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - cells after scan, without the mapper's buffers
+     - 471,664 um2 (30,017 cells, 2,998 flops)
+   * - macros
+     - 323,212 um2
+   * - outline at 53% with 20% added to the cells
+     - core 1587.84 x 1058.40 um, die 1597.44 x 1065.96 um
+
+The later RTL of part-5 gives 491,730 um2 after scan, and placement reaches
+51% utilization before the clock tree and hold repair.
