@@ -55,14 +55,27 @@ tops = layout.top_cells()
 if len(tops) != 1 or tops[0].name != design:
     sys.exit(f"gds: expected one top cell {design}, found {[cell.name for cell in tops]}")
 top = tops[0]
+
+# Count the routing, the router's vias being cells of their own
+routing_cells = [top] + [cell for cell in layout.each_cell() if cell.name.startswith("VIA_")]
 counts = {}
 for index in layout.layer_indexes():
     info = layout.get_info(index)
-    shapes = top.shapes(index).size()
+    shapes = sum(cell.shapes(index).size() for cell in routing_cells)
     counts[(info.layer, info.datatype)] = counts.get((info.layer, info.datatype), 0) + shapes
-for name, layer in (("Via1", 19), ("Via2", 29), ("Via3", 49), ("Via4", 66), ("Metal2", 10), ("Metal3", 30)):
+vias = {cell.name: 0 for cell in routing_cells[1:]}
+for instance in top.each_inst():
+    name = instance.cell.name
+    if name in vias:
+        vias[name] += 1
+for name, layer in (("Via1", 19), ("Via2", 29), ("Via3", 49), ("Via4", 66)):
+    placed = sum(count for cell, count in vias.items() if cell.lower().startswith(f"via_{name.lower()}"))
+    if counts.get((layer, 0), 0) == 0 or placed == 0:
+        sys.exit(f"gds: no {name} in the routing")
+    print(f"gds: {name} {placed} vias placed")
+for name, layer in (("Metal2", 10), ("Metal3", 30)):
     if counts.get((layer, 0), 0) == 0:
-        sys.exit(f"gds: no {name} shapes in the top cell")
+        sys.exit(f"gds: no {name} wires in the top cell")
     print(f"gds: {name} {counts[(layer, 0)]} shapes")
 labels = sum(count for (layer, datatype), count in counts.items() if datatype == 25)
 print(f"gds: {labels} pin labels")
@@ -70,13 +83,18 @@ if labels == 0:
     sys.exit("gds: no pin labels")
 
 # Every placed cell must come from the kit's layouts
-allowed_empty = re.compile(r"RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)")
+# The memories ship a few empty bit-cell wrappers, also as renamed copies.
+allowed_empty = re.compile(r"RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)(\$\d+)?")
 empty = [cell.name for cell in layout.each_cell() if cell.is_empty() and not allowed_empty.fullmatch(cell.name)]
 if empty:
     sys.exit(f"gds: {len(empty)} cells without layout, such as {' '.join(empty[:5])}")
-obstructions = [key for key in counts if key[1] == 4 and key[0] != 189]
-if obstructions:
-    sys.exit(f"gds: LEF obstructions on {obstructions}, the cell layouts were not used")
+
+# Drop the DEF's routing blockages, which are no layout
+for index in layout.layer_indexes():
+    info = layout.get_info(index)
+    if info.datatype == 4 and top.shapes(index).size() > 0:
+        print(f"gds: removing {top.shapes(index).size()} blockage shapes on {info.layer}/{info.datatype}")
+        top.shapes(index).clear()
 
 layout.write(gds_file)
 print(f"gds: wrote {gds_file}, {layout.cells()} cells")
