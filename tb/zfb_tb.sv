@@ -1007,6 +1007,65 @@ module zfb_tb;
       fail($sformatf("reg_ack for address %03h fell %0d cycles after reg_req", address, waited));
   endtask
 
+  // Put the next access on the port while reg_ack is still high, and raise its request in the
+  // first cycle in which reg_ack is low. Every window must be off, so that COEF writes take effect.
+  task automatic reg_back_to_back(input int count);
+    bit write;
+    logic [11:0] address;
+    logic [15:0] word;
+    logic [31:0] value;
+    int waited;
+
+    @(negedge mclk);
+    while (reg_ack)
+      @(negedge mclk);
+    for (int i = 0; i < count; i++) begin
+      write = i % 3 == 0;
+      address = i % 3 == 2 ? ADDR_GAIN + 12'(i % KEPT_BINS) : ADDR_COEF + 12'((7 * (i / 3)) % COEF_WORDS);
+      word = 16'($urandom);
+      if (i == 0) begin
+        reg_write = write;
+        reg_addr = address;
+        reg_wdata = {16'b0, word};
+        @(negedge mclk);
+      end
+      reg_req = 1;
+      waited = 0;
+      do begin
+        @(negedge mclk);
+        waited++;
+      end while (!reg_ack && waited < 40);
+      if (!reg_ack) begin
+        fail($sformatf("no reg_ack for address %03h in a back-to-back sequence", address));
+        reg_req = 0;
+        return;
+      end
+      value = reg_rdata;
+      reg_req = 0;
+      if (reg_write) begin
+        coef_model[reg_addr - ADDR_COEF] = reg_wdata[15:0];
+      end else begin
+        logic [15:0] want = reg_addr >= ADDR_GAIN ? gain_model[reg_addr - ADDR_GAIN] : coef_model[reg_addr - ADDR_COEF];
+        if (value !== {16'b0, want})
+          fail($sformatf("back-to-back read of %03h returned %08h, expected %04h", reg_addr, value, want));
+      end
+      if (i + 1 < count) begin
+        write = (i + 1) % 3 == 0;
+        reg_write = write;
+        reg_addr = (i + 1) % 3 == 2 ? ADDR_GAIN + 12'((i + 1) % KEPT_BINS)
+                                    : ADDR_COEF + 12'((7 * ((i + 1) / 3)) % COEF_WORDS);
+        reg_wdata = {16'b0, word ^ 16'h5a5a};
+      end
+      waited = 0;
+      do begin
+        @(negedge mclk);
+        waited++;
+      end while (reg_ack && waited < 8);
+      if (waited > 2)
+        fail($sformatf("reg_ack fell %0d cycles after reg_req in a back-to-back sequence", waited));
+    end
+  endtask
+
   task automatic reg_read(input logic [11:0] address, output logic [31:0] value);
     reg_access(0, address, '0, value, answer_limit(address));
   endtask
@@ -1438,6 +1497,10 @@ module zfb_tb;
     reg_write_word(ADDR_COEF + 5, {16'hffff, coef_model[5]});
     reg_write_word(ADDR_GAIN + 23, {16'hffff, gain_model[23]});
     expect_read(ADDR_CSTATUS, 0);
+
+    phase("back-to-back COEF and GAIN accesses");
+    reg_back_to_back(48);
+    check_table();
 
     phase("unmapped addresses read zero and ignore writes");
     foreach (unmapped[i]) begin
