@@ -108,9 +108,9 @@ of another clock go in the middle of a chain, so every chain starts and ends on
 a ``clk`` flop.
 
 The partition has four chains (``scan_in[3:0]``). The top stitches its own flops
-into ``scan_in[20:16]``, and ``scan_in[15:0]`` reach the partitions through the
+into ``scan_in[22:16]``, and ``scan_in[15:0]`` reach the partitions through the
 RTL. ``scan_chains.txt`` lists the lengths, and the top's stage prints the
-spread of all 21 chains against their mean.
+spread of all 23 chains against their mean.
 
 Floorplan
 ~~~~~~~~~

@@ -88,7 +88,7 @@ Ports
      -
      - south
      - scan test; both low in normal operation
-   * - ``scan_in[20:0]``, ``scan_out[20:0]``
+   * - ``scan_in[22:0]``, ``scan_out[22:0]``
      - in, out
      - all
      - south

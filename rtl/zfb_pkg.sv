@@ -34,7 +34,7 @@ package zfb_pkg;
 
   // scan chains: four per partition, the rest in the top
   localparam int PART_CHAINS = 4;
-  localparam int TOP_CHAINS = 5;
+  localparam int TOP_CHAINS = 7;
   localparam int SCAN_CHAINS = WINDOWS * PART_CHAINS + TOP_CHAINS;
 
 endpackage

@@ -52,7 +52,7 @@ set edge_rail_width 12.0
 set taps_per_rail 3
 
 # Scan
-set scan_chains {16 17 18 19 20}
+set scan_chains {16 17 18 19 20 21 22}
 set part_scan_record build/zfb_part/scan_chains.txt
 
 # Placement and routing
