@@ -7,3 +7,6 @@ top-1,zfb_top,place,-0.19,-9.97,0.09,1792 (global route check),not run,7339059
 top-2,zfb_top,place,-0.02,-0.26,0.09,0 (global route check),not run,7339041
 part-5,zfb_part,place,0.00,0.00,-0.55,0 (global route check),not run,860075
 top-3,zfb_top,place,0.00,0.00,0.09,12 (global route check),not run,7341277
+part-5,zfb_part,cts,-0.04,-0.12,0.02,not run,not run,888521
+part-5,zfb_part,grt,0.01,0.00,0.04,0,not run,888860
+part-5,zfb_part,final,0.20,0.00,0.03,0,0,888860
