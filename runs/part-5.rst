@@ -37,14 +37,14 @@ The global route stage now repairs setup and hold on the routed wires inside
 an incremental route. Two cells were sized up and 7 buffers added, with no
 overflow before or after.
 
-=========  =========  ========  =========  ========
-Stage      Setup WNS  Setup TNS Hold WNS   Overflow
-=========  =========  ========  =========  ========
-cts        -0.042     -0.123    +0.020     not run
-grt before -0.248     -1.683    +0.015     0
-grt after  +0.009     0.000     +0.040     0
-final      +0.203     0.000     +0.028     0
-=========  =========  ========  =========  ========
+==========  =========  =========  ========  ========
+Stage       Setup WNS  Setup TNS  Hold WNS  Overflow
+==========  =========  =========  ========  ========
+cts         -0.042     -0.123     +0.020    not run
+grt before  -0.248     -1.683     +0.015    0
+grt after   +0.009     0.000      +0.040    0
+final       +0.203     0.000      +0.028    0
+==========  =========  =========  ========  ========
 
 Slack is at the slow corner for setup and the worse corner for hold. Final
 timing is after extraction with the kit's RC rules. Detailed routing took
@@ -53,7 +53,12 @@ timing is after extraction with the kit's RC rules. Detailed routing took
 Sign-off
 --------
 
-Setup and hold pass in every mode and corner. These checks failed:
+Setup and hold pass in every mode and corner. Sign-off reads a setup slack of
++0.699 ns and a hold slack of +0.014 ns, and 40.0 mW of power::
+
+   SIGNOFF FAIL zfb_part (not signed off): 17 passed; failed: rtl, antenna, electrical
+
+These checks failed:
 
 * ``antenna``: 5 nets into the memories' ``A_BIST_ADDR`` pins on Metal3,
   ratio up to 411 against 200. Diodes were added after global route only.
