@@ -65,13 +65,17 @@ described in ``tb/README.rst``.
      - The plan's core gave 57 to 59% utilization after scan, tree and repair.
      - medium
      - Outline set from the scan-inserted synthesis plus 20%, at 53%.
-     - Floorplan check in CI on the placed partition.
+     - ``make check-floorplan`` in CI on the placed partition (utilization,
+       aspect, keep-outs, pins, chains); run part-5 reaches 53% after
+       routing.
    * - DR-7
      - SRAM input hold at slow (0.85 to 1.03 ns) against 0.3 ns flop
        clock-to-output needed hundreds of delay cells.
      - medium
      - Macros clocked about 0.6 ns early from the partition's tree.
-     - Sign-off hold at slow and fast after the clock tree (not yet run).
+     - Run part-5: the memories are clocked 0.61 to 0.72 ns ahead of their
+       flops at slow, 51 hold buffers, sign-off hold slack +0.014 ns in every
+       mode and corner of the routed partition.
    * - R1
      - ``cin_sof`` marks only the frame, so after one block realigns, two
        channelizers on one chip could filter on block boundaries a frame
@@ -80,7 +84,8 @@ described in ``tb/README.rst``.
      - Input ``cin_sob`` marks frame 0 of every block, shared by every
        channelizer on the chip; the framer aligns to it and checks it in every
        frame.
-     - ``errors``: block boundaries after a realignment fall on ``cin_sob``.
+     - ``errors`` and ``framing``: block boundaries after a realignment fall
+       on ``cin_sob``.
    * - R2
      - ``rst_n`` alone cleared the stores but the surviving enable restarted
        the window, which sent zero bins while coefficient writes were refused.
