@@ -40,9 +40,16 @@ place-part: gpl-part
 	@$(STAGE) zfb_part place $(PART)/3_place.odb -- flow/place.tcl $(SESSION) flow/config/zfb_part.tcl constraints/zfb_part.sdc $(PART)/3_gpl.odb -- $(OPENROAD) flow/place.tcl
 
 # Write each timing view in a session of its own, so no corner's arcs leak into another.
-abstract-part: place-part
+# The views come from the routed partition, or from the placed one with
+# ABSTRACT_FROM=3_place when the top only needs to start.
+ABSTRACT_FROM ?= 6_final
+ABSTRACT_INPUTS_6_final := $(PART)/6_final.odb $(PART)/6_final.spef
+ABSTRACT_INPUTS_3_place := $(PART)/3_place.odb
+ABSTRACT_STAGE_6_final := final-part
+ABSTRACT_STAGE_3_place := place-part
+abstract-part: $(ABSTRACT_STAGE_$(ABSTRACT_FROM))
 	@for corner in slow fast typ; do \
-	  $(STAGE) zfb_part abstract_$$corner $(ABSTRACT)/zfb_part_$$corner.lib -- flow/abstract.tcl $(SESSION) flow/config/zfb_part.tcl constraints/zfb_part.sdc $(PART)/3_place.odb -- env CORNER=$$corner $(OPENROAD) flow/abstract.tcl || exit 1; \
+	  $(STAGE) zfb_part abstract_$$corner $(ABSTRACT)/zfb_part_$$corner.lib -- flow/abstract.tcl $(SESSION) flow/config/zfb_part.tcl constraints/zfb_part.sdc $(ABSTRACT_INPUTS_$(ABSTRACT_FROM)) -- env CORNER=$$corner ABSTRACT_FROM=$(ABSTRACT_FROM) $(OPENROAD) flow/abstract.tcl || exit 1; \
 	done
 
 # Partition back end
@@ -56,16 +63,16 @@ scan-top: synth-top abstract-part
 	@$(STAGE) zfb_top scan $(TOP)/2_scan.odb -- flow/scan.tcl $(SESSION) flow/config/zfb_top.tcl $(TOP)/1_synth.v $(ABSTRACT_VIEWS) -- $(OPENROAD) flow/scan.tcl
 
 floorplan-top: scan-top
-	@$(STAGE) zfb_top floorplan $(TOP)/2_floorplan.odb -- flow/floorplan_top.tcl $(SESSION) flow/config/zfb_top.tcl $(TOP)/2_scan.odb -- $(OPENROAD) flow/floorplan_top.tcl
+	@$(STAGE) zfb_top floorplan $(TOP)/2_floorplan.odb -- flow/floorplan_top.tcl $(SESSION) flow/config/zfb_top.tcl $(ABSTRACT_VIEWS) $(TOP)/2_scan.odb -- $(OPENROAD) flow/floorplan_top.tcl
 
 pdn-top: floorplan-top
-	@$(STAGE) zfb_top pdn $(TOP)/2_pdn.odb -- flow/pdn_top.tcl $(SESSION) flow/config/zfb_top.tcl $(TOP)/2_floorplan.odb -- $(OPENROAD) flow/pdn_top.tcl
+	@$(STAGE) zfb_top pdn $(TOP)/2_pdn.odb -- flow/pdn_top.tcl $(SESSION) flow/config/zfb_top.tcl $(ABSTRACT_VIEWS) $(TOP)/2_floorplan.odb -- $(OPENROAD) flow/pdn_top.tcl
 
 gpl-top: pdn-top
-	@$(STAGE) zfb_top gpl $(TOP)/3_gpl.odb -- flow/gpl.tcl flow/stitch.tcl $(SESSION) flow/config/zfb_top.tcl constraints/zfb_top.sdc $(TOP)/2_pdn.odb $(PART)/scan_chains.txt -- $(OPENROAD) flow/gpl.tcl
+	@$(STAGE) zfb_top gpl $(TOP)/3_gpl.odb -- flow/gpl.tcl flow/stitch.tcl $(SESSION) flow/config/zfb_top.tcl $(ABSTRACT_VIEWS) constraints/zfb_top.sdc $(TOP)/2_pdn.odb $(PART)/scan_chains.txt -- $(OPENROAD) flow/gpl.tcl
 
 place-top: gpl-top
-	@$(STAGE) zfb_top place $(TOP)/3_place.odb -- flow/place.tcl $(SESSION) flow/config/zfb_top.tcl constraints/zfb_top.sdc $(TOP)/3_gpl.odb -- $(OPENROAD) flow/place.tcl
+	@$(STAGE) zfb_top place $(TOP)/3_place.odb -- flow/place.tcl $(SESSION) flow/config/zfb_top.tcl $(ABSTRACT_VIEWS) constraints/zfb_top.sdc $(TOP)/3_gpl.odb -- $(OPENROAD) flow/place.tcl
 
 # Partition size against taps per branch
 taps-count:

@@ -101,11 +101,12 @@ if {$zfb_test_free} {
 # Each reset is asserted asynchronously and released through a synchronizer in
 # its own domain, so its port gets a bound of one period of that domain in
 # place of a budget, and no hold check. With test_mode free the bypass reaches
-# the registers directly, so the flow gives each reset an arrival at its clock.
+# the registers directly, so the flow gives each reset an arrival at its clock
+# port. A reference pin would add the tree's latency, which the bound ignores.
 if {$zfb_test_free} {
-  set_input_delay {*}$zfb_clk_outside 0.0 [get_ports rst_n]
-  set_input_delay {*}$zfb_mclk_outside 0.0 [get_ports mrst_n]
-  set_input_delay {*}$zfb_tck_outside 0.0 [get_ports trst_n]
+  set_input_delay -clock clk 0.0 [get_ports rst_n]
+  set_input_delay -clock mclk 0.0 [get_ports mrst_n]
+  set_input_delay -clock tck 0.0 [get_ports trst_n]
 }
 # rst_n is released through its synchronizer on clk, so one clk period bounds it
 set_max_delay -ignore_clock_latency $zfb_period(clk) -from [get_ports rst_n]

@@ -20,6 +20,23 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set_thread_count $route_threads
 detailed_route -output_drc $reports/drt_violations.rpt -droute_end_iter $route_end_iteration -verbose 1
 
+# Mend antennas that detailed routing made: take the fill out, add diodes,
+# fill again and reroute, for a bounded number of rounds.
+set round 0
+while {[set antenna_nets [check_antennas -report_file $reports/drt_antennas_$round.txt]] > 0 && $round < $antenna_route_rounds} {
+  incr round
+  puts "drt: antenna round $round for $antenna_nets nets"
+  remove_fillers
+  repair_antennas $antenna_diode -iterations $antenna_iterations -ratio_margin $antenna_margin
+  detailed_placement
+  filler_placement $filler_cells
+  global_connect
+  check_placement -verbose
+  detailed_route -output_drc $reports/drt_violations.rpt -droute_end_iter $route_end_iteration -verbose 1
+}
+puts "drt: $antenna_nets nets break the antenna rule after $round rounds"
+check_antennas -report_file $reports/drt_antennas.txt
+
 # Count the router's markers
 set markers 0
 if {[file exists $reports/drt_violations.rpt]} {
@@ -28,6 +45,4 @@ if {[file exists $reports/drt_violations.rpt]} {
   close $handle
 }
 puts "drt: $markers violations left"
-
-check_antennas -report_file $reports/drt_antennas.txt
 write_db $out/5_2_route.odb

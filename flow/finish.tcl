@@ -51,7 +51,7 @@ set dbu [$block getDbUnitsPerMicron]
 set record [open $reports/final_memory_clocks.txt w]
 puts $record [format "%-36s %-6s %-6s %10s %10s %8s %6s" memory corner side macro_ns flops_ns lead_ns flops]
 foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} {
+  if {[[$inst getMaster] getName] ni $sram_masters} {
     continue
   }
   set box [$inst getBBox]

@@ -28,6 +28,10 @@ lef_files = [
 cell_layouts = [os.path.join(kit_dir, "sg13g2_stdcell", "gds", "sg13g2_stdcell.gds")] + [
     os.path.join(kit_dir, "sg13g2_sram", "gds", master + ".gds") for master in masters
 ]
+
+# Add the hardened partitions' abstracts and layouts
+lef_files += os.environ.get("BLOCK_LEFS", "").split()
+cell_layouts += os.environ.get("BLOCK_GDS", "").split()
 for path in lef_files + cell_layouts + [def_file]:
     if not os.path.isfile(path):
         sys.exit(f"gds: missing {path}")
@@ -90,9 +94,10 @@ if empty:
     sys.exit(f"gds: {len(empty)} cells without layout, such as {' '.join(empty[:5])}")
 
 # Drop the DEF's routing blockages, which are no layout
+# The die outline (prBoundary, 189/4) stays.
 for index in layout.layer_indexes():
     info = layout.get_info(index)
-    if info.datatype == 4 and top.shapes(index).size() > 0:
+    if info.datatype == 4 and info.layer != 189 and top.shapes(index).size() > 0:
         print(f"gds: removing {top.shapes(index).size()} blockage shapes on {info.layer}/{info.datatype}")
         top.shapes(index).clear()
 

@@ -76,3 +76,12 @@ name = "reg_*"
 modes = ["shift"]
 input_ns = [0.0, 9.0]
 output_ns = [0.0, 9.0]
+
+# Supply taps
+# Three TopMetal2 taps per rail on each of the north and south edges, where the
+# chip's core ring feeds the block. The points are the ones that
+# flow/pdn_top.tcl writes to build/zfb_top/power_sources.toml, and make's
+# signoff target compares the two.
+[power]
+sources.VDD = [["TopMetal2", 550.08, 15.78], ["TopMetal2", 1650.24, 15.78], ["TopMetal2", 2750.40, 15.78], ["TopMetal2", 550.08, 2524.38], ["TopMetal2", 1650.24, 2524.38], ["TopMetal2", 2750.40, 2524.38]]
+sources.VSS = [["TopMetal2", 550.08, 29.78], ["TopMetal2", 1650.24, 29.78], ["TopMetal2", 2750.40, 29.78], ["TopMetal2", 550.08, 2510.38], ["TopMetal2", 1650.24, 2510.38], ["TopMetal2", 2750.40, 2510.38]]

@@ -35,7 +35,7 @@ step signoff-part signoff run signoff/zfb_part.toml --only lock,design,bench,mut
 step signoff-top signoff run signoff/zfb_top.toml --only lock,design,bench,mutants -j 8 --out build/ci/signoff_top
 
 # take the partition through placement and write its abstract, then synthesize the top
-step flow-part make gpl-part place-part abstract-part
+step flow-part make gpl-part place-part abstract-part ABSTRACT_FROM=3_place
 step synth-top make synth-top
 
 # judge constraints on the placed partition and the synthesized top

@@ -17,9 +17,28 @@ set sram_clock_lead 0.6
 set sram_clock_buffer sg13g2_buf_4
 set sram_neighbour_radius 150.0
 
+# Top clock tree
+# The partitions' root gates stand at the spine centre, beside the partitions'
+# clock pins, and take the clock ahead of the top's tree. Buffers go in ahead
+# of the tree's root until the top's flops are clocked as late as the
+# partitions' flops behind their own trees.
+set clock_gate_cell sg13g2_slgcp_1
+set root_gate_offset_x 12.0
+set root_gate_offset_y 15.12
+set delay_buffer sg13g2_buf_4
+set delay_step_ns 0.1
+set max_delay_steps 40
+set part_insertion build/zfb_part/abstract/insertion_slow.txt
+
 # Repair after the tree
 set hold_margin 0.04
 set setup_margin 0.0
+# Extraction gave up to 45% more load than global route's estimate on long
+# nets (a 1.1 mm Metal2/Metal3 net: 305 fF extracted), so long wires are
+# buffered and slew and load are repaired with that much in hand.
+set slew_margin 30
+set cap_margin 45
+set max_wire_length 500
 
 # Global routing
 set signal_layers Metal2-Metal5
@@ -27,7 +46,9 @@ set clock_layers Metal2-Metal5
 set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set antenna_diode sg13g2_antennanp
 set antenna_iterations 5
-set antenna_margin 10
+set antenna_margin 30
+# Rounds of diode repair and rerouting after detailed routing
+set antenna_route_rounds 3
 
 # Filler, no decaps
 # Decap cells break M1.b next to the router's Metal1, so only plain fill is used.
