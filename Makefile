@@ -16,7 +16,7 @@ ABSTRACT_VIEWS := $(ABSTRACT)/zfb_part.lef $(ABSTRACT)/zfb_part_slow.lib $(ABSTR
 
 .PHONY: all synth-part scan-part floorplan-part pdn-part gpl-part place-part abstract-part \
         synth-top scan-top floorplan-top pdn-top gpl-top place-top taps-count early-part early-top \
-        check-floorplan ci clean
+        check-floorplan ci signoff clean
 
 all: place-part place-top
 
@@ -101,6 +101,16 @@ check-floorplan: place-part
 
 ci:
 	bash tests/ci.sh
+
+# Sign-off
+# Rebuilds both levels to GDS, then runs the sign-off command on each and the
+# project's own gate-level, power and flat timing checks.
+signoff: gds-part gds-top
+	bash flow/signoff.sh
+
+# Own checks on the final netlists
+include checks/sim.mk
+include checks/sta.mk
 
 clean:
 	rm -rf $(PART) $(TOP)

@@ -24,6 +24,20 @@ if {[info exists ::env(TAPS)] && $::env(TAPS) ne ""} {
 read_slang {*}$slang_args {*}$rtl_files
 hierarchy -check -top $design
 
+# Map arrays to flops
+# read_slang turns unpacked arrays and case tables into memories. Map them
+# before the memory passes, which would widen them or fold their registers into
+# read ports, so that each flop keeps the name of its RTL word.
+yosys proc
+memory_collect
+memory_map
+
+# Hold flops apart until mapping
+# A merged flop loses its RTL name, and the RTL equivalence check cannot pair it
+# again. Flops that the RTL marks keep are left as they are.
+setattr -set hold_apart 1 {t:$*dff*} {a:keep} %d
+setattr -set keep 1 a:hold_apart
+
 # Run generic synthesis
 synth -top $design -flatten -booth -run :fine
 opt -fast -full
@@ -37,6 +51,10 @@ techmap -map +/techmap.v -map +/choices/kogge-stone.v
 synth -top $design -flatten -run fine:check
 chformal -remove
 opt -purge
+
+# Release the held flops and drop the unused ones
+setattr -unset keep a:hold_apart
+opt_clean
 
 # Name every flop after its output before mapping
 splitnets

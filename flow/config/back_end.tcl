@@ -23,6 +23,8 @@ set sram_neighbour_radius 150.0
 # of the tree's root until the top's flops are clocked as late as the
 # partitions' flops behind their own trees.
 set clock_gate_cell sg13g2_slgcp_1
+# The spine is 3.3 mm long, so the top's tree buffers every 200 um, not 100.
+set top_cts_buffer_distance 200
 set root_gate_offset_x 12.0
 set root_gate_offset_y 15.12
 set delay_buffer sg13g2_buf_4
