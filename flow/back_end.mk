@@ -40,3 +40,9 @@ final-top: route-top
 
 gds-top: final-top gds-part
 	@$(STAGE) zfb_top gds $(TOP)/6_final.gds -- flow/gds.py $(TOP)/6_final.def $(TOP)/6_final.odb $(ABSTRACT)/zfb_part.lef $(PART_HANDOFF) -- env DESIGN=zfb_top BLOCK_LEFS=$(ABSTRACT)/zfb_part.lef BLOCK_GDS=$(PART_HANDOFF) KIT_TECH_LEF=$(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(PYTHON_EXE) flow/gds.py
+
+# Layout pictures for the documents
+.PHONY: pictures
+pictures: gds-part gds-top
+	$(PYTHON_EXE) flow/picture.py $(PART)/6_final.gds doc/images/zfb_part.png
+	$(PYTHON_EXE) flow/picture.py $(TOP)/6_final.gds doc/images/zfb_top.png

@@ -13,6 +13,9 @@ file mkdir $reports
 
 # Route globally on the cell grid's tracks
 set_routing_layers -signal $signal_layers -clock $clock_layers
+if {$design eq "zfb_top"} {
+  set layer_adjustments $top_layer_adjustments
+}
 foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }

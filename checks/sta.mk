@@ -1,0 +1,67 @@
+# Flat timing and workload power
+
+STA := sta -no_init -no_splash -threads 1 -exit
+STA_OUT := build/h_sta
+
+# Final views of both levels
+STA_TOP_NETLIST ?= build/zfb_top/6_final.v
+STA_TOP_SPEF ?= build/zfb_top/6_final.spef
+STA_PART_NETLIST ?= build/zfb_part/6_final.v
+STA_PART_SPEF ?= build/zfb_part/6_final.spef
+STA_PART_LIB ?= build/zfb_part/abstract/zfb_part_%s.lib
+STA_UNANNOTATED ?= 10
+STA_VIEWS := $(STA_TOP_NETLIST) $(STA_TOP_SPEF) $(STA_PART_NETLIST) $(STA_PART_SPEF)
+STA_ENV = TOP_NETLIST=$(STA_TOP_NETLIST) TOP_SPEF=$(STA_TOP_SPEF) PART_NETLIST=$(STA_PART_NETLIST) \
+  PART_SPEF=$(STA_PART_SPEF) PART_LIB=$(STA_PART_LIB) UNANNOTATED_LIMIT=$(STA_UNANNOTATED)
+STA_SCRIPTS := checks/sta/design.tcl flow/config/kit.tcl constraints/zfb_top.sdc
+
+# Gate-level activity of the three workloads
+STA_VCD_WORKLOAD ?= build/h_sim/vectors/workload.vcd
+STA_VCD_ONE_WINDOW ?= build/h_sim/vectors/one_window.vcd
+STA_VCD_IDLE ?= build/h_sim/vectors/idle.vcd
+STA_VCD_SCOPE ?= vectors_top/bench/dut
+STA_MIN_ANNOTATED ?= 0.95
+
+.PHONY: flat-timing power-workloads
+
+# One sta session for each view, mode and corner
+STA_SESSIONS := $(foreach view,flat abstract,$(foreach mode,func shift mbist,$(foreach corner,slow fast,$(view)_$(mode)_$(corner))))
+
+flat-timing: $(STA_SESSIONS:%=$(STA_OUT)/flat/%/summary.csv)
+	tclsh checks/sta/compare.tcl $(STA_OUT)/flat
+
+$(STA_OUT)/flat/%/summary.csv: checks/sta/flat_timing.tcl $(STA_SCRIPTS) $(STA_VIEWS) $(wildcard build/zfb_part/abstract/zfb_part_*.lib)
+	@mkdir -p $(@D)
+	@echo "flat-timing: $* running, log in $(@D).log"
+	@env VIEW=$(word 1,$(subst _, ,$*)) MODE=$(word 2,$(subst _, ,$*)) CORNER=$(word 3,$(subst _, ,$*)) OUT=$(@D) \
+	  $(STA_ENV) $(STA) checks/sta/flat_timing.tcl > $(@D).log 2>&1 || { tail -n 5 $(@D).log; echo "flat-timing: $* FAILED"; exit 1; }
+	@grep '^flat: ' $(@D).log | tail -n 8
+
+# Three sessions at the typical corner, then the ratios against the targets
+power-workloads:
+	env $(STA_ENV) OUT=$(STA_OUT)/power SCOPE=$(STA_VCD_SCOPE) MIN_ANNOTATED=$(STA_MIN_ANNOTATED) \
+	  WORKLOADS="workload=$(STA_VCD_WORKLOAD) one_window=$(STA_VCD_ONE_WINDOW) idle=$(STA_VCD_IDLE)" \
+	  STA="$(STA)" tclsh checks/sta/power.tcl
+
+# Fault cases, each a bad input that its check must refuse
+.PHONY: flat-timing-fault power-workloads-fault
+
+# The partition's SPEF cut after 5,000 nets leaves the rest of each instance without parasitics
+flat-timing-fault:
+	@mkdir -p $(STA_OUT)/faults
+	awk '/^\*D_NET/ { nets++ } nets <= 5000 { print }' $(STA_PART_SPEF) > $(STA_OUT)/faults/part_cut.spef
+	env VIEW=flat MODE=func CORNER=slow OUT=$(STA_OUT)/faults/flat_func_slow $(STA_ENV) PART_SPEF=$(STA_OUT)/faults/part_cut.spef \
+	  $(STA) checks/sta/flat_timing.tcl > $(STA_OUT)/faults/flat_func_slow.log 2>&1; test $$? -ne 0
+	tail -n 2 $(STA_OUT)/faults/flat_func_slow.log
+	grep -q "loaded nets without full parasitics, more than" $(STA_OUT)/faults/flat_func_slow.log
+	@echo "flat-timing-fault: the cut SPEF is refused"
+
+# The full-load activity read under a scope that the VCD does not have annotates no net
+power-workloads-fault:
+	@mkdir -p $(STA_OUT)/faults
+	env $(STA_ENV) OUT=$(STA_OUT)/faults/power SCOPE=$(STA_VCD_SCOPE)/missing MIN_ANNOTATED=$(STA_MIN_ANNOTATED) \
+	  WORKLOADS="workload=$(STA_VCD_WORKLOAD) idle=$(STA_OUT)/faults/missing.vcd" \
+	  STA="$(STA)" tclsh checks/sta/power.tcl | tee $(STA_OUT)/faults/power.out; test $${PIPESTATUS[0]} -ne 0
+	grep -q "power: workload annotates only" $(STA_OUT)/faults/power.out
+	grep -q "^power: idle has no activity file" $(STA_OUT)/faults/power.out
+	@echo "power-workloads-fault: the unmatched scope and the missing activity file are refused"
