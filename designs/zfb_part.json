@@ -67,7 +67,8 @@
       "+test=bist",
       "+test=errors",
       "+test=framing",
-      "+test=windows"
+      "+test=windows",
+      "+test=saturation"
     ],
     "instance": "dut.u_part0"
   },

@@ -89,7 +89,8 @@
       "+test=bist",
       "+test=errors",
       "+test=framing",
-      "+test=windows"
+      "+test=windows",
+      "+test=saturation"
     ]
   },
   "spec": "doc/plan.rst",

@@ -270,6 +270,18 @@ block, as a clear of its enable does, and then runs. Windows enabled during the
 run wait for its end. When it ends, every enabled window starts again with a
 full warm-up.
 
+Scan test
+---------
+
+``test_mode`` and ``scan_en`` are low in normal operation. While ``test_mode``
+is high, every clock gate is open and each reset reaches its flops without its
+synchronizer. The SRAM macros are then neither read nor written, by the
+datapath or by the BIST, so that scan shifting never disturbs them. A BIST run
+that tests a port of a macro while ``test_mode`` is high reads none of its
+patterns back and sets the fail flag of that macro. The coefficient and gain
+stores do not keep their contents in test mode, so you load them again
+afterwards.
+
 Requests that meet
 ------------------
 

@@ -147,15 +147,15 @@ proc boundary_lead {} {
     set total [expr {$total + [late_arrival $part/clk]}]
   }
   set pins [expr {$total / 4.0}]
-  return [list $flops $pins [expr {$flops - $pins - $insertion}]]
+  return [list $flops $pins [expr {$flops - $pins - $insertion - $::partition_clock_lead}]]
 }
 
 set record [open $reports/cts_boundary.txt w]
-puts $record [format "%-6s %-6s %10s %10s %10s %10s" step side flops_ns parts_ns insertion lead_ns]
+puts $record [format "%-6s %-6s %10s %10s %10s %10s" step side flops_ns parts_ns insertion error_ns]
 set step 0
 lassign [boundary_lead] flops pins lead
 puts $record [format "%-6d %-6s %10.3f %10.3f %10.3f %10.3f" $step none $flops $pins $insertion $lead]
-puts "cts: top flops [format %.3f $flops] ns, partition pins [format %.3f $pins] ns, lead [format %.3f $lead] ns"
+puts "cts: top flops [format %.3f $flops] ns, partition pins [format %.3f $pins] ns, [format %.3f $lead] ns from the target lead"
 while {abs($lead) > $delay_step_ns / 2.0 && $step < $max_delay_steps} {
   incr step
   if {$lead > 0} {
@@ -175,7 +175,7 @@ while {abs($lead) > $delay_step_ns / 2.0 && $step < $max_delay_steps} {
   set previous $lead
   lassign [boundary_lead] flops pins lead
   puts $record [format "%-6d %-6s %10.3f %10.3f %10.3f %10.3f" $step $side $flops $pins $insertion $lead]
-  puts "cts: delay step $step ahead of the $side, lead [format %.3f $lead] ns"
+  puts "cts: delay step $step ahead of the $side, [format %.3f $lead] ns from the target lead"
   if {($previous > 0) != ($lead > 0)} {
     break
   }

@@ -50,7 +50,13 @@ module zfb_tb;
   localparam logic [31:0] IDCODE_VALUE = 32'h15FB_0001;
 
   // March C- on 3 x 256 and 1 x 512 words, both ports, ten accesses per word
-  localparam int BIST_MIN_CYCLES = 2 * 10 * (256 + 512);
+  localparam int HISTORY_PORT_CYCLES = 10 * 256;
+  localparam int TURN_PORT_CYCLES = 10 * 512;
+  localparam int BIST_MIN_CYCLES = 2 * (HISTORY_PORT_CYCLES + TURN_PORT_CYCLES);
+
+  // The bench takes a run requested with every window off to begin within this many cycles.
+  // A later start only moves the test_mode windows of the test-mode runs off their port.
+  localparam int BIST_START_SLACK = 200;
 
   // ports
   logic clk = 0;
@@ -173,6 +179,7 @@ module zfb_tb;
   // ------------------------------------------------------------------
 
   bit use_file = 0;
+  bit use_tone = 0;
   int source_position = 0;
   int slip_request = 0;
   int slip_cycles = 0;
@@ -186,6 +193,21 @@ module zfb_tb;
     logic [255:0] word;
     for (int i = 0; i < 8; i++)
       word[32*i +: 32] = $urandom;
+    return word;
+  endfunction
+
+  // Square waves at 100 on I and Q, one period a block, a quarter turn apart on neighbouring
+  // channels. With full-scale coefficients they drive bin 1 of every channel past full scale.
+  function automatic logic [255:0] tone_word(int position);
+    logic [255:0] word;
+    int frame = (position / FRAME_CYCLES) % BRANCHES;
+    int slot = position % FRAME_CYCLES;
+    for (int lane = 0; lane < 16; lane++) begin
+      int turn = (2 * frame + 1 + 16 * ((16 * slot + lane) % 4)) % 64;
+      logic [7:0] re = turn < 16 || turn > 48 ? 8'd100 : -8'd100;
+      logic [7:0] im = turn < 32 ? 8'd100 : -8'd100;
+      word[16 * lane +: 16] = {im, re};
+    end
     return word;
   endfunction
 
@@ -209,7 +231,7 @@ module zfb_tb;
       sob = 0;
       slip_cycles--;
     end else begin
-      data = use_file ? file_cin[source_position] : random_word();
+      data = use_file ? file_cin[source_position] : use_tone ? tone_word(source_position) : random_word();
       sof = source_position % FRAME_CYCLES == 0;
       sob = source_position % BLOCK_CYCLES == 0;
       if (invalid_request && source_position % FRAME_CYCLES == invalid_slot) begin
@@ -919,8 +941,9 @@ module zfb_tb;
   // Four-phase access. The address, data and direction are set one cycle ahead of the request.
   // The access is dropped when mrst_n is asserted, as the host would be reset with it.
   // With ready set, the caller has already put the address on the port and the request rises at once.
+  // With hold set, the request stays high for that many cycles after reg_ack rises.
   task automatic reg_access(input bit write, input logic [11:0] address, input logic [31:0] wdata,
-                            output logic [31:0] rdata, input int limit, input bit ready = 0);
+                            output logic [31:0] rdata, input int limit, input bit ready = 0, input int hold = 0);
     int waited = 0;
     reg_aborted = 0;
     rdata = '0;
@@ -954,6 +977,14 @@ module zfb_tb;
     reg_wait = waited;
     if (limit > 0 && waited > limit)
       fail($sformatf("address %03h answered after %0d mclk cycles, limit %0d", address, waited, limit));
+
+    // keep reg_ack and the read data while the request stays high
+    repeat (hold) begin
+      @(negedge mclk);
+      if (!reg_ack || reg_rdata !== rdata)
+        fail($sformatf("address %03h: reg_ack %0b, reg_rdata %08h with the request still high, expected 1, %08h",
+                       address, reg_ack, reg_rdata, rdata));
+    end
     reg_req = 0;
     waited = 0;
     do begin
@@ -1063,6 +1094,21 @@ module zfb_tb;
       end while (reg_ack && waited < 8);
       if (waited > 2)
         fail($sformatf("reg_ack fell %0d cycles after reg_req in a back-to-back sequence", waited));
+    end
+  endtask
+
+  // Leave a write on the port with reg_req low. Nothing may be written or acknowledged.
+  task automatic write_without_request(input logic [11:0] address, input logic [31:0] wdata);
+    @(negedge mclk);
+    while (reg_ack)
+      @(negedge mclk);
+    reg_write = 1;
+    reg_addr = address;
+    reg_wdata = wdata;
+    repeat (2 * CLK_LIMIT) begin
+      @(negedge mclk);
+      if (reg_ack)
+        fail($sformatf("reg_ack rose for address %03h with reg_req low", address));
     end
   endtask
 
@@ -1220,6 +1266,59 @@ module zfb_tb;
     tap_step(0, 0, ignored);
   endtask
 
+  // shift the first bits, rest in Pause-DR, then shift the others or go on to Update-DR
+  task automatic tap_shift_dr_paused(input int length, input int split, input logic [63:0] data_in,
+                                     output logic [63:0] data_out);
+    bit ignored;
+    data_out = '0;
+    tap_step(1, 0, ignored);
+    tap_step(0, 0, ignored);
+    tap_step(0, 0, ignored);
+    for (int i = 0; i < split; i++)
+      tap_step(i == split - 1, data_in[i], data_out[i]);
+    repeat (3) tap_step(0, 0, ignored);
+    tap_step(1, 0, ignored);
+    if (split < length) begin
+      tap_step(0, 0, ignored);
+      for (int i = split; i < length; i++)
+        tap_step(i == length - 1, data_in[i], data_out[i]);
+    end
+    tap_step(1, 0, ignored);
+    update_cycle = cycle;
+    tap_step(0, 0, ignored);
+  endtask
+
+  task automatic tap_shift_ir_paused(input logic [3:0] instruction, input int split, output logic [3:0] captured);
+    bit ignored;
+    tap_step(1, 0, ignored);
+    tap_step(1, 0, ignored);
+    tap_step(0, 0, ignored);
+    tap_step(0, 0, ignored);
+    for (int i = 0; i < split; i++)
+      tap_step(i == split - 1, instruction[i], captured[i]);
+    repeat (2) tap_step(0, 0, ignored);
+    tap_step(1, 0, ignored);
+    if (split < 4) begin
+      tap_step(0, 0, ignored);
+      for (int i = split; i < 4; i++)
+        tap_step(i == 3, instruction[i], captured[i]);
+    end
+    tap_step(1, 0, ignored);
+    tap_step(0, 0, ignored);
+  endtask
+
+  // go from Capture through Exit1 to Update with nothing shifted
+  task automatic tap_capture_update(input bit instruction_register);
+    bit ignored;
+    tap_step(1, 0, ignored);
+    if (instruction_register)
+      tap_step(1, 0, ignored);
+    tap_step(0, 0, ignored);
+    tap_step(1, 0, ignored);
+    tap_step(1, 0, ignored);
+    tap_step(0, 0, ignored);
+  endtask
+
   task automatic tap_instruction(input logic [3:0] instruction);
     logic [3:0] captured;
     tap_shift_ir(instruction, captured);
@@ -1238,9 +1337,13 @@ module zfb_tb;
 
   // one-bit bypass: the pattern comes back a cycle late behind the captured zero
   task automatic tap_check_bypass(input logic [3:0] instruction);
+    tap_instruction(instruction);
+    tap_expect_bypass(instruction);
+  endtask
+
+  task automatic tap_expect_bypass(input logic [3:0] instruction);
     logic [63:0] value;
     logic [15:0] pattern = 16'($urandom);
-    tap_instruction(instruction);
     tap_shift_dr(17, {47'b0, 1'b0, pattern}, value);
     if (value[16:0] !== {pattern, 1'b0})
       fail($sformatf("instruction %04b: bypass returned %05h for %04h", instruction, value[16:0], pattern));
@@ -1516,6 +1619,34 @@ module zfb_tb;
     expect_read(ADDR_STATUS, status_model());
     check_counters();
 
+    phase("requests held high after reg_ack");
+    reg_access(0, ADDR_ID, 0, value, MCLK_LIMIT, 0, 3);
+    if (value !== ID_VALUE)
+      fail($sformatf("ID read with a held request returned %08h", value));
+    reg_access(1, ADDR_START + 3, 32'd77, value, MCLK_LIMIT, 0, 5);
+    start_reg[3] = 77;
+    expect_read(ADDR_START + 3, 77);
+    reg_access(1, ADDR_COEF + 66, {16'b0, ~coef_model[66]}, value, CLK_LIMIT, 0, 4);
+    coef_model[66] = ~coef_model[66];
+    reg_access(0, ADDR_COEF + 66, 0, value, CLK_LIMIT, 0, 6);
+    if (value !== {16'b0, coef_model[66]})
+      fail($sformatf("COEF word 66 read with a held request returned %08h, expected %04h", value, coef_model[66]));
+    reg_access(0, ADDR_GAIN + 11, 0, value, CLK_LIMIT, 0, 2);
+    if (value !== {16'b0, gain_model[11]})
+      fail($sformatf("GAIN word 11 read with a held request returned %08h, expected %04h", value, gain_model[11]));
+    expect_read(ADDR_COEF + 66, {16'b0, coef_model[66]});
+
+    phase("writes left on the port without a request are ignored");
+    write_without_request(ADDR_START + 1, 32'd100);
+    expect_read(ADDR_START + 1, start_reg[1]);
+    write_without_request(ADDR_CTRL, 32'hf);
+    expect_read(ADDR_CTRL, 0);
+    write_without_request(ADDR_COEF + 40, {16'b0, ~coef_model[40]});
+    expect_read(ADDR_COEF + 40, {16'b0, coef_model[40]});
+    write_without_request(ADDR_GAIN + 20, {16'b0, ~gain_model[20]});
+    expect_read(ADDR_GAIN + 20, {16'b0, gain_model[20]});
+    expect_read(ADDR_STATUS, status_model());
+
     phase("run four windows");
     for (int w = 0; w < 4; w++)
       set_start(w, $urandom_range(0, 127));
@@ -1635,6 +1766,18 @@ module zfb_tb;
     if (drain_end[1] < 0)
       fail("window 1 did not drain before it started again");
 
+    phase("disable window 1 while it starts");
+    set_ctrl(4'h0);
+    wait_off(1);
+    wait_boundary(64);
+    set_ctrl(4'h2);
+    set_ctrl(4'h0);
+    wait_off(1);
+    expect_read(ADDR_STATUS, 32'h10);
+    wait_cycles(BLOCK_CYCLES);
+    set_ctrl(4'h2);
+    wait_blocks(1, 1);
+
     phase("start window 3 while window 1 runs, then stop both");
     set_start(3, 121);
     set_ctrl(4'ha);
@@ -1652,6 +1795,8 @@ module zfb_tb;
   task automatic test_bist();
     logic [17:0] status;
     logic [31:0] value;
+    logic [3:0] captured;
+    logic [63:0] scanned;
     longint requested;
     longint busy_seen;
     longint idle_seen = -1;
@@ -1672,6 +1817,30 @@ module zfb_tb;
     tap_bist_status(status);
     if (status !== '0)
       fail($sformatf("MBIST_STATUS reads %05h before any run", status));
+
+    phase("TAP: scans through Pause-IR and Pause-DR, and scans that shift nothing");
+    tap_shift_ir_paused(IR_IDCODE, 2, captured);
+    if (captured !== IR_CAPTURE)
+      fail($sformatf("instruction register captured %04b in a paused scan, expected %04b", captured, IR_CAPTURE));
+    tap_shift_dr_paused(32, 13, 64'($urandom), scanned);
+    if (scanned[31:0] !== IDCODE_VALUE)
+      fail($sformatf("IDCODE reads %08h in a scan paused after 13 bits", scanned[31:0]));
+    tap_shift_dr_paused(32, 32, '0, scanned);
+    if (scanned[31:0] !== IDCODE_VALUE)
+      fail($sformatf("IDCODE reads %08h in a scan updated from Exit2-DR", scanned[31:0]));
+    tap_capture_update(0);
+    tap_read_idcode(0);
+
+    // Update-IR with nothing shifted loads the captured 0101, which is not assigned
+    tap_capture_update(1);
+    tap_expect_bypass(IR_CAPTURE);
+    tap_shift_ir_paused(IR_MBIST_STATUS, 4, captured);
+    if (captured !== IR_CAPTURE)
+      fail($sformatf("instruction register captured %04b in a paused scan, expected %04b", captured, IR_CAPTURE));
+    tap_shift_dr(18, '0, scanned);
+    if (scanned[17:0] !== '0)
+      fail($sformatf("MBIST_STATUS reads %05h before any run, selected through Pause-IR", scanned[17:0]));
+    tap_read_idcode(1);
 
     phase("run four windows at full load");
     load_file_set(0);
@@ -1764,6 +1933,23 @@ module zfb_tb;
     if (status !== 18'h1_0000)
       fail($sformatf("MBIST_STATUS reads %05h after trst_n, expected the last result", status));
 
+    // Each port of a memory passes unless test_mode covers it, so a flag left clear
+    // shows a port that was reached in test mode.
+    phase("BIST with test_mode high over history port A and corner-turn port B");
+    bist_test_mode_run(BIST_START_SLACK, HISTORY_PORT_CYCLES - 64,
+                       2 * HISTORY_PORT_CYCLES + TURN_PORT_CYCLES + BIST_START_SLACK,
+                       BIST_MIN_CYCLES - 64);
+
+    phase("BIST with test_mode high over history port B and corner-turn port A");
+    bist_test_mode_run(HISTORY_PORT_CYCLES + BIST_START_SLACK, 2 * HISTORY_PORT_CYCLES + TURN_PORT_CYCLES - 64, 0, 0);
+
+    phase("reload the set that test mode does not keep, and clear the flags with a run");
+    load_file_set(0);
+    check_table();
+    tap_bist_request(0);
+    tap_bist_request(1);
+    bist_polled_run(update_cycle, 0);
+
     phase("windows start again after the runs");
     set_ctrl(4'h5);
     wait_blocks(0, 1);
@@ -1824,6 +2010,61 @@ module zfb_tb;
     tap_bist_status(status);
     if (status !== 18'h1_0000)
       fail($sformatf("MBIST_STATUS reads %05h after the run, expected done and no fail flag", status));
+  endtask
+
+  task automatic test_mode_window(input longint from_cycle, input longint to_cycle);
+    while (cycle < from_cycle)
+      @(negedge clk);
+    test_mode = 1;
+    while (cycle < to_cycle)
+      @(negedge clk);
+    test_mode = 0;
+  endtask
+
+  // A BIST run with test_mode raised in up to two windows, given in cycles after the request.
+  // No memory is reached in test mode, so every flag must be set at the end.
+  task automatic bist_test_mode_run(input int first_from, input int first_to,
+                                    input int second_from, input int second_to);
+    logic [17:0] status;
+    longint requested;
+    longint ended = -1;
+    bit windows_done = 0;
+
+    tap_bist_request(0);
+    tap_bist_request(1);
+    requested = update_cycle;
+    bist_requested(requested);
+    fork
+      begin
+        test_mode_window(requested + first_from, requested + first_to);
+        if (second_to > second_from)
+          test_mode_window(requested + second_from, requested + second_to);
+        windows_done = 1;
+      end
+    join_none
+
+    while (cycle < requested + 8 * BIST_MIN_CYCLES) begin
+      tap_bist_status(status);
+      if (!status[17]) begin
+        ended = cycle;
+        break;
+      end
+      if (status[16] || status[15:0] !== '0)
+        fail($sformatf("MBIST_STATUS reads %05h while busy, expected done and every fail flag clear", status));
+    end
+    wait (windows_done);
+    if (ended < 0) begin
+      fail("BIST with test_mode did not end");
+      return;
+    end
+    bist_finished(ended - 8 * SEEN_LATE, ended + SEEN_LATE);
+    $display("%s: BIST with test_mode ended by cycle %0d, %0d cycles after the request",
+             test_name, ended, ended - requested);
+    if (ended - requested < BIST_MIN_CYCLES)
+      fail($sformatf("BIST ended after %0d cycles, March C- needs at least %0d", ended - requested, BIST_MIN_CYCLES));
+    if (status !== 18'h1_ffff)
+      fail($sformatf("MBIST_STATUS reads %05h after a run with test_mode high, expected done and all 16 fail flags",
+                     status));
   endtask
 
   task automatic wait_realign(int count);
@@ -1971,6 +2212,8 @@ module zfb_tb;
   endtask
 
   task automatic test_framing();
+    int sent;
+
     power_on();
 
     phase("rst_n, window 0 enabled while hunting, a stray marker in the first checked frame");
@@ -2039,8 +2282,22 @@ module zfb_tb;
     wait_blocks(2, 2);
     expect_read(ADDR_STATUS, status_model());
     check_counters();
+
+    // window 2 waits for the lock with its partition still clocked, and must stop from there
+    phase("realign with window 2 running, then disable it while the framer hunts");
+    wait_frame(12);
+    slip_request = 2;
+    wait_realign(4);
     set_ctrl(4'h0);
-    wait_all_off();
+    sent = blocks_done[2];
+    if (framer == LOCKED)
+      fail("bench timing: the framer locked again before the disable");
+    wait_lock();
+    wait_cycles(3 * BLOCK_CYCLES);
+    if (blocks_done[2] != sent)
+      fail($sformatf("window 2 sent %0d blocks after it was disabled while waiting for the lock", blocks_done[2] - sent));
+    expect_read(ADDR_STATUS, 32'h10);
+    check_counters();
   endtask
 
   // each window alone from all off through starting, running and draining
@@ -2098,6 +2355,34 @@ module zfb_tb;
       expect_read(ADDR_STATUS, 32'h10);
     end
     check_counters();
+  endtask
+
+  // filter, FFT output and gain each saturate on both sides
+  task automatic test_saturation();
+    logic [15:0] gains [3] = '{16'hffff, 16'h4000, 16'h9000};
+
+    use_tone = 1;
+    power_on();
+
+    phase("load full-scale coefficients and gains up to 0xffff");
+    for (int i = 0; i < COEF_WORDS; i++)
+      write_coef(i, 16'h7fff, 1);
+    for (int k = 0; k < KEPT_BINS; k++)
+      write_gain(k, gains[k % 3], 1);
+    for (int w = 0; w < 4; w++)
+      set_start(w, $urandom_range(0, 127));
+
+    phase("run four windows on full-scale square waves");
+    set_ctrl(4'hf);
+    for (int w = 0; w < 4; w++)
+      wait_blocks(w, 2);
+    expect_read(ADDR_STATUS, status_model());
+    check_counters();
+
+    phase("disable and drain");
+    set_ctrl(4'h0);
+    wait_all_off();
+    expect_read(ADDR_STATUS, 32'h10);
   endtask
 
   task automatic test_resets();
@@ -2371,6 +2656,7 @@ module zfb_tb;
       "errors": test_errors();
       "framing": test_framing();
       "windows": test_windows();
+      "saturation": test_saturation();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

@@ -30,9 +30,23 @@ step tools bash -c 'for tool in yosys openroad verilator iverilog signoff python
 step model python3 model/test_model.py
 step cases python3 tests/cases/gen_cases.py --check
 
-# check the locked limits, design, bench and mutants at both levels
-step signoff-part signoff run signoff/zfb_part.toml --only lock,design,bench,mutants -j 8 --out build/ci/signoff_part
-step signoff-top signoff run signoff/zfb_top.toml --only lock,design,bench,mutants -j 8 --out build/ci/signoff_top
+# check the locked limits, design, bench, coverage and mutants at both levels, side by side
+# Each run's output is kept in a log and printed when it ends.
+mkdir -p build/ci
+finish() {
+  local pid=$1 log=$2
+  wait "$pid"
+  local status=$?
+  cat "$log"
+  return $status
+}
+checks=lock,design,bench,coverage,mutants
+signoff run signoff/zfb_part.toml --only $checks -j 7 --out build/ci/signoff_part > build/ci/signoff_part.log 2>&1 &
+part_run=$!
+signoff run signoff/zfb_top.toml --only $checks -j 7 --out build/ci/signoff_top > build/ci/signoff_top.log 2>&1 &
+top_run=$!
+step signoff-part finish $part_run build/ci/signoff_part.log
+step signoff-top finish $top_run build/ci/signoff_top.log
 
 # take the partition through placement and write its abstract, then synthesize the top
 step flow-part make gpl-part place-part abstract-part ABSTRACT_FROM=3_place

@@ -60,3 +60,9 @@ set min_routing_layer Metal2
 set max_routing_layer Metal5
 set clock_ports {clk mclk tck}
 set place_density 0.60
+
+# Clock tree
+# The partitions' flops are clocked this much ahead of the top's. Timed flat,
+# paths into a partition had 0.3 ns less hold than on its timing views, and
+# paths out of it the least setup, while paths into it had 1.8 ns of setup.
+set partition_clock_lead 0.25
