@@ -188,15 +188,72 @@ Abstract views
 
 ``make abstract-part`` writes ``zfb_part.lef`` with ``write_abstract_lef`` and
 one Liberty model for each corner with ``write_timing_model``, each corner in a
-session of its own. The models are read from the SDC without its driving cell,
-since ``write_timing_model`` would count it into every arc. They come from the
-placed partition with ideal clocks, so the top's timing against them is an
-estimate until the partition has a clock tree.
+session of its own, since a session with several corners gives the fast model
+the slow corner's clock-to-output. The models come from the routed partition
+(``6_final.odb`` with its extracted SPEF and propagated clocks), so their
+``min_clock_tree_path`` and ``max_clock_tree_path`` carry the partition's own
+insertion delay. The stage also writes that delay, the mean over the
+partition's flops, to ``abstract/insertion_CORNER.txt`` for the top's clock
+tree. The models are read from the SDC without its driving cell, since
+``write_timing_model`` would count it into every arc. CI, which does not
+route, writes the views from the placed partition with
+``ABSTRACT_FROM=3_place`` and ideal clocks.
 
 ``write_abstract_lef -bloat_occupied_layers`` starts every obstruction at the
 die edge, over the pins, and the top's global router then found no track into
 them (1,792 overflows in ``runs/top-1.rst``). The stage moves the obstructions
 up to the core edge, 3.78 um in, so the pin strip stays free.
+
+Clock trees
+~~~~~~~~~~~
+
+The partition's tree (``flow/cts.tcl``) is built with ``sg13g2_buf_4`` to
+``sg13g2_buf_16``, leaves of at most 8 sinks within 60 um, because Liberty
+allows a fanout of 8, and a buffer every 100 um. The memory clock pins are
+taken off the net first and hung back on an earlier branch, about 0.6 ns ahead
+of the flops around each macro (``runs/part-5.rst``).
+
+The top's tree (``flow/cts_top.tcl``) runs from the west ``clk`` port along the
+3.3 mm spine with a buffer every 200 um. The four partition root gates are
+placed at the spine centre, beside the partitions' clock pins, and taken off
+the clock net while the tree is built for the top's flops and its other gates.
+They are then connected to the port's net, ahead of the tree, and buffers are
+added on the early side, one at a time, until the mean arrival at the top's
+flops equals the partitions' pin arrival plus their insertion delay plus a
+lead of 0.25 ns (``partition_clock_lead``). The lead keeps paths into a
+partition clear of hold, which flat timing reads 0.3 ns worse than the
+partition's views, and costs paths into it setup that they have to spare. The
+steps are recorded in ``reports/cts_boundary.txt`` and the result for each
+partition in ``reports/cts_partition_clocks.txt``. Before global routing the
+stage puts a ``sg13g2_antennanp`` beside every partition input and beside every
+gate that a partition drives, since the abstract carries no antenna figures.
+
+Both trees are followed by ``repair_design``, setup repair and hold repair
+with a 0.04 ns margin, both corners loaded.
+
+Routing
+~~~~~~~
+
+Global routing (``flow/grt.tcl``) uses Metal2 to Metal5 on tracks that match
+the cell grid. The partition reduces each layer's capacity by 0.65, 0.5, 0.15
+and 0.15 from Metal2 up, which keeps Metal2 clear for pin access. The top
+routes only in the spine and the channels, so it keeps more (0.3, 0.25, 0.1
+and 0.1). The stage repairs slew, load and long wires on the routed estimate
+with margins of 30% on slew and 45% on load and a 500 um wire limit, because
+extraction gave up to 45% more load than the estimate on long wires
+(``runs/part-7.rst``). It then repairs setup and hold inside an incremental
+route and adds diodes where the global routes break the antenna rule.
+
+Detailed routing (``flow/drt.tcl``) fills the rows first, with no decap cells,
+because decap cells next to the router's Metal1 broke M1.b. After routing, the
+stage checks antennas on the routed wires and, for up to three rounds, takes
+the fill out, adds diodes, fills again and reroutes (``runs/part-6.rst``).
+``flow/finish.tcl`` writes ``6_final.odb``, the DEF and the netlist ahead of
+extraction, which drops the router's patches, then extracts ``6_final.spef``
+with the kit's rules and records the memory clock leads. ``flow/gds.py``
+streams the DEF with the kit's cell and memory layouts, and, at the top, the
+partition's own GDS in place of its abstract. It stops on a missing view, a
+cell without layout, or routing without vias or pin labels.
 
 Constraints
 -----------
