@@ -95,10 +95,10 @@ set_output_delay {*}$zfb_clk_outside -min 0.0 [get_ports scan_out*]
 # before the clock edge that uses them.
 if {$zfb_test_free} {
   set_input_delay {*}$zfb_clk_outside 0.0 [get_ports {test_mode scan_en}]
-  # Both ports are static in every mode and sign-off holds them by case
-  # analysis. The flow leaves them free only so that their nets are buffered,
-  # so their paths into the mclk and tck domains and the reset bypass are not timed.
-  set_false_path -from [get_ports {test_mode scan_en}]
+  # test_mode is static in every mode and sign-off holds it by case analysis.
+  # The flow leaves it free only so that its net is buffered, so its paths into
+  # the mclk and tck domains, through the reset bypasses, are not timed.
+  set_false_path -from [get_ports test_mode] -to [get_clocks {mclk tck}]
 }
 
 # Resets
