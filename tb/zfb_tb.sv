@@ -604,6 +604,7 @@ module zfb_tb;
   logic [31:0] hold_data [4] = '{0, 0, 0, 0};
   logic [11:0] hold_tag [4] = '{0, 0, 0, 0};
   bit rst_n_before = 0;
+  bit outputs_judged = 0;
 
   bit delay_known = 0;
   int first_delay = 0;
@@ -816,6 +817,8 @@ module zfb_tb;
   endfunction
 
   function automatic void check_outputs();
+    if (!outputs_judged)
+      return;
     if (!rst_n) begin
       if (!rst_n_before && (out_valid !== '0 || out_data !== '0 || out_tag !== '0))
         fail("outputs not cleared by rst_n");
@@ -1428,9 +1431,22 @@ module zfb_tb;
 
   task automatic power_on();
     phase("reset");
+
+    // Raise every reset first, so that each has a falling edge from any start state
+    rst_n = 1;
+    mrst_n = 1;
+    trst_n = 1;
+    repeat (3) @(negedge clk);
+
+    // Clear the stores' models, as rst_n clears the stores
+    foreach (coef_model[i])
+      coef_model[i] = '0;
+    foreach (gain_model[i])
+      gain_model[i] = '0;
     rst_n = 0;
     mrst_n = 0;
     trst_n = 0;
+    outputs_judged = 1;
     repeat (20) @(negedge mclk);
     trst_n = 1;
     mrst_n = 1;
