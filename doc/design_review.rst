@@ -66,16 +66,17 @@ described in ``tb/README.rst``.
      - medium
      - Outline set from the scan-inserted synthesis plus 20%, at 53%.
      - ``make check-floorplan`` in CI on the placed partition (utilization,
-       aspect, keep-outs, pins, chains); run part-5 reaches 53% after
+       aspect, keep-outs, pins, chains); run part-8 reaches 53.6% after
        routing.
    * - DR-7
      - SRAM input hold at slow (0.85 to 1.03 ns) against 0.3 ns flop
        clock-to-output needed hundreds of delay cells.
      - medium
      - Macros clocked about 0.6 ns early from the partition's tree.
-     - Run part-5: the memories are clocked 0.61 to 0.72 ns ahead of their
-       flops at slow, 51 hold buffers, sign-off hold slack +0.014 ns in every
-       mode and corner of the routed partition.
+     - Run part-8: the memories are clocked 0.66 to 0.78 ns ahead of their
+       flops at slow, and sign-off reads a hold slack of +0.020 ns in every
+       mode and corner of the routed partition (run part-5: 0.61 to 0.72 ns,
+       51 hold buffers, +0.014 ns).
    * - R1
      - ``cin_sof`` marks only the frame, so after one block realigns, two
        channelizers on one chip could filter on block boundaries a frame

@@ -43,6 +43,24 @@ command changes, not their dates. ``flow/stage.sh`` keeps a hash of them in
    * - ``abstract-part``
      - partition LEF and Liberty for the top
      - ``abstract/``
+   * - ``cts-part``, ``cts-top``
+     - clock tree, repair
+     - ``4_cts.odb``
+   * - ``grt-part``, ``grt-top``
+     - global route, repair, diodes
+     - ``5_1_grt.odb``
+   * - ``route-part``, ``route-top``
+     - fill, detailed route, antenna rounds
+     - ``5_2_route.odb``
+   * - ``final-part``, ``final-top``
+     - final database, DEF, netlist, SPEF
+     - ``6_final.odb``
+   * - ``gds-part``, ``gds-top``
+     - stream-out
+     - ``6_final.gds``
+   * - ``signoff``
+     - both levels to GDS, sign-off and the own checks (``flow/signoff.sh``)
+     - ``build/signoff/``
    * - ``taps-count``
      - partition synthesis at 3, 4 and 5 taps
      - ``runs/taps.csv``
@@ -422,7 +440,9 @@ on 8 threads for the partition and 4 for the top, were:
      - 3 to 5
      -
 
-Global routing was run outside the flow to judge congestion. The partition's
-stages after placement are in ``flow/back_end.mk`` and not covered here. The
-top has not been taken past placement, and IR drop has not been analysed at
-either level.
+The back-end stages took, on the partition, 75 to 98 s for the clock tree,
+54 to 87 s for global routing, 901 to 1358 s for detailed routing with its
+antenna rounds, and 47 to 63 s for the final stage. The top's clock tree took
+106 to 368 s and its global routing 596 to 893 s. The top's detailed routing,
+final stage and stream-out are in ``runs/top-4.rst``, and its sign-off has not
+been run.

@@ -10,3 +10,10 @@ top-3,zfb_top,place,0.00,0.00,0.09,12 (global route check),not run,7341277
 part-5,zfb_part,cts,-0.04,-0.12,0.02,not run,not run,888521
 part-5,zfb_part,grt,0.01,0.00,0.04,0,not run,888860
 part-5,zfb_part,final,0.20,0.00,0.03,0,0,888860
+part-6,zfb_part,signoff,0.00,0.00,0.01,0,0,not recorded
+part-7,zfb_part,signoff,0.00,0.00,0.02,0,0,903814
+part-8,zfb_part,signoff,0.00,0.00,0.02,0,0,901599
+top-4,zfb_top,cts,-0.19,not recorded,0.03,not run,not run,not recorded
+top-5,zfb_top,cts,-1.01,-14.83,-0.01,stopped in overflow rounds,not run,not recorded
+top-6,zfb_top,grt,-3.64,-18.54,-2.88,0,not run,not recorded
+top-8,zfb_top,grt,-3.16,not recorded,-3.31,0,not run,7481628

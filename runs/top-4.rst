@@ -1,0 +1,62 @@
+top-4 to top-8: the top's clock tree and global route
+=====================================================
+
+These runs took the top from placement into routing for the first time, on the
+abstract views of the routed partition (``make route-top``). Each row of the
+table is one run of the stages from the one named.
+
+The partitions' clock
+---------------------
+
+The routed partition's timing views give a mean insertion delay of 1.67 ns at
+slow from ``clk`` to its flops (``abstract/insertion_slow.txt``). The four root
+gates are taken off the clock while the tree is built, hung on the port's net
+ahead of it, and buffers are added on the early side until the top's flops are
+clocked as late as the partitions' flops plus the lead. The first run balanced
+to a lead of zero::
+
+   cts: top flops 4.293 ns, partition pins 1.944 ns, short by -0.681 ns
+   cts: delay step 4 ahead of the gates, lead -0.002 ns
+
+Causes and fixes
+----------------
+
+===  =========  ==================================================================  ==================================================================
+Run  Stage      What the reports showed                                             Fix in the next run
+===  =========  ==================================================================  ==================================================================
+4    cts        setup -0.19 ns, ``rst_n`` to the selectors' resets: the flow gave   The flow gives the reset ports an arrival at the clock port, not at a
+                the port an arrival at a register's clock pin, 4.1 ns into the      register (``constraints/zfb_top.sdc``).
+                tree, which the one-period bound then counted
+5    cts        setup -1.01 ns, window 0's ``lane_slot`` into window 1's           Synthesis keeps every RTL flop (commit e2460f3); the top's tree
+                selector: synthesis had merged the windows' equal registers, so    buffers every 200 um, not 100.
+                one flop served two gated clocks 1.1 ns apart. Mean flop clock
+                5.3 ns at slow, 19 balancing buffers ahead of the register tree
+5    grt        stopped after 17 of 50 overflow rounds, with the partition's        The top keeps 0.3, 0.25, 0.1 and 0.1 of Metal2 to Metal5 free.
+                layer adjustments (0.65 and 0.5 on Metal2 and Metal3)
+6    cts, grt   cts setup -0.006 ns, mean flop clock 3.65 ns. grt 0 overflow,      ``test_mode`` is not timed into the ``mclk`` and ``tck`` domains in
+                41% usage, but setup -3.6 ns from ``test_mode`` through the reset   the flow, where it is free only to be buffered; sign-off holds it
+                bypass into ``mclk`` flops                                          by case analysis.
+7    cts        the top's flops came out early, and 40 buffers went in ahead of     The insertion point is found by tracing a flop's clock up to the
+                a wire buffer that also fed the root gates, moving nothing          root gates' net; a step that moves nothing stops the stage.
+8    grt        cts setup +0.198 ns, hold +0.035 ns. grt estimate: setup -12.4 ns,  Open, see below.
+                hold -4.2 ns, after repair setup -3.16 ns on ``reg_addr`` paths
+                that hold repair had filled with delay cells
+===  =========  ==================================================================  ==================================================================
+
+Clock nets in global routing
+----------------------------
+
+In run 8, hold repair at global route answered clock skew that only the global
+router's estimate showed. With timing loaded, the router took the ``mclk`` leaf
+net ``clknet_4_9_0_mclk``, from a buffer in the south channel 300 um from its
+seven flops, over 5.5 mm of Metal2 and Metal3::
+
+   Net clknet_4_9_0_mclk
+    Wire capacitance: 0.943
+   ... clkbuf_4_9_0_mclk/X ... 0.97 pF, 7.39 ns slew at the flop
+
+The same net routed in 525 um in a session without the constraints, and its
+placement estimate was 0.066 pF. The detour makes the capture clock of those
+flops 3.9 ns late, and hold repair then put delay cells on every register-port
+path into them. Run 8 was routed as it stood to see the rest of the layout;
+the clock nets' global routing is the next work.
