@@ -122,16 +122,53 @@ puts "cts: partition insertion delay $insertion ns at slow"
 # Buffers go in on the side that is early: ahead of the root gates when the
 # top's tree is slower than a partition's pin plus its own tree, else ahead of
 # the top tree's root, behind the point where the root gates branch off.
-set root_input ""
-foreach iterm [$clock_net getITerms] {
-  set inst [$iterm getInst]
-  if {[$iterm isInputSignal] && [lsearch -exact $root_gates $inst] < 0} {
-    set root_input [$inst getName]/[[$iterm getMTerm] getName]
-    lassign [$iterm getAvgXY] found root_x root_y
+# Return the clock nets from a pin up to the port, each with the load pin that leads down
+proc upstream {iterm} {
+  set chain {}
+  while {1} {
+    set net [$iterm getNet]
+    lappend chain [list $net $iterm]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set inst [$driver getInst]
+    set iterm [$inst findITerm CLK]
+    if {$iterm eq "NULL"} {
+      set iterm [$inst findITerm A]
+    }
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      break
+    }
   }
+  return $chain
+}
+
+# Find where the top's tree leaves the root gates' net
+# The delay for the top's flops goes in on the load pin that leads from that
+# net down to them, whatever buffers repair put on the port's net.
+set gate_nets {}
+foreach link [upstream [[lindex $root_gates 1] findITerm CLK]] {
+  lappend gate_nets [[lindex $link 0] getName]
+}
+set root_input ""
+foreach pin [all_registers -clock clk -rise_clock clk -clock_pins] {
+  set iterm [sta::sta_to_db_pin $pin]
+  if {[[[$iterm getInst] getMaster] isBlock]} {
+    continue
+  }
+  foreach link [upstream $iterm] {
+    lassign $link net load
+    if {[$net getName] in $gate_nets} {
+      set root_input [[$load getInst] getName]/[[$load getMTerm] getName]
+      lassign [$load getAvgXY] found root_x root_y
+      break
+    }
+  }
+  break
 }
 if {$root_input eq ""} {
-  error "cts: no tree root on [$clock_net getName]"
+  error "cts: the top's tree does not meet the root gates' clock"
 }
 set gate_inputs {}
 foreach {part gate} $root_gates {
@@ -178,6 +215,9 @@ while {abs($lead) > $delay_step_ns / 2.0 && $step < $max_delay_steps} {
   puts "cts: delay step $step ahead of the $side, [format %.3f $lead] ns from the target lead"
   if {($previous > 0) != ($lead > 0)} {
     break
+  }
+  if {abs($previous - $lead) < $delay_step_ns / 4.0} {
+    error "cts: delay step $step ahead of the $side moved the lead by [format %.3f [expr {$previous - $lead}]] ns"
   }
 }
 close $record
