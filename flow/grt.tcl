@@ -19,7 +19,10 @@ if {$design eq "zfb_top"} {
 foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
-global_route -congestion_iterations 50 -congestion_report_file $reports/grt_congestion.rpt -verbose
+# Route no net as timing-critical. With the default share, the top's router
+# took an mclk leaf net of 525 um over 5.5 mm, and hold repair then answered the
+# skew of that detour.
+global_route -congestion_iterations 50 -critical_nets_percentage 0 -congestion_report_file $reports/grt_congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_corners grt
 

@@ -58,5 +58,14 @@ seven flops, over 5.5 mm of Metal2 and Metal3::
 The same net routed in 525 um in a session without the constraints, and its
 placement estimate was 0.066 pF. The detour makes the capture clock of those
 flops 3.9 ns late, and hold repair then put delay cells on every register-port
-path into them. Run 8 was routed as it stood to see the rest of the layout;
-the clock nets' global routing is the next work.
+path into them. With ``-critical_nets_percentage 0`` the same session routed
+the net in 497 um (0.079 pF), so the detour came from the router's handling of
+timing-critical nets. ``flow/grt.tcl`` now routes with no critical share.
+
+Run 8 went on into detailed routing as it stood. The router's markers fell
+slowly, and the run was stopped after three iterations, since its database
+carried the delay cells of the false skew::
+
+   [INFO DRT-0199]   Number of violations = 34069.
+   [INFO DRT-0199]   Number of violations = 15574.
+   [INFO DRT-0199]   Number of violations = 14839.
