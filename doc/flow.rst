@@ -443,6 +443,6 @@ on 8 threads for the partition and 4 for the top, were:
 The back-end stages took, on the partition, 75 to 98 s for the clock tree,
 54 to 87 s for global routing, 901 to 1358 s for detailed routing with its
 antenna rounds, and 47 to 63 s for the final stage. The top's clock tree took
-106 to 368 s and its global routing 596 to 893 s. The top's detailed routing,
-final stage and stream-out are in ``runs/top-4.rst``, and its sign-off has not
-been run.
+106 to 368 s and its global routing 596 to 893 s. The top's detailed routing
+was started once and stopped after three iterations (``runs/top-4.rst``). Its
+final stage, stream-out and sign-off have not been run.
