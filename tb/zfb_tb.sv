@@ -1432,10 +1432,8 @@ module zfb_tb;
   task automatic power_on();
     phase("reset");
 
-    // Raise every reset first, so that each has a falling edge from any start state
+    // Raise rst_n first, so that the core's reset synchronizer has a falling edge from any start state
     rst_n = 1;
-    mrst_n = 1;
-    trst_n = 1;
     repeat (3) @(negedge clk);
 
     // Clear the stores' models, as rst_n clears the stores
