@@ -17,3 +17,5 @@ top-4,zfb_top,cts,-0.19,not recorded,0.03,not run,not run,not recorded
 top-5,zfb_top,cts,-1.01,-14.83,-0.01,stopped in overflow rounds,not run,not recorded
 top-6,zfb_top,grt,-3.64,-18.54,-2.88,0,not run,not recorded
 top-8,zfb_top,grt,-3.16,not recorded,-3.31,0,not run,7481628
+part-9,zfb_part,final,0.00,0.00,0.02,0,0,901588
+top-9,zfb_top,grt,0.00,0.00,0.03,109 (stopped),not run,not recorded

@@ -69,3 +69,24 @@ carried the delay cells of the false skew::
    [INFO DRT-0199]   Number of violations = 34069.
    [INFO DRT-0199]   Number of violations = 15574.
    [INFO DRT-0199]   Number of violations = 14839.
+
+Run 9
+-----
+
+The whole flow was run again from the partition's global route with no
+critical share (partition run part-9: 0 router violations, setup +0.568 ns and
+hold +0.022 ns after extraction, insertion delay 1.62 ns). The top's tree
+balanced in one step, and after its repair the top read setup +0.097 ns and
+hold +0.029 ns. Global routing then stopped on congestion::
+
+   Metal2          195929        100415           51.25%             0 /  2 / 47
+   Metal3          372141        211261           56.77%             1 /  0 / 49
+   Total          1246981        561644           45.04%             2 /  5 / 109
+   [ERROR GRT-0116] Global routing finished with congestion.
+
+95 of the 109 overflows lie at x 28 to 108 um and y 1029 to 1087 um, in cells
+of zero capacity over the south-west partition's corner, on coarse-input nets
+(``cin_data[1]``, ``cin_data[4]``, ``cin_data[16]``) and their buffers. Run 8
+had routed the same nets without overflow while it treated some nets as
+critical. Where those nets leave the west pins, and whether cells stand in the
+west margin beside the partition, is the next thing to read.
