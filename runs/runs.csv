@@ -18,4 +18,4 @@ top-5,zfb_top,cts,-1.01,-14.83,-0.01,stopped in overflow rounds,not run,not reco
 top-6,zfb_top,grt,-3.64,-18.54,-2.88,0,not run,not recorded
 top-8,zfb_top,grt,-3.16,not recorded,-3.31,0,not run,7481628
 part-9,zfb_part,final,0.00,0.00,0.02,0,0,901588
-top-9,zfb_top,grt,0.00,0.00,0.03,109 (stopped),not run,not recorded
+top-9,zfb_top,cts (grt stopped),0.00,0.00,0.03,109,not run,not recorded
