@@ -88,5 +88,9 @@ hold +0.029 ns. Global routing then stopped on congestion::
 of zero capacity over the south-west partition's corner, on coarse-input nets
 (``cin_data[1]``, ``cin_data[4]``, ``cin_data[16]``) and their buffers. Run 8
 had routed the same nets without overflow while it treated some nets as
-critical. Where those nets leave the west pins, and whether cells stand in the
-west margin beside the partition, is the next thing to read.
+critical. Run 8's global-route database shows why these nets leave the spine:
+repair put 15 long-wire buffers (``wire18819``, ``wire20584`` and others) in
+the 28.8 um west margin beside the south-west partition, down to y = 911 um,
+while the coarse-input pins sit at y = 1161 um and up. The margins beside the
+partitions carry only the edge rails, so the next run keeps them free of cells
+with placement blockages and leaves repair the spine and channels.
