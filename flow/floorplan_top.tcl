@@ -94,6 +94,29 @@ set channel_centre [expr {$die_width / 2.0}]
 place_row $south south $channel_centre $south_pin_pitch Metal2
 puts "floorplan: [llength $south] pins on the south edge"
 
+# Keep the margins beside the partitions free of cells
+# The margins carry the edge rails. Repair buffers placed there pulled the
+# coarse-input nets over the south-west partition's corner, so cells stay in
+# the spine and the channels, and on the south edge beside its pins.
+set south_span [expr {[llength $south] * $south_pin_pitch / 2.0 + $channel_width}]
+set spine_bottom [expr {$margin_y + $part_height}]
+set spine_top [expr {$spine_bottom + $spine_height}]
+set keep_out [list \
+  0 0 $margin_x $spine_bottom \
+  0 $spine_top $margin_x $die_height \
+  [expr {$die_width - $margin_x}] 0 $die_width $spine_bottom \
+  [expr {$die_width - $margin_x}] $spine_top $die_width $die_height \
+  0 [expr {$die_height - $margin_y}] $west_x $die_height \
+  $margin_x [expr {$die_height - $margin_y}] [expr {$margin_x + $part_width}] $die_height \
+  [expr {$east_x}] [expr {$die_height - $margin_y}] $die_width $die_height \
+  $margin_x 0 [expr {$channel_centre - $south_span}] $margin_y \
+  [expr {$channel_centre + $south_span}] 0 [expr {$die_width - $margin_x}] $margin_y]
+set dbu [$block getDbUnitsPerMicron]
+foreach {x0 y0 x1 y1} $keep_out {
+  odb::dbBlockage_create $block [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
+}
+puts "floorplan: [expr {[llength $keep_out] / 4}] placement blockages over the margins"
+
 # Check that every signal pin is placed
 foreach bterm [$block getBTerms] {
   if {[$bterm getSigType] ni {POWER GROUND} && [llength [$bterm getBPins]] == 0} {
