@@ -19,3 +19,4 @@ top-6,zfb_top,grt,-3.64,-18.54,-2.88,0,not run,not recorded
 top-8,zfb_top,grt,-3.16,not recorded,-3.31,0,not run,7481628
 part-9,zfb_part,final,0.00,0.00,0.02,0,0,901588
 top-9,zfb_top,cts (grt stopped),0.00,0.00,0.03,109,not run,not recorded
+top-10,zfb_top,cts (grt stopped),0.00,0.00,0.03,267,not run,not recorded

@@ -94,3 +94,21 @@ the 28.8 um west margin beside the south-west partition, down to y = 911 um,
 while the coarse-input pins sit at y = 1161 um and up. The margins beside the
 partitions carry only the edge rails, so the next run keeps them free of cells
 with placement blockages and leaves repair the spine and channels.
+
+Run 10
+------
+
+Hard placement blockages over the margins beside the partitions (all of the
+west, east and north margins, and the south margin apart from 67 um either
+side of the pins) cleared the west overflows, but global routing stopped on
+267 overflows, all of them at the south channel's mouth (x 1400 to 1900 um,
+y 900 to 1100 um)::
+
+   Metal2          195929         95355           48.67%             0 /  1 / 138
+   Total          1246981        575991           46.19%             2 /  2 / 267
+
+The nets with the most overflow join logic cells that global placement had put
+700 um down the 48 um channel to cells in the spine, for example ``_16557_``
+from ``_39508_`` at (1647, 791) to ``_39519_`` at (1643, 1105). The channels
+were meant for buffers only, so the next run puts soft blockages over both,
+which keep global placement out and let repair place buffers there.
