@@ -117,6 +117,18 @@ foreach {x0 y0 x1 y1} $keep_out {
 }
 puts "floorplan: [expr {[llength $keep_out] / 4}] placement blockages over the margins"
 
+# Leave the channels to repair buffers
+# Global placement put logic deep into the south channel, whose nets then
+# crossed the partitions' corners at its mouth. Soft blockages keep the
+# placer out and let repair put buffers there.
+set channel_left [expr {$margin_x + $part_width}]
+foreach {y0 y1} [list $margin_y $spine_bottom $spine_top [expr {$die_height - $margin_y}]] {
+  set blockage [odb::dbBlockage_create $block [expr {round($channel_left * $dbu)}] [expr {round($y0 * $dbu)}] \
+    [expr {round($east_x * $dbu)}] [expr {round($y1 * $dbu)}]]
+  $blockage setSoft
+}
+puts "floorplan: soft placement blockages over both channels"
+
 # Check that every signal pin is placed
 foreach bterm [$block getBTerms] {
   if {[$bterm getSigType] ni {POWER GROUND} && [llength [$bterm getBPins]] == 0} {

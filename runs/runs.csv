@@ -20,3 +20,4 @@ top-8,zfb_top,grt,-3.16,not recorded,-3.31,0,not run,7481628
 part-9,zfb_part,final,0.00,0.00,0.02,0,0,901588
 top-9,zfb_top,cts (grt stopped),0.00,0.00,0.03,109,not run,not recorded
 top-10,zfb_top,cts (grt stopped),0.00,0.00,0.03,267,not run,not recorded
+top-11,zfb_top,grt (legalization failed),-1.32,not recorded,-0.21,0,not run,not recorded

@@ -112,3 +112,27 @@ The nets with the most overflow join logic cells that global placement had put
 from ``_39508_`` at (1647, 791) to ``_39519_`` at (1643, 1105). The channels
 were meant for buffers only, so the next run puts soft blockages over both,
 which keep global placement out and let repair place buffers there.
+
+Run 11
+------
+
+With soft blockages over both channels as well, global placement kept logic
+out of them and global routing finished with no overflow at 40.6% usage. The
+routed estimate before repair was sane this time, setup -1.32 ns and hold
+-0.21 ns, against -12.4 ns and -4.2 ns in run 8::
+
+   Total          1246981        506102           40.59%             0 /  0 /  0
+   grt: slow setup worst slack -1.324
+   grt: slow hold worst slack -0.205
+
+The repair inside the stage then added long-wire buffers that detailed
+placement could not legalize::
+
+   [INFO DPL-0034] Detailed placement failed on the following 133 instances:
+   [INFO DPL-0035]  wire21002
+   [ERROR DPL-0036] Detailed placement failed.
+
+The 133 cells are all ``wire*`` buffers from ``repair_design``'s 500 um wire
+limit, which it places along the long nets, inside the soft-blocked channels
+and hard-blocked margins, where the detailed placer finds no site. Where they
+stand, and whether the channels should keep sites for them, is the next work.
