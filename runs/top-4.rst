@@ -132,7 +132,7 @@ placement could not legalize::
    [INFO DPL-0035]  wire21002
    [ERROR DPL-0036] Detailed placement failed.
 
-The 133 cells are all ``wire*`` buffers from ``repair_design``'s 500 um wire
-limit, which it places along the long nets, inside the soft-blocked channels
-and hard-blocked margins, where the detailed placer finds no site. Where they
-stand, and whether the channels should keep sites for them, is the next work.
+All 133 cells are ``wire*`` buffers, which ``repair_design`` adds for its
+500 um wire limit along long nets. Where they stand has not been read yet. The
+soft-blocked channels and the hard-blocked margins are the likely places, and
+whether the channels should keep sites for them is the next work.
