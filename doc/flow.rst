@@ -222,6 +222,17 @@ die edge, over the pins, and the top's global router then found no track into
 them (1,792 overflows in ``runs/top-1.rst``). The stage moves the obstructions
 up to the core edge, 3.78 um in, so the pin strip stays free.
 
+Top placement keep-outs
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The top's floorplan puts hard placement blockages over the margins beside the
+partitions, which carry only the edge rails, and soft blockages over both
+channels, which keep global placement out and leave the channels to repair
+buffers. The south margin stays open for 67 um either side of its pins, for
+their buffers. Without them, repair buffers in the west margin and logic deep
+in the south channel drew nets over the partitions' corners, and global
+routing overflowed (``runs/top-4.rst``, runs 9 and 10).
+
 Clock trees
 ~~~~~~~~~~~
 
@@ -444,5 +455,6 @@ The back-end stages took, on the partition, 75 to 98 s for the clock tree,
 54 to 87 s for global routing, 901 to 1358 s for detailed routing with its
 antenna rounds, and 47 to 63 s for the final stage. The top's clock tree took
 106 to 368 s and its global routing 596 to 893 s. The top's detailed routing
-was started once and stopped after three iterations (``runs/top-4.rst``). Its
-final stage, stream-out and sign-off have not been run.
+was started once, on run top-8, and stopped after three iterations
+(``runs/top-4.rst``). Its final stage, stream-out and sign-off have not been
+run.
