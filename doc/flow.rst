@@ -228,8 +228,8 @@ Top placement keep-outs
 The top's floorplan puts hard placement blockages over the margins beside the
 partitions, which carry only the edge rails, and soft blockages over both
 channels, which keep global placement out and leave the channels to repair
-buffers. The south margin stays open for 67 um either side of its pins, for
-their buffers. Without them, repair buffers in the west margin and logic deep
+buffers. The south margin stays open within 112 um of the channel's centre,
+48 um beyond the pin row on either side, for the pins' buffers. Without them, repair buffers in the west margin and logic deep
 in the south channel drew nets over the partitions' corners, and global
 routing overflowed (``runs/top-4.rst``, runs 9 and 10).
 

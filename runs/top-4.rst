@@ -99,8 +99,8 @@ Run 10
 ------
 
 Hard placement blockages over the margins beside the partitions (all of the
-west, east and north margins, and the south margin apart from 67 um either
-side of the pins) cleared the west overflows, but global routing stopped on
+west, east and north margins, and the south margin apart from 112 um either
+side of the channel's centre) cleared the west overflows, but global routing stopped on
 267 overflows, all of them at the south channel's mouth (x 1400 to 1900 um,
 y 900 to 1100 um)::
 
