@@ -1,7 +1,7 @@
 # Gate-level simulation checks
 
 SHELL := /bin/bash
-SIM := build/h_sim
+SIM := build/sim
 SIM_JOBS ?= 3
 SIM_PART_NETLIST ?= build/zfb_part/6_final.v
 SIM_TOP_NETLIST ?= build/zfb_top/6_final.v

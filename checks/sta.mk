@@ -1,7 +1,7 @@
 # Flat timing and workload power
 
 STA := sta -no_init -no_splash -threads 1 -exit
-STA_OUT := build/h_sta
+STA_OUT := build/sta
 
 # Final views of both levels
 STA_TOP_NETLIST ?= build/zfb_top/6_final.v
@@ -16,9 +16,9 @@ STA_ENV = TOP_NETLIST=$(STA_TOP_NETLIST) TOP_SPEF=$(STA_TOP_SPEF) PART_NETLIST=$
 STA_SCRIPTS := checks/sta/design.tcl flow/config/kit.tcl constraints/zfb_top.sdc
 
 # Gate-level activity of the three workloads
-STA_VCD_WORKLOAD ?= build/h_sim/vectors/workload.vcd
-STA_VCD_ONE_WINDOW ?= build/h_sim/vectors/one_window.vcd
-STA_VCD_IDLE ?= build/h_sim/vectors/idle.vcd
+STA_VCD_WORKLOAD ?= build/sim/vectors/workload.vcd
+STA_VCD_ONE_WINDOW ?= build/sim/vectors/one_window.vcd
+STA_VCD_IDLE ?= build/sim/vectors/idle.vcd
 STA_VCD_SCOPE ?= vectors_top/bench/dut
 STA_MIN_ANNOTATED ?= 0.95
 
