@@ -177,7 +177,8 @@ Partition:
 
 Top:
 
-* Metal1 rails in the spine, channels and margins.
+* Metal1 rails in the spine, channels and margins, joined to the TopMetal1
+  straps by via stacks two cuts wide.
 * TopMetal1 straps 4 um wide every 10 um, alternating nets, in the spine,
   channels and margins. pdngen keeps them off the partitions.
 * TopMetal2 straps 10 um wide every 25 um, alternating nets, across the die.
@@ -266,8 +267,13 @@ Routing
 Global routing (``flow/grt.tcl``) uses Metal2 to Metal5 on tracks that match
 the cell grid. The partition reduces each layer's capacity by 0.65, 0.5, 0.15
 and 0.15 from Metal2 up, which keeps Metal2 clear for pin access. The top
-routes only in the spine and the channels, so it keeps more (0.3, 0.25, 0.1
-and 0.1). The stage repairs slew, load and long wires on the routed estimate
+routes only in the spine and the channels, so it keeps more (0.3, 0.15, 0.1
+and 0.05), since the spine carries the coarse input, the broadcast and the
+lanes across at close to its Metal3 and Metal5 capacity. Ahead of routing,
+the top's stage buffers every net between a south pin and the spine at the
+mouth of the south channel. Repair buffers a long wire along its route, and
+without the split, the routes from the south pins to the spine's far ends ran
+down the margins, where no rows are (``runs/top-12.rst``). The stage repairs slew, load and long wires on the routed estimate
 with margins of 30% on slew and 45% on load and a 500 um wire limit, because
 extraction gave up to 45% more load than the estimate on long wires
 (``runs/part-7.rst``). It then repairs setup and hold inside an incremental
@@ -401,19 +407,24 @@ Top size
 
    * - figure
      - value
-   * - width: 2 x 28.80 margin + 2 x 1597.44 partitions + 48.00 channel
-     - 3300.48 um
+   * - width: 2 x 28.80 margin + 2 x 1597.44 partitions + 60.00 channel
+     - 3312.48 um
    * - height: 2 x 37.80 margin + 2 x 1065.96 partitions + 332.64 spine
      - 2540.16 um
 
 The spine holds every top-level cell. Its 332.64 um (88 rows) across
-3243 um hold the first scan-inserted top synthesis (476,712 um2) plus 20% at
+3255 um hold the first scan-inserted top synthesis (476,712 um2) plus 20% at
 53%, and the 261 west pins at 0.84 um take 219 um of it. The channels between
-the western and eastern partitions are 48 um wide, within the 60 um limit, and
-hold only buffers and TopMetal1 straps. The southern channel carries the 130
-register-port, TAP and test nets to the spine, which take about 27 um of
-Metal2 and Metal4 tracks. The 37.8 um margins carry the edge rails and, on the
-south edge, the same nets from their pins to the channel.
+the western and eastern partitions are 60 um wide, the limit, and hold only
+buffers and TopMetal1 straps. The southern channel carries the 134
+register-port, TAP and test nets to the spine. Its TopMetal1 straps (4 um at a
+20 um pitch for each supply) drop vias to the Metal1 rails in every row. Full
+width, those vias took about 40% of the channel's Metal2 and Metal4 tracks,
+so a 48 um channel carried only about 80 of those nets, and the rest went
+round the partitions through the margins. The vias are now two cuts wide
+(``rail_via_columns``), which frees most of those tracks (``runs/top-12.rst``). The 37.8 um margins carry the
+edge rails and, on the south edge, the same nets from their pins to the
+channel.
 
 What was run
 ------------

@@ -30,7 +30,7 @@ cts-top: place-top
 	@$(STAGE) zfb_top cts $(TOP)/4_cts.odb -- flow/cts_top.tcl $(SESSION) $(BACK_END) $(DESIGN_TOP) $(ABSTRACT)/insertion_slow.txt $(TOP)/3_place.odb -- $(OPENROAD) flow/cts_top.tcl
 
 grt-top: cts-top
-	@$(STAGE) zfb_top grt $(TOP)/5_1_grt.odb -- flow/grt.tcl $(SESSION) $(BACK_END) $(DESIGN_TOP) $(TOP)/4_cts.odb -- $(OPENROAD) flow/grt.tcl
+	@$(STAGE) zfb_top grt $(TOP)/5_1_grt.odb -- flow/grt.tcl flow/grt_top.tcl $(SESSION) $(BACK_END) $(DESIGN_TOP) $(TOP)/4_cts.odb -- $(OPENROAD) flow/grt.tcl
 
 route-top: grt-top
 	@$(STAGE) zfb_top route $(TOP)/5_2_route.odb -- flow/drt.tcl $(SESSION) $(BACK_END) $(DESIGN_TOP) $(TOP)/5_1_grt.odb -- $(OPENROAD) flow/drt.tcl

@@ -14,10 +14,11 @@ file mkdir $reports
 # Route globally on the cell grid's tracks
 set_routing_layers -signal $signal_layers -clock $clock_layers
 if {$design eq "zfb_top"} {
-  set layer_adjustments $top_layer_adjustments
-}
-foreach {layer adjustment} $layer_adjustments {
-  set_global_routing_layer_adjustment $layer $adjustment
+  source flow/grt_top.tcl
+} else {
+  foreach {layer adjustment} $layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
 }
 # Route no net as timing-critical. With the default share, the top's router
 # took an mclk leaf net of 525 um over 5.5 mm, and hold repair then answered the

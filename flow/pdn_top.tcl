@@ -36,7 +36,11 @@ foreach {net y} [list VDD $south_vdd VSS $south_vss VDD $north_vdd VSS $north_vs
   add_pdn_stripe -grid core -layer TopMetal2 -width $edge_rail_width -offset [expr {$y - $core_bottom}] \
     -pitch $die_height -number_of_straps 1 -nets $net -extend_to_boundary
 }
-add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+# Keep the rail vias two cuts wide
+# Full-width via stacks under every 4 um strap took about 40% of the Metal2 and
+# Metal4 tracks in the channels, and the south channel's nets went round the
+# partitions. A row's current needs only a few cuts.
+add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns $rail_via_columns
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 
 # Join the partitions' TopMetal1 pins from TopMetal2

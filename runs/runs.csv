@@ -21,3 +21,8 @@ part-9,zfb_part,final,0.00,0.00,0.02,0,0,901588
 top-9,zfb_top,cts (grt stopped),0.00,0.00,0.03,109,not run,not recorded
 top-10,zfb_top,cts (grt stopped),0.00,0.00,0.03,267,not run,not recorded
 top-11,zfb_top,grt (legalization failed),-1.32,not recorded,-0.21,0,not run,not recorded
+top-12,zfb_top,grt (legalization failed),not recorded,not recorded,not recorded,0,not run,not recorded
+part-10,zfb_part,final,0.00,0.00,0.02,0,0,901588
+top-13,zfb_top,grt (legalization failed),-9.79,-37138.29,-4.66,0,not run,not recorded
+top-14,zfb_top,grt (legalization failed),-0.78,-3.10,-0.06,0,not run,not recorded
+top-15,zfb_top,grt,-0.04,-0.04,0.03,0,not run,not recorded

@@ -49,6 +49,7 @@ set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 # The top routes only in the spine and the channels, where the window buses and
 # the broadcast fan out to every partition, so it keeps more of each layer.
 set top_layer_adjustments {Metal2 0.3 Metal3 0.25 Metal4 0.1 Metal5 0.1}
+set channel_layer_adjustments {Metal2 0.05 Metal4 0.0}
 set antenna_diode sg13g2_antennanp
 set antenna_iterations 5
 set antenna_margin 30

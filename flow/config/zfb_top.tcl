@@ -21,7 +21,7 @@ foreach corner {slow fast typ} {
 # (0.48 um) across and rows (3.78 um) high.
 set part_width 1597.44
 set part_height 1065.96
-set channel_width 48.00
+set channel_width 60.00
 set spine_height 332.64
 set margin_x 28.80
 set margin_y 37.80
@@ -50,6 +50,7 @@ set top_strap_width 10.0
 set top_strap_pitch 50.0
 set edge_rail_width 12.0
 set taps_per_rail 3
+set rail_via_columns 2
 
 # Scan
 set scan_chains {16 17 18 19 20 21 22}
@@ -60,6 +61,7 @@ set min_routing_layer Metal2
 set max_routing_layer Metal5
 set clock_ports {clk mclk tck}
 set place_density 0.60
+set spine_layer_adjustments {Metal3 0.15 Metal5 0.05}
 
 # Clock tree
 # The partitions' flops are clocked this much ahead of the top's. Timed flat,
