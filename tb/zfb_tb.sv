@@ -120,9 +120,12 @@ module zfb_tb;
     end
   end
 
+  // The regs run sweeps the mclk period, so the half period is a variable.
+  real mclk_half = 10.0;
+
   initial begin
     #3.1;
-    forever #10.0 mclk = ~mclk;
+    forever #(mclk_half) mclk = ~mclk;
   end
 
   initial begin
@@ -1619,6 +1622,9 @@ module zfb_tb;
     reg_back_to_back(48);
     check_table();
 
+    phase("clk register reads at mclk periods from 20 to 50 ns");
+    sweep_mclk();
+
     phase("unmapped addresses read zero and ignore writes");
     foreach (unmapped[i]) begin
       reg_access(1, unmapped[i], 32'hffff_ffff, value, CLK_LIMIT);
@@ -1716,6 +1722,40 @@ module zfb_tb;
     set_ctrl(4'h0);
     wait_all_off();
     check_counters();
+  endtask
+
+  // The clocks are asynchronous, so the crossing must answer within its limit at every
+  // ratio. Periods near a whole number of clk periods hold the sampling phase still for
+  // tens of mclk cycles, which is where a handshake that leans on the phase shows.
+  task automatic sweep_mclk();
+    int worst = 0;
+    int index;
+    logic [31:0] value;
+
+    for (int step = 0; step <= 60; step++) begin
+      @(negedge mclk);
+      mclk_half = 10.0 + 0.25 * step;
+      for (int i = 0; i < 8; i++) begin
+        index = $urandom_range(0, COEF_WORDS + KEPT_BINS - 1);
+        if (index < COEF_WORDS) begin
+          reg_read(ADDR_COEF + 12'(index), value);
+          if (value !== {16'b0, coef_model[index]})
+            fail($sformatf("COEF word %0d reads %08h at mclk period %0.1f ns, expected %04h",
+                           index, value, 2.0 * mclk_half, coef_model[index]));
+        end else begin
+          reg_read(ADDR_GAIN + 12'(index - COEF_WORDS), value);
+          if (value !== {16'b0, gain_model[index - COEF_WORDS]})
+            fail($sformatf("GAIN word %0d reads %08h at mclk period %0.1f ns, expected %04h",
+                           index - COEF_WORDS, value, 2.0 * mclk_half, gain_model[index - COEF_WORDS]));
+        end
+        if (reg_wait > worst)
+          worst = reg_wait;
+      end
+    end
+    @(negedge mclk);
+    mclk_half = 10.0;
+    $display("%s: clk register reads at mclk periods 20 to 50 ns answered within %0d mclk cycles (limit %0d)",
+             test_name, worst, CLK_LIMIT);
   endtask
 
   task automatic test_modes();
@@ -1957,6 +1997,9 @@ module zfb_tb;
     phase("BIST with test_mode high over history port B and corner-turn port A");
     bist_test_mode_run(HISTORY_PORT_CYCLES + BIST_START_SLACK, 2 * HISTORY_PORT_CYCLES + TURN_PORT_CYCLES - 64, 0, 0);
 
+    phase("BIST address order: test_mode over chosen words of history port A");
+    bist_order_run();
+
     phase("reload the set that test mode does not keep, and clear the flags with a run");
     load_file_set(0);
     check_table();
@@ -2079,6 +2122,86 @@ module zfb_tb;
     if (status !== 18'h1_ffff)
       fail($sformatf("MBIST_STATUS reads %05h after a run with test_mode high, expected done and all 16 fail flags",
                      status));
+  endtask
+
+  // Access n of a history port in March C-, one access a cycle: 256 writes, four elements
+  // of a read and a write on each word, then 256 reads.
+  function automatic int march_access(int element, int address, bit write);
+    case (element)
+      0: return address;
+      1, 2: return 256 + 512 * (element - 1) + 2 * address + write;
+      3, 4: return 256 + 512 * (element - 1) + 2 * (255 - address) + write;
+      default: return 2304 + address;
+    endcase
+  endfunction
+
+  // A word that test_mode keeps from a write holds the old value, and a read under
+  // test_mode leaves the macro's output at the last word read. test_mode over the writes of
+  // words 100 to 103 in up(r1,w0) leaves them at 1, and the cycles where down(r0,w1) must
+  // read them are covered as well, so the run passes only if those words come in the order
+  // of the specification. The later windows cover what the first two leave behind. The
+  // first access is only known within MARCH_SPREAD cycles, so every window is widened to
+  // hold for each start in that range.
+  localparam int MARCH_FIRST = 4;
+  localparam int MARCH_SPREAD = 32;
+  localparam int ORDER_LOW = 100;
+  localparam int ORDER_HIGH = 103;
+
+  task automatic bist_order_run();
+    logic [17:0] status;
+    longint requested;
+    longint first;
+    longint ended = -1;
+    bit windows_done = 0;
+    int window_from [4];
+    int window_to [4];
+    int lowest;
+    int highest;
+
+    window_from[0] = march_access(2, ORDER_LOW, 0);
+    window_to[0] = march_access(2, ORDER_HIGH, 1);
+    window_from[1] = march_access(3, ORDER_HIGH, 0) - 2;
+    window_to[1] = march_access(3, ORDER_LOW, 1) + 2 * MARCH_SPREAD + 3;
+    window_from[2] = window_from[1] + 510;
+    window_to[2] = window_to[1] + 514;
+
+    // every word whose write the third window can cover, read back in up(r0)
+    lowest = 255 - (window_to[2] - march_access(4, 255, 0)) / 2 - 1;
+    highest = 255 - (window_from[2] - MARCH_SPREAD - march_access(4, 255, 0)) / 2 + 1;
+    window_from[3] = march_access(5, lowest, 0);
+    window_to[3] = march_access(5, highest, 0) + MARCH_SPREAD;
+
+    tap_bist_request(0);
+    tap_bist_request(1);
+    requested = update_cycle;
+    first = requested + MARCH_FIRST;
+    bist_requested(requested);
+    fork
+      begin
+        for (int i = 0; i < 4; i++)
+          test_mode_window(first + window_from[i], first + window_to[i] + 1);
+        windows_done = 1;
+      end
+    join_none
+
+    while (cycle < requested + 8 * BIST_MIN_CYCLES) begin
+      tap_bist_status(status);
+      if (!status[17]) begin
+        ended = cycle;
+        break;
+      end
+    end
+    wait (windows_done);
+    if (ended < 0) begin
+      fail("BIST with test_mode over chosen words did not end");
+      return;
+    end
+    bist_finished(ended - 8 * SEEN_LATE, ended + SEEN_LATE);
+    $display("%s: BIST with test_mode over words %0d to %0d ended by cycle %0d, %0d cycles after the request",
+             test_name, ORDER_LOW, ORDER_HIGH, ended, ended - requested);
+    if (status !== 18'h1_0000)
+      fail($sformatf("MBIST_STATUS reads %05h after a run with test_mode over words %0d to %0d, expected done and no fail flag, so the March did not take history port A in the specified order",
+                     status, ORDER_LOW, ORDER_HIGH));
   endtask
 
   task automatic wait_realign(int count);
