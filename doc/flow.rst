@@ -465,7 +465,8 @@ on 8 threads for the partition and 4 for the top, were:
 The back-end stages took, on the partition, 75 to 98 s for the clock tree,
 54 to 87 s for global routing, 901 to 1358 s for detailed routing with its
 antenna rounds, and 47 to 63 s for the final stage. The top's clock tree took
-106 to 368 s and its global routing 596 to 893 s. The top's detailed routing
-was started once, on run top-8, and stopped after three iterations
-(``runs/top-4.rst``). Its final stage, stream-out and sign-off have not been
-run.
+106 to 368 s and its global routing 416 to 893 s. The top's detailed routing
+has run twice: on run top-8, stopped after three iterations
+(``runs/top-4.rst``), and on run top-16, whose iterations took 7 to 31
+minutes each on 8 threads (``runs/top-16.rst``). Its final stage, stream-out
+and sign-off have not been run.

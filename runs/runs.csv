@@ -26,3 +26,4 @@ part-10,zfb_part,final,0.00,0.00,0.02,0,0,901588
 top-13,zfb_top,grt (legalization failed),-9.79,-37138.29,-4.66,0,not run,not recorded
 top-14,zfb_top,grt (legalization failed),-0.78,-3.10,-0.06,0,not run,not recorded
 top-15,zfb_top,grt,-0.04,-0.04,0.03,0,not run,not recorded
+top-16,zfb_top,route (stopped at 564 markers),-0.04,-0.04,0.03,0,564,not recorded

@@ -58,7 +58,11 @@ and 0.1. The spine's reductions are now 0.15 on Metal3 and 0.05 on Metal5
 (``spine_layer_adjustments``). A region adjustment over the spine was tried
 first, but ``set_global_routing_region_adjustment`` reduces a region's
 capacity further and cannot give any back: the derated Metal3 fell from
-377,070 to 326,631 and the run was stopped.
+377,070 to 326,631 and the run was stopped. The channels' region setting of
+run 13, ``channel_layer_adjustments`` in ``flow/config/back_end.tcl``, is no
+longer read. It stays in the file until the partition is next rebuilt,
+because every partition stage from the clock tree on takes that file as an
+input and would run again.
 
 The channel's mouth
 ~~~~~~~~~~~~~~~~~~~
