@@ -192,7 +192,8 @@ Top:
 Placement
 ~~~~~~~~~
 
-Global placement is routability and timing driven, at a target density of 0.60.
+Global placement is routability and timing driven, at a target density of 0.60
+in the partition and 0.50 in the top.
 After it the chains are stitched, every port gets a buffer (``insert_buffer``
 for ``test_mode`` and ``scan_en``, which ``buffer_ports`` skips), and
 ``repair_tie_fanout`` gives each constant input its own tie cell. The placement
@@ -409,12 +410,16 @@ Top size
      - value
    * - width: 2 x 28.80 margin + 2 x 1597.44 partitions + 60.00 channel
      - 3312.48 um
-   * - height: 2 x 37.80 margin + 2 x 1065.96 partitions + 332.64 spine
-     - 2540.16 um
+   * - height: 2 x 37.80 margin + 2 x 1065.96 partitions + 400.68 spine
+     - 2608.20 um
 
-The spine holds every top-level cell. Its 332.64 um (88 rows) across
-3255 um hold the first scan-inserted top synthesis (476,712 um2) plus 20% at
-53%, and the 261 west pins at 0.84 um take 219 um of it. The channels between
+The spine holds every top-level cell. It was first sized at 332.64 um (88
+rows) across 3255 um, to hold the first scan-inserted top synthesis
+(476,712 um2) plus 20% at 53%. At that size the finished top placement filled
+the spine to 60% on average and the coefficient store to 85 to 100%, and
+detailed routing did not converge there (``runs/top-16.rst``). The spine is
+now 400.68 um (106 rows), which brings the average to about 49%
+(``runs/top-17.rst``), and the 261 west pins at 0.84 um take 219 um of it. The channels between
 the western and eastern partitions are 60 um wide, the limit, and hold only
 buffers and TopMetal1 straps. The southern channel carries the 134
 register-port, TAP and test nets to the spine. Its TopMetal1 straps (4 um at a

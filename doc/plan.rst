@@ -460,7 +460,7 @@ The partition is a 1.5:1 rectangle. Its outline was set from the first
 scan-inserted synthesis: 471,664 um2 of cells plus 20%, and 323,212 um2 of
 macros, at 53% give a core of 1587.84 x 1058.40 um and a die of
 1597.44 x 1065.96 um. The top places the four partitions in a 2x2 around a
-332.64 um spine, with a 48 um channel between the western and eastern
-partitions, in a die of 3300.48 x 2540.16 um. The placement of macros, pins
+400.68 um spine, with a 60 um channel between the western and eastern
+partitions, in a die of 3312.48 x 2608.20 um. The placement of macros, pins
 and power straps, and the derivation of these sizes, are given in
 :doc:`flow`.

@@ -95,6 +95,7 @@ foreach {part gate} $root_gates {
 clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer \
   -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
   -sink_clustering_max_diameter $cts_cluster_diameter \
+  -sink_clustering_buffer $top_cts_sink_buffer \
   -distance_between_buffers $top_cts_buffer_distance \
   -balance_levels -repair_clock_nets -apply_ndr none
 set_propagated_clock [all_clocks]

@@ -27,3 +27,4 @@ top-13,zfb_top,grt (legalization failed),-9.79,-37138.29,-4.66,0,not run,not rec
 top-14,zfb_top,grt (legalization failed),-0.78,-3.10,-0.06,0,not run,not recorded
 top-15,zfb_top,grt,-0.04,-0.04,0.03,0,not run,not recorded
 top-16,zfb_top,route (stopped at 564 markers),-0.04,-0.04,0.03,0,564,not recorded
+top-17,zfb_top,grt,0.33,0.00,0.03,0,not run,636922

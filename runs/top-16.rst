@@ -53,9 +53,9 @@ store's flops stand there (x = 2100 to 2560 um in the nets traced in run
 top-15), and its read multiplexers and the broadcast to all four partitions
 start there. It is also where the global route's guides already
 crossed the spine with about 1,175 nets on Metal3 and Metal5 against about
-1,300 tracks (``runs/top-12.rst``). The cell area there is about 50% of each
-40 um bin, less than at the spine's west end (up to 94%), so the cause is the
-demand for tracks, not the packing of cells. The next step is to spread that
+1,300 tracks (``runs/top-12.rst``). The estimate of the cell area there given first (about 50% of each 40 um
+bin) was wrong: run top-17's map puts 84% of that window under cells, so the
+cause is the packing of the store as well as the demand for tracks. The next step is to spread that
 logic, or to move the store west, where the spine carries about 800 nets, and
 to judge the change by the global route's guide count in that window.
 

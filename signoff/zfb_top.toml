@@ -83,5 +83,5 @@ output_ns = [0.0, 9.0]
 # flow/pdn_top.tcl writes to build/zfb_top/power_sources.toml, and make's
 # signoff target compares the two.
 [power]
-sources.VDD = [["TopMetal2", 552.08, 15.78], ["TopMetal2", 1656.24, 15.78], ["TopMetal2", 2760.40, 15.78], ["TopMetal2", 552.08, 2524.38], ["TopMetal2", 1656.24, 2524.38], ["TopMetal2", 2760.40, 2524.38]]
-sources.VSS = [["TopMetal2", 552.08, 29.78], ["TopMetal2", 1656.24, 29.78], ["TopMetal2", 2760.40, 29.78], ["TopMetal2", 552.08, 2510.38], ["TopMetal2", 1656.24, 2510.38], ["TopMetal2", 2760.40, 2510.38]]
+sources.VDD = [["TopMetal2", 552.08, 15.78], ["TopMetal2", 1656.24, 15.78], ["TopMetal2", 2760.40, 15.78], ["TopMetal2", 552.08, 2592.42], ["TopMetal2", 1656.24, 2592.42], ["TopMetal2", 2760.40, 2592.42]]
+sources.VSS = [["TopMetal2", 552.08, 29.78], ["TopMetal2", 1656.24, 29.78], ["TopMetal2", 2760.40, 29.78], ["TopMetal2", 552.08, 2578.42], ["TopMetal2", 1656.24, 2578.42], ["TopMetal2", 2760.40, 2578.42]]

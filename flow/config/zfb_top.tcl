@@ -22,7 +22,7 @@ foreach corner {slow fast typ} {
 set part_width 1597.44
 set part_height 1065.96
 set channel_width 60.00
-set spine_height 332.64
+set spine_height 400.68
 set margin_x 28.80
 set margin_y 37.80
 set core_inset_x 3.84
@@ -60,7 +60,7 @@ set part_scan_record build/zfb_part/scan_chains.txt
 set min_routing_layer Metal2
 set max_routing_layer Metal5
 set clock_ports {clk mclk tck}
-set place_density 0.60
+set place_density 0.50
 set spine_layer_adjustments {Metal3 0.15 Metal5 0.05}
 
 # Clock tree
@@ -68,3 +68,7 @@ set spine_layer_adjustments {Metal3 0.15 Metal5 0.05}
 # paths into a partition had 0.3 ns less hold than on its timing views, and
 # paths out of it the least setup, while paths into it had 1.8 ns of setup.
 set partition_clock_lead 0.25
+# Leaf buffers drive at most eight flops within 60 um. The tree builder's own
+# choice, sg13g2_buf_16, took three times the area among the coefficient
+# store's flops, where detailed routing crowded.
+set top_cts_sink_buffer sg13g2_buf_4
