@@ -24,7 +24,7 @@ gds-part: final-part
 DESIGN_TOP := flow/config/zfb_top.tcl constraints/zfb_top.sdc $(ABSTRACT_VIEWS)
 PART_HANDOFF := $(PART)/6_final.gds
 
-.PHONY: cts-top grt-top route-top final-top gds-top
+.PHONY: cts-top grt-top route-top eco-top final-top gds-top
 
 cts-top: place-top
 	@$(STAGE) zfb_top cts $(TOP)/4_cts.odb -- flow/cts_top.tcl $(SESSION) $(BACK_END) $(DESIGN_TOP) $(ABSTRACT)/insertion_slow.txt $(TOP)/3_place.odb -- $(OPENROAD) flow/cts_top.tcl
@@ -35,11 +35,14 @@ grt-top: cts-top
 route-top: grt-top
 	@$(STAGE) zfb_top route $(TOP)/5_2_route.odb -- flow/drt.tcl $(SESSION) $(BACK_END) $(DESIGN_TOP) $(TOP)/5_1_grt.odb -- $(OPENROAD) flow/drt.tcl
 
-final-top: route-top
-	@$(STAGE) zfb_top final $(TOP)/6_final.odb -- flow/finish.tcl $(SESSION) $(BACK_END) $(DESIGN_TOP) $(TOP)/5_2_route.odb -- $(OPENROAD) flow/finish.tcl
+eco-top: route-top
+	@$(STAGE) zfb_top eco $(TOP)/5_3_eco.odb -- flow/eco.tcl $(SESSION) $(BACK_END) $(DESIGN_TOP) $(TOP)/5_2_route.odb -- $(OPENROAD) flow/eco.tcl
+
+final-top: eco-top
+	@$(STAGE) zfb_top final $(TOP)/6_final.odb -- flow/finish.tcl $(SESSION) $(BACK_END) $(DESIGN_TOP) $(TOP)/5_3_eco.odb -- env FINAL_SOURCE=5_3_eco $(OPENROAD) flow/finish.tcl
 
 gds-top: final-top gds-part
-	@$(STAGE) zfb_top gds $(TOP)/6_final.gds -- flow/gds.py $(TOP)/6_final.def $(TOP)/6_final.odb $(ABSTRACT)/zfb_part.lef $(PART_HANDOFF) -- env DESIGN=zfb_top BLOCK_LEFS=$(ABSTRACT)/zfb_part.lef BLOCK_GDS=$(PART_HANDOFF) KIT_TECH_LEF=$(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(PYTHON_EXE) flow/gds.py
+	@$(STAGE) zfb_top gds $(TOP)/6_final.gds -- flow/gds.py $(TOP)/6_final.def $(TOP)/6_final.odb $(ABSTRACT)/zfb_part.lef $(PART_HANDOFF) -- env DESIGN=zfb_top BLOCK_LEFS=$(abspath $(ABSTRACT)/zfb_part.lef) BLOCK_GDS=$(abspath $(PART_HANDOFF)) KIT_TECH_LEF=$(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(PYTHON_EXE) flow/gds.py
 
 # Layout pictures for the documents
 .PHONY: pictures

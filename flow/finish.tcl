@@ -2,7 +2,12 @@
 
 source flow/session.tcl
 source flow/config/back_end.tcl
-open_stage 5_2_route {slow fast}
+# The top finishes from its ECO stage
+set source 5_2_route
+if {[info exists ::env(FINAL_SOURCE)]} {
+  set source $::env(FINAL_SOURCE)
+}
+open_stage $source {slow fast}
 set ::clock_tree_built 1
 read_constraints func
 set_propagated_clock [all_clocks]

@@ -27,4 +27,5 @@ top-13,zfb_top,grt (legalization failed),-9.79,-37138.29,-4.66,0,not run,not rec
 top-14,zfb_top,grt (legalization failed),-0.78,-3.10,-0.06,0,not run,not recorded
 top-15,zfb_top,grt,-0.04,-0.04,0.03,0,not run,not recorded
 top-16,zfb_top,route (stopped at 564 markers),-0.04,-0.04,0.03,0,564,not recorded
-top-17,zfb_top,grt,0.33,0.00,0.03,0,not run,636922
+top-17,zfb_top,final (extracted),-0.70,-7.15,-0.00,0,0,not recorded
+top-18,zfb_top,eco (route not finished),not measured,not measured,not measured,not run,not run,not recorded

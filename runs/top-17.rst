@@ -69,6 +69,33 @@ cells at global route fill 49% of the spine (636,922 um2 over
 up with the edge, to y = 2592.42 um (VDD) and 2578.42 um (VSS), and
 signoff/zfb_top.toml follows ``build/zfb_top/power_sources.toml``.
 
+Detailed route and extraction
+-----------------------------
+
+Run top-17's detailed route (8 threads) took 34 minutes, against more than
+three hours for run top-16, which it did not finish:
+
+=========  ==========  =============
+Iteration  Violations  Elapsed (min)
+=========  ==========  =============
+0          30,361      7.0
+1          13,342      5.3
+2          12,656      5.1
+3          609         3.3
+4          16          0.3
+5          0           0.0
+=========  ==========  =============
+
+Three rounds of antenna repair followed, each routed clean, and left no net
+over the antenna rule. The final stage's extraction then read slow-corner
+setup at -0.696 ns (TNS -7.15 ns, 25 endpoints) where global routing had
+estimated +0.328 ns. Every failing path runs from window 0's slot register to
+window 3's data register across the spine, through eight repair buffers, and
+the capture clock arrives 0.36 ns before the launch clock. Fast-corner hold
+was -0.001 ns. Six nets broke the fanout limit of 8: the tck tree's root
+drives 16 leaf buffers, and five nets carry up to six antenna diodes beside
+their loads. These are repaired by the ECO stage (``runs/top-18.rst``).
+
 What was not run
 ----------------
 

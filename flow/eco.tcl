@@ -1,0 +1,185 @@
+# Timing and fanout ECO on the routed database
+
+source flow/session.tcl
+source flow/config/back_end.tcl
+open_stage 5_2_route {slow fast}
+set ::clock_tree_built 1
+read_constraints func
+source $platform_dir/setRC.tcl
+set_dont_use $dont_use
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set reports $out/reports
+file mkdir $reports
+
+# Time the extracted wires
+define_process_corner -ext_model_index 0 typical
+extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
+write_spef $out/eco_start.spef
+read_spef $out/eco_start.spef
+report_corners eco_start
+report_checks -path_delay max -corner slow -group_path_count 5 -sort_by_slack -fields {slew cap fanout} > $reports/eco_start_setup.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/eco_start_electrical.txt
+
+# Record each instance's place and master, and each net's pins
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+  return [lsort $pins]
+}
+array set before {}
+foreach inst [$block getInsts] {
+  set before([$inst getName]) [list {*}[$inst getLocation] [[$inst getMaster] getName] [$inst getOrient]]
+}
+array set pins_before {}
+foreach net [$block getNets] {
+  set pins_before([$net getName]) [net_pins $net]
+}
+
+# Open the routing to repair
+remove_fillers
+global_route -start_incremental
+
+# Split clock nets over the fanout limit
+# repair_design leaves clock nets alone. Every load of such a net gets one more
+# buffer, in groups of at most a cluster ordered by x, so the net's sinks stay
+# level with each other.
+set split_nets 0
+set split_buffers 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" && ![string match clknet_* [$net getName]]} {
+    continue
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    continue
+  }
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] found x y
+      lappend loads [list $x $y [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    }
+  }
+  if {[llength $loads] <= $cts_cluster_size} {
+    continue
+  }
+  set master [[$driver getInst] getMaster]
+  set loads [lsort -integer -index 0 $loads]
+  set groups [expr {int(ceil([llength $loads] / double($cts_cluster_size)))}]
+  set size [expr {int(ceil([llength $loads] / double($groups)))}]
+  for {set first 0} {$first < [llength $loads]} {incr first $size} {
+    set group [lrange $loads $first [expr {$first + $size - 1}]]
+    set sum_x 0
+    set sum_y 0
+    set pins {}
+    foreach load $group {
+      lassign $load x y name
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+      lappend pins [sta::find_pin $name]
+    }
+    set location [list [expr {$sum_x / double([llength $group]) / $dbu}] [expr {$sum_y / double([llength $group]) / $dbu}]]
+    incr split_buffers
+    insert_buffer -buffer_cell [$master getName] -load_pins $pins -location $location -buffer_name eco_split_$split_buffers
+  }
+  incr split_nets
+}
+puts "eco: $split_nets clock nets split with $split_buffers buffers"
+
+# Repair fanout, slew and load, then setup and hold, on the extracted wires
+# Extraction read up to 1 ns more on the longest spine paths than global
+# routing, so setup is repaired with some of that in hand.
+set eco_setup_margin 0.1
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin -max_wire_length $max_wire_length
+repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_connect
+
+# Take the wires off every new net, every net whose pins changed, and every net
+# of a new, moved or resized instance
+set changed 0
+set nets {}
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$net isSpecial]} {
+    continue
+  }
+  if {![info exists pins_before($name)] || $pins_before($name) ne [net_pins $net]} {
+    dict set nets $name $net
+  }
+}
+# The router's own access to the partitions' and the die's pins leaves short
+# diagonal jogs, which it refuses to read back (DRT-1010), so those nets are
+# routed again too.
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set edge [expr {[llength [$net getBTerms]] > 0}]
+  foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      set edge 1
+    }
+  }
+  if {$edge} {
+    dict set nets [$net getName] $net
+  }
+}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [list {*}[$inst getLocation] [[$inst getMaster] getName] [$inst getOrient]]
+  if {[info exists before($name)] && $before($name) eq $now} {
+    continue
+  }
+  incr changed
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set nets [$net getName] $net
+    }
+  }
+}
+dict for {name net} $nets {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "eco: $changed instances new, moved or resized, [dict size $nets] nets to route again"
+global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
+
+# Route the changed nets, then mend antennas as detailed routing does
+filler_placement $filler_cells
+global_connect
+check_placement -verbose
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_thread_count $route_threads
+detailed_route -output_drc $reports/eco_violations.rpt -droute_end_iter $route_end_iteration -verbose 1
+set round 0
+while {[set antenna_nets [check_antennas -report_file $reports/eco_antennas_$round.txt]] > 0 && $round < $antenna_route_rounds} {
+  incr round
+  puts "eco: antenna round $round for $antenna_nets nets"
+  remove_fillers
+  repair_antennas $antenna_diode -iterations $antenna_iterations -ratio_margin $antenna_margin
+  detailed_placement
+  filler_placement $filler_cells
+  global_connect
+  check_placement -verbose
+  detailed_route -output_drc $reports/eco_violations.rpt -droute_end_iter $route_end_iteration -verbose 1
+}
+puts "eco: $antenna_nets nets break the antenna rule after $round rounds"
+
+# Count the router's markers
+set markers 0
+if {[file exists $reports/eco_violations.rpt]} {
+  set handle [open $reports/eco_violations.rpt]
+  set markers [regexp -all -line {^\s*violation type:} [read $handle]]
+  close $handle
+}
+puts "eco: $markers violations left"
+write_db $out/5_3_eco.odb
