@@ -52,9 +52,16 @@ command changes, not their dates. ``flow/stage.sh`` keeps a hash of them in
    * - ``route-part``, ``route-top``
      - fill, detailed route, antenna rounds
      - ``5_2_route.odb``
+   * - ``eco-top``
+     - timing and fanout ECO on the routed top, routed again
+     - ``5_3_eco.odb``
    * - ``final-part``, ``final-top``
      - final database, DEF, netlist, SPEF
      - ``6_final.odb``
+   * - ``rc-top``
+     - fit the top's wire capacitance per layer to its extraction
+       (a calibration, run by hand)
+     - ``flow/config/rc_top.tcl``
    * - ``gds-part``, ``gds-top``
      - stream-out
      - ``6_final.gds``
@@ -259,6 +266,11 @@ partition in ``reports/cts_partition_clocks.txt``. Before global routing the
 stage puts a ``sg13g2_antennanp`` beside every partition input and beside every
 gate that a partition drives, since the abstract carries no antenna figures.
 
+The tree builder left the tck root driving 16 leaf buffers (run top-17), over
+the kit's fanout limit of 8, which binds clocks too. The top's stage then
+splits every clock net above 8 loads: each load gets one more buffer, in
+groups of at most 8 ordered by x, so the net's sinks stay level.
+
 Both trees are followed by ``repair_design``, setup repair and hold repair
 with a 0.04 ns margin, both corners loaded.
 
@@ -284,6 +296,28 @@ Detailed routing (``flow/drt.tcl``) fills the rows first, with no decap cells,
 because decap cells next to the router's Metal1 broke M1.b. After routing, the
 stage checks antennas on the routed wires and, for up to three rounds, takes
 the fill out, adds diodes, fills again and reroutes (``runs/part-6.rst``).
+Wire estimates at the top use the kit's resistances and capacitances per
+micron fitted to the top's own extraction (``flow/config/rc_top.tcl``, written
+by ``flow/rc_fit.py`` from ``flow/rc_dump.tcl``'s table of a routed top, ``make
+rc-top``). The kit's Metal5 figure is 0.086 fF/um; on run top-17's 34,632
+routed nets the fit gives 0.210 fF/um, and 0.165, 0.200 and 0.148 fF/um on
+Metal2 to Metal4 (R2 0.966). The top's long spine nets run on Metal5, so with
+the kit's figures global routing read the worst window selector path 1.7 ns
+better than extraction did (``runs/top-19.rst``). The top's clock tree, global
+routing and ECO read the fitted values, and global routing repairs setup with
+0.15 ns in hand. The top's placement and the partition keep the kit's values;
+the partition's extracted timing passes sign-off with them.
+
+The top's ECO stage (``flow/eco.tcl``) times the routed wires from a SPEF that
+a session of its own extracts (``flow/extract.tcl``): extraction rewrites the
+wires it reads, drops the router's patches and reorders the paths, and the
+router then refuses the wires (DRT-1010). The stage splits clock nets above the
+fanout limit, repairs design rules, setup (0.1 ns margin) and hold inside an
+incremental global route, legalizes, takes the wires off every new net, every
+net whose pins changed and every net of a new, moved or resized instance, and
+routes those again with the same antenna rounds as detailed routing. When
+repair changes nothing, the routed database goes on unchanged.
+
 ``flow/finish.tcl`` writes ``6_final.odb``, the DEF and the netlist ahead of
 extraction, which drops the router's patches, then extracts ``6_final.spef``
 with the kit's rules and records the memory clock leads. ``flow/gds.py``

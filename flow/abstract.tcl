@@ -59,9 +59,13 @@ close $record
 puts "abstract: [read [open $views/insertion_$corner.txt]]"
 
 # Write the abstract once, from the slow session
-# write_abstract_lef starts the obstructions at the die edge, over the pins, so
-# the top's router could not reach them. The obstructions are moved up to the
-# core edge, leaving the pin strip free.
+# write_abstract_lef obstructs only the core and leaves the pin strip along the
+# die edge free, where the partition's own wires run (run top-19: top wires
+# there met them, 93 contacts and 15 shorts in the top's LVS). Every routing
+# layer is obstructed over the whole die instead, but for a window in Metal2
+# at each pin, the pin widened by Metal2's spacing on each side, which only the
+# pin's own net can reach. TopMetal1 keeps the written obstruction, with its
+# supply pins.
 if {$corner eq "slow"} {
   set lef $views/zfb_part.lef
   write_abstract_lef -bloat_occupied_layers $lef
@@ -71,9 +75,60 @@ if {$corner eq "slow"} {
   set obstructions [string first "  OBS" $text]
   set head [string range $text 0 [expr {$obstructions - 1}]]
   set tail [string range $text $obstructions end]
-  set moved [regsub -all -line {^(\s*RECT\s+\S+)\s+0\s+} $tail "\\1 $margin_y " tail]
+  if {![regexp {SIZE (\S+) BY (\S+) ;} $head -> width height]} {
+    error "abstract: no SIZE in $lef"
+  }
+
+  # Collect the signal pins on the south edge
+  set spacing 0.21
+  set windows {}
+  foreach {match layer x0 y0 x1 y1} [regexp -all -inline {LAYER (\S+) ;\s+RECT\s+(\S+) (\S+) (\S+) (\S+) ;} $head] {
+    if {$layer ne "Metal2"} {
+      continue
+    }
+    if {$y0 != 0} {
+      error "abstract: a Metal2 pin off the south edge at $x0 $y0"
+    }
+    lappend windows [list [expr {$x0 - $spacing}] [expr {$x1 + $spacing}] $y1]
+  }
+  set signal_pins [regexp -all {USE SIGNAL} $head]
+  if {[llength $windows] != $signal_pins} {
+    error "abstract: [llength $windows] Metal2 pin shapes for $signal_pins signal pins"
+  }
+  set windows [lsort -real -index 0 $windows]
+  set strip [lindex $windows 0 2]
+
+  # Obstruct Metal2 round the pin windows
+  set metal2 [list "     RECT  0 $strip $width $height ;"]
+  set x 0
+  foreach window $windows {
+    lassign $window left right top
+    if {$top != $strip} {
+      error "abstract: pins of different lengths ($top and $strip um)"
+    }
+    if {$left < $x} {
+      error "abstract: pin windows overlap at $left um"
+    }
+    if {$left > $x} {
+      lappend metal2 [format "     RECT  %.3f 0 %.3f %s ;" $x $left $strip]
+    }
+    set x $right
+  }
+  lappend metal2 [format "     RECT  %.3f 0 %s %s ;" $x $width $strip]
+
+  # Write the new obstructions
+  if {![regexp {LAYER TopMetal1 ;\n(\s+RECT[^\n]*\n)} $tail -> top_metal]} {
+    error "abstract: no TopMetal1 obstruction in $lef"
+  }
+  set obs "  OBS\n"
+  foreach layer {Metal1 Metal3 Metal4 Metal5} {
+    append obs "    LAYER $layer ;\n     RECT  0 0 $width $height ;\n"
+  }
+  append obs "    LAYER Metal2 ;\n[join $metal2 \n]\n"
+  append obs "    LAYER TopMetal1 ;\n$top_metal"
+  append obs "  END\nEND zfb_part\nEND LIBRARY\n"
   set handle [open $lef w]
-  puts -nonewline $handle "$head$tail"
+  puts -nonewline $handle "$head$obs"
   close $handle
-  puts "abstract: $moved obstructions moved off the pin edge"
+  puts "abstract: [llength $windows] pin windows in the Metal2 obstruction"
 }

@@ -21,10 +21,10 @@ gds-part: final-part
 	@$(STAGE) zfb_part gds $(PART)/6_final.gds -- flow/gds.py $(PART)/6_final.def $(PART)/6_final.odb -- env KIT_TECH_LEF=$(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(PYTHON_EXE) flow/gds.py
 
 # Top back end
-DESIGN_TOP := flow/config/zfb_top.tcl constraints/zfb_top.sdc $(ABSTRACT_VIEWS)
+DESIGN_TOP := flow/config/zfb_top.tcl flow/config/rc_top.tcl constraints/zfb_top.sdc $(ABSTRACT_VIEWS)
 PART_HANDOFF := $(PART)/6_final.gds
 
-.PHONY: cts-top grt-top route-top eco-top final-top gds-top
+.PHONY: cts-top grt-top route-top eco-top final-top gds-top rc-top
 
 cts-top: place-top
 	@$(STAGE) zfb_top cts $(TOP)/4_cts.odb -- flow/cts_top.tcl $(SESSION) $(BACK_END) $(DESIGN_TOP) $(ABSTRACT)/insertion_slow.txt $(TOP)/3_place.odb -- $(OPENROAD) flow/cts_top.tcl
@@ -36,13 +36,21 @@ route-top: grt-top
 	@$(STAGE) zfb_top route $(TOP)/5_2_route.odb -- flow/drt.tcl $(SESSION) $(BACK_END) $(DESIGN_TOP) $(TOP)/5_1_grt.odb -- $(OPENROAD) flow/drt.tcl
 
 eco-top: route-top
-	@$(STAGE) zfb_top eco $(TOP)/5_3_eco.odb -- flow/eco.tcl $(SESSION) $(BACK_END) $(DESIGN_TOP) $(TOP)/5_2_route.odb -- $(OPENROAD) flow/eco.tcl
+	@$(STAGE) zfb_top eco $(TOP)/5_3_eco.odb -- flow/eco.tcl flow/extract.tcl $(SESSION) $(BACK_END) $(DESIGN_TOP) $(TOP)/5_2_route.odb -- $(OPENROAD) flow/eco.tcl
 
 final-top: eco-top
 	@$(STAGE) zfb_top final $(TOP)/6_final.odb -- flow/finish.tcl $(SESSION) $(BACK_END) $(DESIGN_TOP) $(TOP)/5_3_eco.odb -- env FINAL_SOURCE=5_3_eco $(OPENROAD) flow/finish.tcl
 
 gds-top: final-top gds-part
 	@$(STAGE) zfb_top gds $(TOP)/6_final.gds -- flow/gds.py $(TOP)/6_final.def $(TOP)/6_final.odb $(ABSTRACT)/zfb_part.lef $(PART_HANDOFF) -- env DESIGN=zfb_top BLOCK_LEFS=$(abspath $(ABSTRACT)/zfb_part.lef) BLOCK_GDS=$(abspath $(PART_HANDOFF)) KIT_TECH_LEF=$(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(PYTHON_EXE) flow/gds.py
+
+# Fit the top's wire capacitance per layer to its extraction
+# A calibration, run by hand on a routed, extracted top: it rewrites
+# flow/config/rc_top.tcl, which the top's stages from the clock tree on read.
+RC_RUN ?= unnamed
+rc-top: final-top
+	LEVEL=zfb_top OUT=$(TOP) RC_CSV=$(TOP)/rc_nets.csv $(OPENROAD) flow/rc_dump.tcl > $(TOP)/rc_dump.log 2>&1
+	python3 flow/rc_fit.py $(TOP)/rc_nets.csv $(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl flow/config/rc_top.tcl $(RC_RUN)
 
 # Layout pictures for the documents
 .PHONY: pictures

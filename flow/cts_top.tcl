@@ -5,6 +5,8 @@ source flow/config/back_end.tcl
 open_stage 3_place {slow fast}
 read_constraints func
 source $platform_dir/setRC.tcl
+# The top's wires are estimated with capacitances fitted to its extraction
+source flow/config/rc_top.tcl
 set_dont_use $dont_use
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -109,6 +111,66 @@ estimate_parasitics -placement
 repair_clock_nets
 detailed_placement
 estimate_parasitics -placement
+
+# Split clock nets over the fanout limit
+# The tree builder leaves some of its own nets above the limit of eight loads
+# that the kit's sign-off applies to clocks too (run top-17: the tck root drove
+# 16 leaf buffers, an mclk leaf nine). repair_design leaves clock nets alone.
+# Every load of such a net gets one more buffer, in groups of at most a cluster
+# ordered by x, so the net's sinks stay level with each other.
+set split_nets 0
+set split_buffers 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" && ![string match clknet_* [$net getName]]} {
+    continue
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    continue
+  }
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] found x y
+      if {!$found} {
+        lassign [[$iterm getInst] getLocation] x y
+      }
+      lappend loads [list $x $y [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    }
+  }
+  if {[llength $loads] <= $cts_cluster_size} {
+    continue
+  }
+  set master [[$driver getInst] getMaster]
+  if {[$master isBlock]} {
+    error "cts: [$net getName] is driven by a block with [llength $loads] loads"
+  }
+  set loads [lsort -integer -index 0 $loads]
+  set groups [expr {int(ceil([llength $loads] / double($cts_cluster_size)))}]
+  set size [expr {int(ceil([llength $loads] / double($groups)))}]
+  for {set first 0} {$first < [llength $loads]} {incr first $size} {
+    set group [lrange $loads $first [expr {$first + $size - 1}]]
+    set sum_x 0
+    set sum_y 0
+    set pins {}
+    foreach load $group {
+      lassign $load x y name
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+      lappend pins [sta::find_pin $name]
+    }
+    set location [list [expr {$sum_x / double([llength $group]) / $dbu}] [expr {$sum_y / double([llength $group]) / $dbu}]]
+    incr split_buffers
+    insert_buffer -buffer_cell [$master getName] -load_pins $pins -location $location -buffer_name clksplit_$split_buffers
+  }
+  puts "cts: [$net getName] split, [llength $loads] loads in $groups groups"
+  incr split_nets
+}
+puts "cts: $split_nets clock nets split with $split_buffers buffers"
+if {$split_buffers > 0} {
+  detailed_placement
+  estimate_parasitics -placement
+}
 
 # Read the partition's insertion delay from its slow timing view
 set handle [open $part_insertion]

@@ -6,6 +6,7 @@ open_stage 5_2_route {slow fast}
 set ::clock_tree_built 1
 read_constraints func
 source $platform_dir/setRC.tcl
+source flow/config/rc_top.tcl
 set_dont_use $dont_use
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
@@ -14,9 +15,9 @@ set reports $out/reports
 file mkdir $reports
 
 # Time the extracted wires
-define_process_corner -ext_model_index 0 typical
-extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
-write_spef $out/eco_start.spef
+# The extraction runs in a session of its own (flow/extract.tcl), so that the
+# wires in this session stay as the router wrote them.
+exec env EXTRACT_SOURCE=5_2_route EXTRACT_SPEF=$out/eco_start.spef openroad -no_init -exit flow/extract.tcl > $out/eco_extract.log 2>@1
 read_spef $out/eco_start.spef
 report_corners eco_start
 report_checks -path_delay max -corner slow -group_path_count 5 -sort_by_slack -fields {slew cap fanout} > $reports/eco_start_setup.txt
@@ -97,11 +98,20 @@ set eco_setup_margin 0.1
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin -max_wire_length $max_wire_length
 repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap
 repair_timing -hold -hold_margin $hold_margin
+
+# Mend the antennas that detailed routing's rounds left
+# The diodes are new instances, so their nets are routed again below.
+set antenna_start [check_antennas -report_file $reports/eco_antennas_start.txt]
+if {$antenna_start > 0} {
+  puts "eco: $antenna_start nets break the antenna rule after detailed routing"
+  repair_antennas $antenna_diode -iterations $antenna_iterations -ratio_margin $antenna_margin
+}
 detailed_placement
 global_connect
 
 # Take the wires off every new net, every net whose pins changed, and every net
-# of a new, moved or resized instance
+# of a new, moved or resized instance. The other nets keep the router's wires
+# and patches as written.
 set changed 0
 set nets {}
 foreach net [$block getNets] {
@@ -111,23 +121,6 @@ foreach net [$block getNets] {
   }
   if {![info exists pins_before($name)] || $pins_before($name) ne [net_pins $net]} {
     dict set nets $name $net
-  }
-}
-# The router's own access to the partitions' and the die's pins leaves short
-# diagonal jogs, which it refuses to read back (DRT-1010), so those nets are
-# routed again too.
-foreach net [$block getNets] {
-  if {[$net isSpecial]} {
-    continue
-  }
-  set edge [expr {[llength [$net getBTerms]] > 0}]
-  foreach iterm [$net getITerms] {
-    if {[[[$iterm getInst] getMaster] isBlock]} {
-      set edge 1
-    }
-  }
-  if {$edge} {
-    dict set nets [$net getName] $net
   }
 }
 foreach inst [$block getInsts] {
@@ -144,13 +137,23 @@ foreach inst [$block getInsts] {
     }
   }
 }
+puts "eco: $changed instances new, moved or resized, [dict size $nets] nets to route again"
+if {$changed == 0 && [dict size $nets] == 0} {
+  # Nothing to route: the routed database goes on as it is
+  global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
+  filler_placement $filler_cells
+  global_connect
+  check_placement -verbose
+  puts "eco: no change, 0 violations left"
+  write_db $out/5_3_eco.odb
+  return
+}
 dict for {name net} $nets {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
 }
-puts "eco: $changed instances new, moved or resized, [dict size $nets] nets to route again"
 global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
 
 # Route the changed nets, then mend antennas as detailed routing does

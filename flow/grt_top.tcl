@@ -1,5 +1,16 @@
 # Top-level global routing setup
 
+# Estimate the top's wires with capacitances fitted to its extraction
+# With the kit's values, global routing read the worst window selector path at
+# +0.98 ns and extraction after detailed routing at -0.70 ns (run top-17):
+# the kit's Metal5 capacitance is 0.086 fF/um, the extracted 0.210 fF/um, and
+# the long spine nets run on Metal5 (runs/top-19.rst).
+source flow/config/rc_top.tcl
+
+# Repair setup with a margin for what the estimate still misses: detours of
+# the detailed route and its coupling on the busiest spine nets.
+set setup_margin 0.15
+
 # Buffer the south edge's nets at the channel mouth
 # Repair buffers long wires along each net's Steiner tree, which runs from the
 # south pins straight over a partition or down a margin to the spine. A buffer
