@@ -105,7 +105,7 @@ ci:
 # Sign-off
 # Rebuilds both levels to GDS, then runs the sign-off command on each and the
 # project's own gate-level, power and flat timing checks.
-signoff: gds-part gds-top
+signoff: gds-part gds-top taps-top
 	bash flow/signoff.sh
 
 # Own checks on the final netlists

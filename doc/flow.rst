@@ -62,6 +62,9 @@ command changes, not their dates. ``flow/stage.sh`` keeps a hash of them in
      - fit the top's wire capacitance per layer to its extraction
        (a calibration, run by hand)
      - ``flow/config/rc_top.tcl``
+   * - ``taps-top``
+     - the top's supply taps, read off the final database
+     - ``power_sources.toml``
    * - ``gds-part``, ``gds-top``
      - stream-out
      - ``6_final.gds``
@@ -192,9 +195,16 @@ Top:
   A macro grid joins them to the partitions' TopMetal1 pins with
   ``add_pdn_connect`` alone (2,604 via arrays a net).
 * A 12 um TopMetal2 rail of each net along the north and south edges, VDD
-  outermost. Three taps a rail on each edge, at one sixth, one half and five
-  sixths of the die width, are written to ``build/zfb_top/power_sources.toml``
-  in the form that sign-off's ``[power]`` table takes.
+  outermost, of which pdngen draws only the south VDD rail in full. The
+  north rails overlap the last straps of the other net and are left out,
+  and the south VSS rail comes out 5 um wide with a gap at the channel.
+* The supply taps stand on the outermost TopMetal2 strap of each net that
+  crosses the die, three on each edge, at one sixth, one half and five sixths
+  of the die width. ``make taps-top`` (``flow/taps.tcl``) reads them off the
+  final database into ``build/zfb_top/power_sources.toml``, in the form that
+  sign-off's ``[power]`` table takes, and ``make signoff`` compares that file
+  with ``signoff/zfb_top.toml``. On run top-20 they are VDD at y = 15.78 and
+  2575.30 um and VSS at y = 50.30 and 2600.30 um.
 
 Placement
 ~~~~~~~~~
@@ -228,8 +238,14 @@ route, writes the views from the placed partition with
 
 ``write_abstract_lef -bloat_occupied_layers`` starts every obstruction at the
 die edge, over the pins, and the top's global router then found no track into
-them (1,792 overflows in ``runs/top-1.rst``). The stage moves the obstructions
-up to the core edge, 3.78 um in, so the pin strip stays free.
+them (1,792 overflows in ``runs/top-1.rst``). Moving the obstructions up to
+the core edge, 3.78 um in, freed the pins but also the partition's own wires
+in that strip, which the top's wires then met (93 contacts and 15 shorts in
+run top-19's LVS). The stage now obstructs Metal1 to Metal5 over the whole
+die, and leaves in Metal2 only a window at each pin, the pin widened by
+Metal2's 0.21 um spacing on each side. The partition's router keeps other
+nets at least that far from a pin, so only the pin's own net lies in a
+window. TopMetal1 keeps the written obstruction, beside the supply pins.
 
 Top placement keep-outs
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -309,14 +325,20 @@ routing and ECO read the fitted values, and global routing repairs setup with
 the partition's extracted timing passes sign-off with them.
 
 The top's ECO stage (``flow/eco.tcl``) times the routed wires from a SPEF that
-a session of its own extracts (``flow/extract.tcl``): extraction rewrites the
-wires it reads, drops the router's patches and reorders the paths, and the
-router then refuses the wires (DRT-1010). The stage splits clock nets above the
-fanout limit, repairs design rules, setup (0.1 ns margin) and hold inside an
-incremental global route, legalizes, takes the wires off every new net, every
-net whose pins changed and every net of a new, moved or resized instance, and
-routes those again with the same antenna rounds as detailed routing. When
-repair changes nothing, the routed database goes on unchanged.
+a session of its own extracts (``flow/extract.tcl``), because extraction
+rewrites the wires it reads. It drops the router's patches and reorders the
+paths, and the router then refuses the wires (DRT-1010). The SPEF is read with
+its capacitance scaled by 1.12 at the slow corner and 0.88 at the fast one,
+which is how sign-off forms its corners from the kit's nominal rules. The
+stage splits clock nets above the fanout limit, upsizes the driver of any
+register clock pin slower than 220 ps at the slow corner (sign-off's 150 ps
+at typical, with the ratio of 1.64 between the corners on run top-19), mends
+antennas left by detailed routing, and repairs design rules, setup (0.1 ns
+margin) and hold inside an incremental global route. It then legalizes, takes
+the wires off every new net, every net whose pins changed and every net of a
+new, moved or resized instance, and routes those again with the same antenna
+rounds as detailed routing. When nothing changes, the routed database goes
+on unchanged. The final stage's own reports read the nominal extraction.
 
 ``flow/finish.tcl`` writes ``6_final.odb``, the DEF and the netlist ahead of
 extraction, which drops the router's patches, then extracts ``6_final.spef``

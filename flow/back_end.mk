@@ -24,7 +24,7 @@ gds-part: final-part
 DESIGN_TOP := flow/config/zfb_top.tcl flow/config/rc_top.tcl constraints/zfb_top.sdc $(ABSTRACT_VIEWS)
 PART_HANDOFF := $(PART)/6_final.gds
 
-.PHONY: cts-top grt-top route-top eco-top final-top gds-top rc-top
+.PHONY: cts-top grt-top route-top eco-top final-top taps-top gds-top rc-top
 
 cts-top: place-top
 	@$(STAGE) zfb_top cts $(TOP)/4_cts.odb -- flow/cts_top.tcl $(SESSION) $(BACK_END) $(DESIGN_TOP) $(ABSTRACT)/insertion_slow.txt $(TOP)/3_place.odb -- $(OPENROAD) flow/cts_top.tcl
@@ -40,6 +40,9 @@ eco-top: route-top
 
 final-top: eco-top
 	@$(STAGE) zfb_top final $(TOP)/6_final.odb -- flow/finish.tcl $(SESSION) $(BACK_END) $(DESIGN_TOP) $(TOP)/5_3_eco.odb -- env FINAL_SOURCE=5_3_eco $(OPENROAD) flow/finish.tcl
+
+taps-top: final-top
+	@$(STAGE) zfb_top taps $(TOP)/power_sources.toml -- flow/taps.tcl $(SESSION) flow/config/zfb_top.tcl $(TOP)/6_final.odb -- $(OPENROAD) flow/taps.tcl
 
 gds-top: final-top gds-part
 	@$(STAGE) zfb_top gds $(TOP)/6_final.gds -- flow/gds.py $(TOP)/6_final.def $(TOP)/6_final.odb $(ABSTRACT)/zfb_part.lef $(PART_HANDOFF) -- env DESIGN=zfb_top BLOCK_LEFS=$(abspath $(ABSTRACT)/zfb_part.lef) BLOCK_GDS=$(abspath $(PART_HANDOFF)) KIT_TECH_LEF=$(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(PYTHON_EXE) flow/gds.py

@@ -18,7 +18,19 @@ file mkdir $reports
 # The extraction runs in a session of its own (flow/extract.tcl), so that the
 # wires in this session stay as the router wrote them.
 exec env EXTRACT_SOURCE=5_2_route EXTRACT_SPEF=$out/eco_start.spef openroad -no_init -exit flow/extract.tcl > $out/eco_extract.log 2>@1
-read_spef $out/eco_start.spef
+
+# Scale the extraction to the sign-off corners
+# Sign-off times the slow corner on 1.12 times the extracted capacitance and
+# the fast one on 0.88 times (run top-19 missed setup there by 0.289 ns while
+# the nominal extraction read +0.022 ns).
+foreach {corner factor} {slow 1.12 fast 0.88} {
+  set scaled $out/eco_start_$corner.spef
+  exec sed "s/^\\*C_UNIT 1 PF\$/*C_UNIT $factor PF/" $out/eco_start.spef > $scaled
+  if {[catch {exec grep -c "^\\*C_UNIT $factor PF\$" $scaled}]} {
+    error "eco: no capacitance unit to scale in $out/eco_start.spef"
+  }
+  read_spef -corner $corner $scaled
+}
 report_corners eco_start
 report_checks -path_delay max -corner slow -group_path_count 5 -sort_by_slack -fields {slew cap fanout} > $reports/eco_start_setup.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/eco_start_electrical.txt
@@ -90,6 +102,45 @@ foreach net [$block getNets] {
   incr split_nets
 }
 puts "eco: $split_nets clock nets split with $split_buffers buffers"
+
+# Upsize the clock drivers of slow clock pins
+# Sign-off holds every register's clock pin to 150 ps at the typical corner.
+# The slow corner reads about 1.64 times the typical slew on the top's clock
+# pins (run top-19), so drivers are upsized above 220 ps at the slow corner.
+set clock_slew_limit 0.22e-9
+set clock_sizes {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set slow_drivers {}
+sta::worst_slack_cmd max
+foreach pin [all_registers -clock_pins] {
+  set iterm [sta::sta_to_db_pin $pin]
+  if {$iterm eq "NULL" || [[[$iterm getInst] getMaster] isBlock]} {
+    continue
+  }
+  set vertex [lindex [$pin vertices] 0]
+  set slew [expr {max([$vertex slew rise max], [$vertex slew fall max])}]
+  if {$slew > $clock_slew_limit} {
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver ne "NULL"} {
+      dict set slow_drivers [[$driver getInst] getName] [$driver getInst]
+    }
+  }
+}
+set upsized 0
+dict for {name inst} $slow_drivers {
+  set master [[$inst getMaster] getName]
+  set index [lsearch -exact $clock_sizes $master]
+  if {$index < 0 || $index == [llength $clock_sizes] - 1} {
+    puts "eco: clock driver $name ($master) left as it is"
+    continue
+  }
+  set bigger [lindex $clock_sizes [expr {$index + 1}]]
+  if {![$inst swapMaster [[ord::get_db] findMaster $bigger]]} {
+    error "eco: $name could not take $bigger"
+  }
+  puts "eco: $name from $master to $bigger"
+  incr upsized
+}
+puts "eco: $upsized clock drivers upsized for slew"
 
 # Repair fanout, slew and load, then setup and hold, on the extracted wires
 # Extraction read up to 1 ns more on the longest spine paths than global

@@ -28,6 +28,10 @@ add_pdn_stripe -grid core -layer TopMetal2 -width $top_strap_width -pitch $top_s
   -spacing [expr {$top_strap_pitch / 2.0 - $top_strap_width}] -extend_to_boundary
 
 # Run a TopMetal2 rail of each net along the north and south edges
+# pdngen draws only the south VDD rail in full. The north rails overlap the
+# last straps of the other net and are left out, and the south VSS rail comes
+# out 5 um wide with a gap at the channel (run top-19). flow/taps.tcl puts the
+# supply taps on the outermost straps that cross the die.
 set south_vdd [expr {$core_bottom + $edge_rail_width / 2.0 + 6.0}]
 set south_vss [expr {$south_vdd + $edge_rail_width + 2.0}]
 set north_vdd [expr {$die_height - $south_vdd}]
@@ -48,22 +52,6 @@ define_pdn_grid -name partitions -macro -cells $part_master -voltage_domains COR
 add_pdn_connect -grid partitions -layers {TopMetal1 TopMetal2}
 
 pdngen
-
-# Write the supply taps, three a rail on each edge
-set handle [open $out/power_sources.toml w]
-puts $handle "\[power\]"
-foreach net {VDD VSS} {
-  set points {}
-  foreach y [list [set south_[string tolower $net]] [set north_[string tolower $net]]] {
-    for {set tap 1} {$tap <= $taps_per_rail} {incr tap} {
-      set x [expr {$die_width * (2 * $tap - 1) / (2.0 * $taps_per_rail)}]
-      lappend points [format {["TopMetal2", %.2f, %.2f]} $x $y]
-    }
-  }
-  puts $handle "sources.$net = \[[join $points {, }]\]"
-}
-close $handle
-puts "pdn: supply taps written to $out/power_sources.toml"
 
 check_supplies -floorplanning
 write_db $out/2_pdn.odb

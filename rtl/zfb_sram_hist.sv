@@ -74,14 +74,16 @@ module zfb_sram_hist (
   );
 
   // check access rules of the macro
+  // The checker's history starts as reset leaves the macro, idle and out of
+  // BIST, so that no check judges a state from before the first reset.
   logic any_men;
-  logic bist_en_last;
-  logic bist_edge_last;
-  logic any_men_last;
+  logic bist_en_last = 1'b0;
+  logic bist_edge_last = 1'b0;
+  logic any_men_last = 1'b0;
 
   assign any_men = a_men | b_men | bist_a_men_gated | bist_b_men_gated;
 
-  always_ff @(posedge clk) begin
+  always @(posedge clk) begin
     bist_en_last <= bist_en;
     bist_edge_last <= bist_en != bist_en_last;
     any_men_last <= any_men;

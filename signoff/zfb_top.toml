@@ -163,9 +163,9 @@ reason = "a START write is refused while its CTRL enable is set and waits while 
 
 # Supply taps
 # Three TopMetal2 taps per rail on each of the north and south edges, where the
-# chip's core ring feeds the block. The points are the ones that
-# flow/pdn_top.tcl writes to build/zfb_top/power_sources.toml, and make's
-# signoff target compares the two.
+# chip's core ring feeds the block, on the outermost straps that cross the die.
+# The points are the ones that flow/taps.tcl writes to
+# build/zfb_top/power_sources.toml, and make's signoff target compares the two.
 [power]
-sources.VDD = [["TopMetal2", 552.08, 15.78], ["TopMetal2", 1656.24, 15.78], ["TopMetal2", 2760.40, 15.78], ["TopMetal2", 552.08, 2592.42], ["TopMetal2", 1656.24, 2592.42], ["TopMetal2", 2760.40, 2592.42]]
-sources.VSS = [["TopMetal2", 552.08, 29.78], ["TopMetal2", 1656.24, 29.78], ["TopMetal2", 2760.40, 29.78], ["TopMetal2", 552.08, 2578.42], ["TopMetal2", 1656.24, 2578.42], ["TopMetal2", 2760.40, 2578.42]]
+sources.VDD = [["TopMetal2", 552.08, 15.78], ["TopMetal2", 1656.24, 15.78], ["TopMetal2", 2760.40, 15.78], ["TopMetal2", 552.08, 2575.30], ["TopMetal2", 1656.24, 2575.30], ["TopMetal2", 2760.40, 2575.30]]
+sources.VSS = [["TopMetal2", 552.08, 50.30], ["TopMetal2", 1656.24, 50.30], ["TopMetal2", 2760.40, 50.30], ["TopMetal2", 552.08, 2600.30], ["TopMetal2", 1656.24, 2600.30], ["TopMetal2", 2760.40, 2600.30]]
