@@ -142,13 +142,16 @@ dict for {name inst} $slow_drivers {
 }
 puts "eco: $upsized clock drivers upsized for slew"
 
-# Repair fanout, slew and load, then setup and hold, on the extracted wires
-# Extraction read up to 1 ns more on the longest spine paths than global
-# routing, so setup is repaired with some of that in hand.
+# Repair hold first, while every net carries extracted parasitics
+# Nets that repair makes have none in this session, so paths through them
+# read short. Repaired after repair_design, hold put a 0.7 ns buffer on a
+# path that then missed setup by 0.17 ns (first ECO of run top-20).
 set eco_setup_margin 0.1
+repair_timing -hold -hold_margin $hold_margin -setup_margin $eco_setup_margin
+
+# Repair fanout, slew and load, then setup
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin -max_wire_length $max_wire_length
 repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap
-repair_timing -hold -hold_margin $hold_margin
 
 # Mend the antennas that detailed routing's rounds left
 # The diodes are new instances, so their nets are routed again below.

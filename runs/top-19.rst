@@ -68,3 +68,47 @@ extracted hold                     -0.001 ns (fast)             -0.090 ns slow, 
 The extracted figures of run top-19 are those of the ECO stage's start
 (``reports/eco_start_setup.txt``), which times run top-19's routed wires from
 a SPEF of its own session.
+
+ECO and final
+-------------
+
+The ECO stage (then still timing the nominal extraction) added 171 long-wire
+buffers and 21 hold buffers, took one diode for ``scan_in[5]``, routed 743
+nets again to 0 markers after two antenna rounds, and took 1,122 s. The
+final stage read slow setup +0.022 ns and fast hold +0.027 ns on the nominal
+extraction, with no electrical violation.
+
+Sign-off
+--------
+
+``signoff run signoff/zfb_top.toml -j 8`` on this database (the first at the
+top) ended in SIGNOFF FAIL with 21 checks passed. The failures and what
+followed:
+
+===========  ==================================================  ===========================================
+Check        Finding                                             Change
+===========  ==================================================  ===========================================
+lvs          93 top wires touching the partitions' inner Metal2  the abstract obstructs the whole die but a
+             and 15 shorts, all at the partitions' pin edges     window at each pin (run top-20)
+drc          36 M2.b and 1 M3.b spacing markers, same places     same
+slack        setup -0.289 ns at the slow corner (2 endpoints,    the ECO times the corners as sign-off does,
+             ``u_coef_store.word[2]`` to ``answer_data[13]``);   capacitance x1.12 slow and x0.88 fast
+             sign-off scales the nominal extraction by 1.12
+clocks       8 clock pins at 152 to 157 ps at typical (150 ps)   the ECO upsizes their drivers
+ir           2 of 12 taps on no wire: the north edge rails and   taps on the outermost straps that cross the
+             part of the south VSS rail were never drawn         die, read off the final database
+gatesim      every run, from random starts: the SRAM wrappers'   the checkers' history starts at the reset
+             checkers fired before the first reset               state (netlists unchanged)
+structure    4 lockup latches, 9 constant and 16 unread          listed under ``[[allow]]`` with reasons
+             register port bits
+crossings    107 unlisted crossings                              12 ``[[crossing]]`` entries
+levels       the partition's pass predates the wrapper change    the partition's sign-off run again
+record       no row for the top                                  a run with ``--record``
+===========  ==================================================  ===========================================
+
+Passing checks included equiv, rtl, bench, mutants, coverage, power
+(190.7 mW), electrical, sdc, constrained, exceptions, routing, antenna,
+grid, placement and macros. The project's own checks on this final netlist
+all passed: scan shift (part and top), four-state, BIST through the TAP (16
+of 16), the gate-level vectors, workload power (idle 4.06%, one window
+32.99%, idle SRAM 0.00% of full load) and flat timing.

@@ -60,7 +60,7 @@ module zfb_tb;
 
   // ports
   logic clk = 0;
-  logic rst_n = 0;
+  logic rst_n = 1;
   logic [255:0] cin_data = '0;
   logic cin_valid = 0;
   logic cin_sof = 0;
@@ -69,7 +69,7 @@ module zfb_tb;
   logic [127:0] out_data;
   logic [47:0] out_tag;
   logic mclk = 0;
-  logic mrst_n = 0;
+  logic mrst_n = 1;
   logic reg_req = 0;
   logic reg_ack;
   logic reg_write = 0;
@@ -77,7 +77,7 @@ module zfb_tb;
   logic [31:0] reg_wdata = '0;
   logic [31:0] reg_rdata;
   logic tck = 0;
-  logic trst_n = 0;
+  logic trst_n = 1;
   logic tms = 1;
   logic tdi = 0;
   logic tdo;
@@ -107,6 +107,16 @@ module zfb_tb;
   task automatic phase(string name);
     $display("%s: %s (cycle %0d, %0t)", test_name, name, cycle, $realtime);
   endtask
+
+  // resets
+  // Each reset starts high and falls at time 0, so that flops of a random
+  // start take their reset on that edge, ahead of the first clock edge.
+  initial begin
+    #0;
+    rst_n = 0;
+    mrst_n = 0;
+    trst_n = 0;
+  end
 
   // clocks, each with its exact period and no common edges
   // Split the clk period into two whole picoseconds, because half of 8.695 ns would round up.
