@@ -142,16 +142,17 @@ dict for {name inst} $slow_drivers {
 }
 puts "eco: $upsized clock drivers upsized for slew"
 
-# Repair hold first, while every net carries extracted parasitics
-# Nets that repair makes have none in this session, so paths through them
-# read short. Repaired after repair_design, hold put a 0.7 ns buffer on a
-# path that then missed setup by 0.17 ns (first ECO of run top-20).
+# Repair fanout, slew and load, then setup and hold
+# Nets that repair makes carry no parasitics in this session, and
+# repair_design sized its long-wire buffers on that: in the first ECO of run
+# top-20, a buf_1 came to drive 0.11 pF and its path missed setup by 0.17 ns.
+# The routed wires are timed by extraction here, so long wires are left to
+# setup repair (a limit above the die's size).
 set eco_setup_margin 0.1
-repair_timing -hold -hold_margin $hold_margin -setup_margin $eco_setup_margin
-
-# Repair fanout, slew and load, then setup
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin -max_wire_length $max_wire_length
+set eco_wire_length 10000
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin -max_wire_length $eco_wire_length
 repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap
+repair_timing -hold -hold_margin $hold_margin -setup_margin $eco_setup_margin
 
 # Mend the antennas that detailed routing's rounds left
 # The diodes are new instances, so their nets are routed again below.

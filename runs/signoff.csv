@@ -8,7 +8,7 @@ zfb_part,excepted_endpoints,0
 zfb_part,exceptions,2
 zfb_part,hold_slack_ns,0.019815
 zfb_part,period_ns,8.695
-zfb_part,power_mw,39.9386
+zfb_part,power_mw,39.9385
 zfb_part,setup_slack_ns,0.366994
 zfb_part,synth_cells,41973
 zfb_part,timed_endpoints,20485
