@@ -526,8 +526,8 @@ on 8 threads for the partition and 4 for the top, were:
 The back-end stages took, on the partition, 75 to 98 s for the clock tree,
 54 to 87 s for global routing, 901 to 1358 s for detailed routing with its
 antenna rounds, and 47 to 63 s for the final stage. The top's clock tree took
-106 to 368 s and its global routing 416 to 893 s. The top's detailed routing
-has run twice: on run top-8, stopped after three iterations
-(``runs/top-4.rst``), and on run top-16, whose iterations took 7 to 31
-minutes each on 8 threads (``runs/top-16.rst``). Its final stage, stream-out
-and sign-off have not been run.
+106 to 368 s, its global routing 186 to 893 s, its detailed routing with the
+antenna rounds 1,855 to 2,150 s on 8 threads (runs top-17, top-19 and top-20),
+the ECO 541 to 1,122 s, the final stage 71 to 79 s, and the stream-out 5 to
+8 s. Sign-off of the top took about 45 minutes on 8 to 10 cores, most of it
+in DRC, LVS and the gate-level runs.

@@ -29,3 +29,6 @@ top-15,zfb_top,grt,-0.04,-0.04,0.03,0,not run,not recorded
 top-16,zfb_top,route (stopped at 564 markers),-0.04,-0.04,0.03,0,564,not recorded
 top-17,zfb_top,final (extracted),-0.70,-7.15,-0.00,0,0,not recorded
 top-18,zfb_top,eco (route not finished),not measured,not measured,not measured,not run,not run,not recorded
+top-19,zfb_top,final after ECO (extracted; sign-off failed 10 checks),0.02,0.00,0.03,0,0,7465000
+top-20,zfb_top,final after ECO (extracted) and sign-off,0.36,0.00,0.04,0,0,7465730
+part-11,zfb_part,sign-off again on the layout of run part-10 (gatesim failed 2 rows),0.37,0.00,0.02,0,0,578380
