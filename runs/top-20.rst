@@ -54,3 +54,46 @@ clock driver over the slew limit, a ``sg13g2_buf_16``, was left as it is.
 
 The supply taps are read off the final database (``make taps-top``): VDD on
 the straps at y = 15.78 and 2575.30 um, VSS at y = 50.30 and 2600.30 um.
+
+Sign-off
+--------
+
+``signoff run signoff/zfb_top.toml -j 10 --record`` ended in SIGNOFF FAIL
+with 26 checks passed: among them slack in every mode at every corner (setup
++0.067 ns, hold +0.025 ns), DRC, LVS, routing, antenna, electrical,
+equivalence with the synthesised netlist and the RTL, crossings, structure,
+bench, coverage, mutants and power (190.4 mW, each partition counted with its
+own run's 39.9 mW). The misses, each with a row in ``signoff/pending``:
+
+==========  ===================================================================
+Check       Finding
+==========  ===================================================================
+gatesim     18 of 24 rows, each from one random start (seed 1 on the
+            synthesised netlist, seed 3 on the final one): lane 0 sends bins
+            while its window is off, or takes the wrong first block. The
+            state that outlives the reset is not yet found. A bench that
+            raised all three resets before the power-on reset gave the same
+            failures and was not kept.
+ir          VDD drop 1.49% at full-load power against the top's 1.1%; VSS
+            passes
+clocks      one clock pin at 209 ps at typical (150 ps), behind a
+            ``sg13g2_buf_16`` that the ECO does not upsize
+levels      the partition's last whole run (part-11) missed two gatesim rows
+==========  ===================================================================
+
+The partition was signed off again on the layout of run part-10 after the
+change to the SRAM wrappers' checkers (run part-11, ``signoff run
+signoff/zfb_part.toml -j 6 --record``). It passed 27 checks and missed two
+rows of gatesim: the ``idle`` run from random starts 1 and 2, on both
+netlists, where COEF words 0x104 to 0x117 of the top's coefficient store
+read their start values after reset. Run part-10 had passed every row. The
+two runs differ in the bench's reset at time 0 and in the checkers, which
+changes the random draws, and the cause is not yet found.
+
+The project's own checks on run top-20's final netlists all passed: scan
+shift through the 4 partition and 23 top chains, the four-state run on the
+RTL and the netlists, the BIST through the TAP on all 16 macros, the
+gate-level vectors, workload power (idle 3.92%, one window 32.92%, idle SRAM
+0.00% of full load) and flat timing (no violator in any mode or corner;
+worst flat hold 0.032 ns against 0.134 ns through the partition's views at
+the slow corner).
