@@ -333,8 +333,10 @@ which is how sign-off forms its corners from the kit's nominal rules. The
 stage splits clock nets above the fanout limit, upsizes the driver of any
 register clock pin slower than 220 ps at the slow corner (sign-off's 150 ps
 at typical, with the ratio of 1.64 between the corners on run top-19), mends
-antennas left by detailed routing, and repairs design rules, setup (0.1 ns
-margin) and hold inside an incremental global route. It then legalizes, takes
+antennas left by detailed routing, and repairs design rules (with no
+long-wire limit, since the routed wires are timed by extraction), setup (0.1
+ns margin) and hold (keeping 0.1 ns of setup) inside an incremental global
+route. It then legalizes, takes
 the wires off every new net, every net whose pins changed and every net of a
 new, moved or resized instance, and routes those again with the same antenna
 rounds as detailed routing. When nothing changes, the routed database goes
