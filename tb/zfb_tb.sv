@@ -108,16 +108,6 @@ module zfb_tb;
     $display("%s: %s (cycle %0d, %0t)", test_name, name, cycle, $realtime);
   endtask
 
-  // resets
-  // Each reset starts high and falls at time 0, so that flops of a random
-  // start take their reset on that edge, ahead of the first clock edge.
-  initial begin
-    #0;
-    rst_n = 0;
-    mrst_n = 0;
-    trst_n = 0;
-  end
-
   // clocks, each with its exact period and no common edges
   // Split the clk period into two whole picoseconds, because half of 8.695 ns would round up.
   initial begin
@@ -942,9 +932,9 @@ module zfb_tb;
   bit reg_req_before = 0;
 
   always @(negedge mclk) begin
-    if (mrst_n && !reg_ack && reg_rdata !== '0)
+    if (outputs_judged && mrst_n && !reg_ack && reg_rdata !== '0)
       fail($sformatf("reg_rdata %08h while reg_ack is low", reg_rdata));
-    if (mrst_n && reg_ack && !reg_ack_before && !reg_req_before)
+    if (outputs_judged && mrst_n && reg_ack && !reg_ack_before && !reg_req_before)
       fail("reg_ack rose without a request");
     reg_ack_before = reg_ack;
     reg_req_before = reg_req;
@@ -1445,18 +1435,28 @@ module zfb_tb;
   task automatic power_on();
     phase("reset");
 
-    // Raise rst_n first, so that the core's reset synchronizer has a falling edge from any start state
-    rst_n = 1;
-    repeat (3) @(negedge clk);
+    // Drop the resets through the test-mode bypass before the first clock edge
+    // A simulated asynchronous reset acts only on its falling edge, and a reset
+    // synchronizer that starts low never falls. With test_mode high, each
+    // synchronized reset follows its port, so the three falling edges below
+    // reach every flop from any start state, and no clock edge comes before
+    // them (the first is clk's at 4.3 ns). test_mode then returns low while the
+    // synchronizers are held in reset.
+    if ($realtime != 0)
+      $fatal(1, "power_on must start at time 0");
+    test_mode = 1;
+    #1;
+    rst_n = 0;
+    mrst_n = 0;
+    trst_n = 0;
+    #1;
+    test_mode = 0;
 
     // Clear the stores' models, as rst_n clears the stores
     foreach (coef_model[i])
       coef_model[i] = '0;
     foreach (gain_model[i])
       gain_model[i] = '0;
-    rst_n = 0;
-    mrst_n = 0;
-    trst_n = 0;
     outputs_judged = 1;
     repeat (20) @(negedge mclk);
     trst_n = 1;
