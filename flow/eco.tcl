@@ -110,6 +110,7 @@ puts "eco: $split_nets clock nets split with $split_buffers buffers"
 set clock_slew_limit 0.22e-9
 set clock_sizes {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set slow_drivers {}
+set far_pins {}
 sta::worst_slack_cmd max
 foreach pin [all_registers -clock_pins] {
   set iterm [sta::sta_to_db_pin $pin]
@@ -120,16 +121,43 @@ foreach pin [all_registers -clock_pins] {
   set slew [expr {max([$vertex slew rise max], [$vertex slew fall max])}]
   if {$slew > $clock_slew_limit} {
     set driver [[$iterm getNet] getFirstOutput]
-    if {$driver ne "NULL"} {
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set master [[[$driver getInst] getMaster] getName]
+    if {$master eq [lindex $clock_sizes end]} {
+      dict lappend far_pins [[$iterm getNet] getName] $iterm
+    } else {
       dict set slow_drivers [[$driver getInst] getName] [$driver getInst]
     }
   }
 }
+
+# Buffer slow clock pins beside them where the driver is already the largest
+# There the wire, not the driver, sets the slew: a sg13g2_buf_16 drove
+# g_window[3].u_selector.win_valid at 209 ps typical (run top-20).
+set far_buffers 0
+dict for {name iterms} $far_pins {
+  set sum_x 0
+  set sum_y 0
+  set pins {}
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] found x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+    lappend pins [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+  }
+  set location [list [expr {$sum_x / double([llength $iterms]) / $dbu}] [expr {$sum_y / double([llength $iterms]) / $dbu}]]
+  incr far_buffers
+  insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $pins -location $location -buffer_name eco_clkslew_$far_buffers
+  puts "eco: $name buffered beside [llength $pins] slow clock pins"
+}
+
 set upsized 0
 dict for {name inst} $slow_drivers {
   set master [[$inst getMaster] getName]
   set index [lsearch -exact $clock_sizes $master]
-  if {$index < 0 || $index == [llength $clock_sizes] - 1} {
+  if {$index < 0} {
     puts "eco: clock driver $name ($master) left as it is"
     continue
   }
