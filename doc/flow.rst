@@ -198,12 +198,22 @@ Top:
   outermost, of which pdngen draws only the south VDD rail in full. The
   north rails overlap the last straps of the other net and are left out,
   and the south VSS rail comes out 5 um wide with a gap at the channel.
+* A TopMetal1 bridge from each supply pin of the north and south partitions
+  across the 37.8 um margin to the edge rails, as wide as the pin, reaching
+  10 um over it and joined to its own net's rail by one via array. The
+  core grid's straps and via stacks in those margins are taken out first.
+  Their Metal1 rails stay, fed from the side margins and the channel.
+  Without the bridges, each edge rail met the grid only at the side margins
+  and the centre channel, and the current of the whole die ran along the
+  rails and up those few straps: VDD dropped 1.49% against the top's 1.1%
+  (run top-20). Signoff's drop analysis of the same database with the
+  bridges added read 0.35% on VDD and 0.38% on VSS.
 * The supply taps stand on the outermost TopMetal2 strap of each net that
   crosses the die, three on each edge, at one sixth, one half and five sixths
   of the die width. ``make taps-top`` (``flow/taps.tcl``) reads them off the
   final database into ``build/zfb_top/power_sources.toml``, in the form that
   sign-off's ``[power]`` table takes, and ``make signoff`` compares that file
-  with ``signoff/zfb_top.toml``. On run top-20 they are VDD at y = 15.78 and
+  with ``signoff/zfb_top.toml``. On runs top-20 and top-21 they are VDD at y = 15.78 and
   2575.30 um and VSS at y = 50.30 and 2600.30 um.
 
 Placement
@@ -332,7 +342,9 @@ its capacitance scaled by 1.12 at the slow corner and 0.88 at the fast one,
 which is how sign-off forms its corners from the kit's nominal rules. The
 stage splits clock nets above the fanout limit, upsizes the driver of any
 register clock pin slower than 220 ps at the slow corner (sign-off's 150 ps
-at typical, with the ratio of 1.64 between the corners on run top-19), mends
+at typical, with the ratio of 1.64 between the corners on run top-19), puts
+a ``sg13g2_buf_4`` beside such pins where the driver is already a
+``sg13g2_buf_16`` and the wire sets the slew, mends
 antennas left by detailed routing, and repairs design rules (with no
 long-wire limit, since the routed wires are timed by extraction), setup (0.1
 ns margin) and hold (keeping 0.1 ns of setup) inside an incremental global
@@ -529,7 +541,7 @@ The back-end stages took, on the partition, 75 to 98 s for the clock tree,
 54 to 87 s for global routing, 901 to 1358 s for detailed routing with its
 antenna rounds, and 47 to 63 s for the final stage. The top's clock tree took
 106 to 368 s, its global routing 186 to 893 s, its detailed routing with the
-antenna rounds 1,855 to 2,150 s on 8 threads (runs top-17, top-19 and top-20),
+antenna rounds 1,855 to 2,385 s on 8 threads (runs top-17 and top-19 to top-21),
 the ECO 541 to 1,122 s, the final stage 71 to 79 s, and the stream-out 5 to
-8 s. Sign-off of the top took about 45 minutes on 8 to 10 cores, most of it
+8 s. Sign-off of the top took 35 to 45 minutes on 8 to 10 cores, most of it
 in DRC, LVS and the gate-level runs.

@@ -32,3 +32,6 @@ top-18,zfb_top,eco (route not finished),not measured,not measured,not measured,n
 top-19,zfb_top,final after ECO (extracted; sign-off failed 10 checks),0.02,0.00,0.03,0,0,7465000
 top-20,zfb_top,final after ECO (extracted) and sign-off,0.36,0.00,0.04,0,0,7465730
 part-11,zfb_part,sign-off again on the layout of run part-10 (gatesim failed 2 rows),0.37,0.00,0.02,0,0,578380
+part-12,zfb_part,sign-off again on the layout of run part-10 with the new bench (passed but for 2 pending rows of gatesim),0.37,0.00,0.02,0,0,578380
+part-13,zfb_part,sign-off again on the layout of run part-10 (SIGNOFF PASS),0.37,0.00,0.02,0,0,578380
+top-21,zfb_top,final after ECO (extracted) and sign-off (SIGNOFF PASS),0.33,0.00,0.04,0,0,7466200
