@@ -116,3 +116,12 @@ BIST through the TAP on all 16 macros, the gate-level workload vectors,
 workload power (idle 3.92%, one window 32.93%, idle SRAM 0.00%), and flat
 timing with no violator in any mode or corner (worst flat hold 0.030 ns at
 the fast corner, against 0.041 ns through the partition's views).
+
+Release
+-------
+
+``signoff run signoff/zfb_part.toml -j 5 --release`` and ``signoff run
+signoff/zfb_top.toml -j 10 --release``, each with its own ``--out`` under
+``build/signoff-release``, ended in SIGNOFF PASS on the same databases, with
+29 checks passed at the partition and 31 at the top. The extra check in each,
+``record``, compares the run's figures with ``runs/signoff.csv``.
