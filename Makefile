@@ -103,14 +103,18 @@ ci:
 	bash tests/ci.sh
 
 # Sign-off
-# Rebuilds both levels to GDS, then runs the sign-off command on each and the
-# project's own gate-level, power and flat timing checks.
-signoff: gds-part gds-top taps-top
+# Rebuilds both levels to GDS, and runs the sign-off command on each and the
+# project's own gate-level, power and flat timing checks. The partition is
+# judged while the top is built, and the own checks run beside the top's run.
+signoff:
 	bash flow/signoff.sh
 
 # Own checks on the final netlists
 include checks/sim.mk
 include checks/sta.mk
+
+# Hand-off views of both levels, after make signoff
+include flow/handoff.mk
 
 clean:
 	rm -rf $(PART) $(TOP)

@@ -115,12 +115,37 @@ bist-fault: $(SIM)/bist/bist_tb
 # Gate-level activity of the bench's workloads, for power
 # Each window starts on a clk edge after the time given, in steady traffic of its run (see checks/sim/README.rst).
 VECTORS_CYCLES := 2048
-VECTORS_FROM_workload := 58200
 VECTORS_FROM_one_window := 35000
 VECTORS_FROM_idle := 23500
 VECTORS_LANES_workload := 1111
 VECTORS_LANES_one_window := 1000
 VECTORS_LANES_idle := 0000
+
+# Full-load window of the workload run
+# Sign-off takes its power between the bench's FIGURE load_from_ns and load_to_ns lines. The
+# dump opens on the first clk edge after load_from_ns (3.1 ns later) and its 3705 cycles end
+# 4.1 ns after load_to_ns, late enough for the run to print both lines before it stops.
+VECTORS_FROM_workload := 44536
+VECTORS_TO_workload := 76750
+$(SIM)/vectors/workload.vcd: VECTORS_CYCLES := 3705
+
+# Refuse a workload dump whose run prints another full-load window
+$(SIM)/vectors/workload.window: $(SIM)/vectors/workload.vcd
+	@echo "gate-vectors: full load from $(VECTORS_FROM_workload) to $(VECTORS_TO_workload) ns against $(SIM)/vectors/workload.log"
+	test "$$(grep -c '^FIGURE load_' $(SIM)/vectors/workload.log)" -eq 2 \
+	  && grep -x -q "FIGURE load_from_ns $(VECTORS_FROM_workload)" $(SIM)/vectors/workload.log \
+	  && grep -x -q "FIGURE load_to_ns $(VECTORS_TO_workload)" $(SIM)/vectors/workload.log \
+	  && awk -v from=$(VECTORS_FROM_workload) -v to=$(VECTORS_TO_workload) -v period=8.695 \
+	    '$$1 == "vectors:" && $$3 == "from" { starts++; early = $$4 - from } \
+	     /^vectors: window ends at/ { ends++; late = $$5 - to } \
+	     END { exit !(starts == 1 && ends == 1 && early >= 0 && early < period && late >= 0 && late < period) }' \
+	    $(SIM)/vectors/workload.log \
+	  || { echo "gate-vectors: the run's full-load window differs from VECTORS_FROM_workload, VECTORS_TO_workload or the cycle count"; \
+	       rm -f $<; exit 1; }
+	@touch $@
+	@echo "gate-vectors: the workload dump covers the full load"
+
+gate-vectors: $(SIM)/vectors/workload.window
 
 $(SIM)/vectors/bench: checks/sim/vectors_top.sv checks/sim/vectors.vlt $(SIM_BENCH) $(SIM_CELLS) $(SIM_PART_NETLIST) $(SIM_TOP_NETLIST)
 	@mkdir -p $(@D)

@@ -38,10 +38,12 @@ $(STA_OUT)/flat/%/summary.csv: checks/sta/flat_timing.tcl $(STA_SCRIPTS) $(STA_V
 	@grep '^flat: ' $(@D).log | tail -n 8
 
 # Three sessions at the typical corner, then the ratios against the targets
+# The printed figures are kept in power.out, which checks/sta/power_report.py reads.
 power-workloads:
+	@mkdir -p $(STA_OUT)/power
 	env $(STA_ENV) OUT=$(STA_OUT)/power SCOPE=$(STA_VCD_SCOPE) MIN_ANNOTATED=$(STA_MIN_ANNOTATED) \
 	  WORKLOADS="workload=$(STA_VCD_WORKLOAD) one_window=$(STA_VCD_ONE_WINDOW) idle=$(STA_VCD_IDLE)" \
-	  STA="$(STA)" tclsh checks/sta/power.tcl
+	  STA="$(STA)" tclsh checks/sta/power.tcl | tee $(STA_OUT)/power/power.out; test $${PIPESTATUS[0]} -eq 0
 
 # Fault cases, each a bad input that its check must refuse
 .PHONY: flat-timing-fault power-workloads-fault
@@ -56,12 +58,20 @@ flat-timing-fault:
 	grep -q "loaded nets without full parasitics, more than" $(STA_OUT)/faults/flat_func_slow.log
 	@echo "flat-timing-fault: the cut SPEF is refused"
 
-# The full-load activity read under a scope that the VCD does not have annotates no net
+# Refused inputs: a full-load dump whose log puts the full load elsewhere, the one-window
+# activity read under a scope that the VCD does not have, a dump cut inside its header, and
+# a missing dump
 power-workloads-fault:
 	@mkdir -p $(STA_OUT)/faults
+	ln -sf $(abspath $(STA_VCD_WORKLOAD)) $(STA_OUT)/faults/workload.vcd
+	printf 'FIGURE load_from_ns 1000\nFIGURE load_to_ns 18000\n' > $(STA_OUT)/faults/workload.log
+	head -c 100000 $(STA_VCD_ONE_WINDOW) > $(STA_OUT)/faults/header_only.vcd
 	env $(STA_ENV) OUT=$(STA_OUT)/faults/power SCOPE=$(STA_VCD_SCOPE)/missing MIN_ANNOTATED=$(STA_MIN_ANNOTATED) \
-	  WORKLOADS="workload=$(STA_VCD_WORKLOAD) idle=$(STA_OUT)/faults/missing.vcd" \
+	  WORKLOADS="workload=$(STA_OUT)/faults/workload.vcd one_window=$(STA_VCD_ONE_WINDOW) \
+	  cut=$(STA_OUT)/faults/header_only.vcd idle=$(STA_OUT)/faults/missing.vcd" \
 	  STA="$(STA)" tclsh checks/sta/power.tcl | tee $(STA_OUT)/faults/power.out; test $${PIPESTATUS[0]} -ne 0
-	grep -q "power: workload annotates only" $(STA_OUT)/faults/power.out
+	grep -q "^power: workload dump covers .* not the full load from 1000 to 18000 ns" $(STA_OUT)/faults/power.out
+	grep -q "power: one_window annotates only" $(STA_OUT)/faults/power.out
+	grep -q "^power: cut activity file is unreadable: no time stamp" $(STA_OUT)/faults/power.out
 	grep -q "^power: idle has no activity file" $(STA_OUT)/faults/power.out
-	@echo "power-workloads-fault: the unmatched scope and the missing activity file are refused"
+	@echo "power-workloads-fault: the misplaced full load, the unmatched scope, the dump without a window and the missing activity file are refused"

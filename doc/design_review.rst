@@ -115,3 +115,31 @@ described in ``tb/README.rst``.
        while request and acknowledge are both low; ``mrst_n`` is at least 16
        ``mclk`` cycles.
      - ``resets``: ``mrst_n`` in each cycle of a coefficient write.
+   * - R6
+     - ``rst_n`` cleared the register handshake's answer together with its
+       data, so the ``mclk`` side, which takes the data on the synchronized
+       answer up to three ``mclk`` cycles later, could read a partly cleared
+       word. In simulation a COEF read cut by ``rst_n`` returned zero.
+     - medium
+     - The answer data is not reset and changes only on the edge that raises
+       the answer. An access acknowledged while ``rst_n`` is low returns the
+       answer formed before the reset.
+     - ``regs``: ``rst_n`` in each cycle of a COEF read and write.
+   * - R7
+     - ``rst_n`` cleared the BIST fail flags together with ``done``. A
+       Capture-DR of ``MBIST_STATUS`` while the synchronized ``done`` was still
+       high read done with cleared flags, so a failing run read as a pass.
+     - high
+     - The fail flags are not reset and change only on the run's last
+       compare. The TAP passes them only while the synchronized ``done`` is
+       high.
+     - ``bist``: ``rst_n`` around the capture after a run that sets flags.
+   * - R8
+     - ``mrst_n`` clears ``CTRL`` and ``START`` together, so a window whose
+       synchronized enable is still high can load a partly cleared start.
+     - low
+     - No change. The window goes back off within three ``clk`` cycles, and
+       it arms only after 16 cycles in the starting state, so no block carries
+       that start.
+     - ``resets``: ``mrst_n`` across a ``CTRL`` set and clear and across a
+       ``START`` write.

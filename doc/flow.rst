@@ -281,16 +281,82 @@ The top's tree (``flow/cts_top.tcl``) runs from the west ``clk`` port along the
 3.3 mm spine with a buffer every 200 um. The four partition root gates are
 placed at the spine centre, beside the partitions' clock pins, and taken off
 the clock net while the tree is built for the top's flops and its other gates.
-They are then connected to the port's net, ahead of the tree, and buffers are
-added on the early side, one at a time, until the mean arrival at the top's
-flops equals the partitions' pin arrival plus their insertion delay plus a
-lead of 0.25 ns (``partition_clock_lead``). The lead keeps paths into a
-partition clear of hold, which flat timing reads 0.3 ns worse than the
-partition's views, and costs paths into it setup that they have to spare. The
-steps are recorded in ``reports/cts_boundary.txt`` and the result for each
-partition in ``reports/cts_partition_clocks.txt``. Before global routing the
-stage puts a ``sg13g2_antennanp`` beside every partition input and beside every
-gate that a partition drives, since the abstract carries no antenna figures.
+They are then connected to the port's net, ahead of the tree, and each drives
+its partition's clock pin through an ``sg13g2_buf_16`` beside it. Buffers are
+then added on the early side, one at a time, until the mean arrival at the
+top's flops equals the partitions' pin arrival plus their insertion delay plus
+a lead of 0.25 ns (``partition_clock_lead``). The lead keeps paths into a
+partition clear of hold, and costs paths into it setup that they have to
+spare. The steps are recorded in ``reports/cts_boundary.txt`` and the result
+for each partition in ``reports/cts_partition_clocks.txt``. Before global
+routing the stage puts a ``sg13g2_antennanp`` beside every partition input and
+beside every gate that a partition drives, since the abstract carries no
+antenna figures.
+
+Flat timing and the partition's views
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make flat-timing`` times the top with both netlists and their parasitics,
+and again with the partition's views, and writes ``comparison.csv``. Its
+``all`` rows compare the worst path of each, which need not be the same path:
+the worst flat hold (+0.035 ns at slow on run top-22) runs from a flop to a
+memory inside a partition, which the views do not contain and the partition's
+own sign-off covers. The ``top_to_part`` and ``part_to_top`` rows compare paths
+through the partition's pins.
+
+Until run top-21 the root gate (``sg13g2_slgcp_1``) drove the partition's clock
+pin (0.16 pF) alone, with a slew of about 1.0 ns at slow and 0.42 ns at fast.
+The views and the insertion record are written with an ideal clock at that
+pin, so the partition's first tree buffer was 0.25 ns later at slow than they
+assume, and the views' hold arcs, which have no slew index and leave out the
+5% derate, missed another 0.085 ns. On run top-21 the worst hold path into a
+partition (``u_part1/win_slot[1]`` to ``index[1]``) had +0.213 ns flat against
++0.494 ns on the views at slow, and +0.063 ns against +0.153 ns at fast, with
+the whole difference inside the partition. Timed flat, the partitions' flops
+were clocked 0.08 ns after the top's at slow rather than ahead of them.
+
+The buffer at the pin (run top-22) removes most of that difference.
+
+.. list-table::
+   :header-rows: 1
+
+   * - worst hold through the pins, func
+     - top-21 flat
+     - top-21 views
+     - top-22 flat
+     - top-22 views
+   * - into a partition, slow
+     - +0.213
+     - +0.494
+     - +0.499
+     - +0.555
+   * - into a partition, fast
+     - +0.063
+     - +0.153
+     - +0.123
+     - +0.162
+   * - out of a partition, slow
+     - +0.662
+     - +0.420
+     - +0.460
+     - +0.427
+   * - out of a partition, fast
+     - +0.233
+     - +0.168
+     - +0.202
+     - +0.185
+
+Timed flat on run top-22, the partitions' flops are clocked 0.11 ns ahead of
+the top's at slow and 0.02 ns at fast. The lead of 0.25 ns is counted against
+the views, which still leave out the derate on the partition's own tree, so
+about 0.14 ns of it is spent on that at slow. Through the pins, the views still
+overstate hold into a partition, by 0.04 ns on the worst path at fast and
+0.06 ns at slow (0.18 ns on one pin at slow), and understate it out of a
+partition by about 0.02 ns at fast. Flat
+timing at the fast corner therefore binds when you time the block, and the
+views are for planning only. The figures come from ``make flat-timing`` and a
+per-pin comparison of the worst hold path through each of the 1,236 partition
+data pins, in func mode.
 
 The tree builder left the tck root driving 16 leaf buffers (run top-17), over
 the kit's fanout limit of 8, which binds clocks too. The top's stage then

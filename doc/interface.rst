@@ -262,8 +262,9 @@ The TAP follows IEEE 1149.1 with a 4-bit instruction register that captures
 A rising edge of the request starts one BIST run, unless one is running. The
 fail flag of macro ``j`` of partition ``i`` is bit ``4i + j``, with ``j`` = 0 to
 2 for the history banks and ``j`` = 3 for the corner turn. The fail flags are
-final once ``done`` is set, and stay until the next run or ``rst_n``. To run
-again, write 0 and then 1 to ``MBIST_START``.
+final once ``done`` is set, and stay until the next run. ``rst_n`` clears
+``done``, and the flags then read as zero. To run again, write 0 and then 1 to
+``MBIST_START``.
 
 A BIST request while windows run lets each running window finish its current
 block, as a clear of its enable does, and then runs. Windows enabled during the
@@ -311,6 +312,36 @@ Requests that meet
      - running windows drain, then the BIST runs
    * - ``trst_n`` during a BIST run
      - the run completes; its result can be read afterwards
+   * - ``rst_n`` in any cycle of a ``clk`` register read or write, from the
+       request to ``reg_ack`` low again
+     - ``reg_ack`` rises once for the request. An access acknowledged while
+       ``rst_n`` is still low was answered before the reset and returns that
+       answer whole, since the answer data is not reset (a write acknowledged
+       then took effect, and the reset then cleared it). Any other access is
+       served again once ``rst_n`` has been released, on the reset state: a
+       read returns the reset value and a write takes effect
+   * - ``mrst_n`` while a window starts or stops (``CTRL`` set or cleared) or
+       while a ``START`` write is on its way
+     - ``mrst_n`` clears ``CTRL``, ``START`` and ``STATUS[8]`` together. A
+       running window stops as if its enable were cleared. A window whose
+       synchronized enable is still high may load the clearing ``START``; it
+       goes back off within three ``clk`` cycles, before it is armed, so no
+       block carries that value. ``START`` reads zero afterwards
+   * - ``rst_n`` while ``MBIST_STATUS`` is captured
+     - ``rst_n`` clears ``done`` and ``busy`` but not the fail flags. A
+       Capture-DR while the synchronized ``done`` is still high (up to three
+       ``tck`` cycles after ``rst_n`` falls) reads ``done`` with the last run's
+       flags whole; a later one reads ``done`` low and no flags
+   * - ``rst_n`` during a BIST run
+     - the run ends at once and ``busy`` and ``done`` read low. A request still
+       at 1 when ``rst_n`` is released starts a new run
+   * - ``trst_n`` while ``MBIST_START`` passes a request to ``clk``
+     - ``trst_n`` clears the request. A request seen high on a rising
+       ``clk`` edge starts a run, which completes; one cleared before any
+       rising ``clk`` edge starts none
+   * - ``rst_n``, ``mrst_n`` and ``trst_n`` together
+     - every domain is reset as each reset alone resets it; an access in the
+       first cycle after the resets end is answered as the rows above say
    * - a write 1 to clear in the cycle a sticky bit is set
      - the bit stays set
    * - a counter clear in the cycle of a new count

@@ -348,7 +348,10 @@ stable.
    * - ``rst_n``
      - every ``clk`` flop: framer (hunting), sequencer (all off),
        coefficient and gain stores (zero), counters and sticky bits of the
-       ``clk`` side, BIST controller, partitions, output lanes
+       ``clk`` side, BIST controller, partitions, output lanes. The answer
+       data of the register handshake and the BIST fail flags are not reset:
+       each is read only behind its flag (``answer``, ``done``), which is, so
+       a reader in another domain takes it whole
      - 16 ``clk`` cycles
    * - ``mrst_n``
      - the ``mclk`` registers (enables, starts, sticky bits) and the

@@ -108,6 +108,25 @@ foreach {part gate} $root_gates {
   [$gate findITerm CLK] connect $clock_net
 }
 estimate_parasitics -placement
+
+# Buffer each partition's clock pin
+# The root gate alone drove the partition's clock pin (0.16 pF) with a slew of
+# about 1 ns at slow (run top-21). The partition's views and insertion record
+# assume an ideal clock there, so flat timing put the partitions' flops 0.28 ns
+# later than the views did. A strong buffer beside the pin gives the pin a
+# tree's slew.
+set part_clock_buffers 0
+foreach {part gate} $root_gates {
+  set net [[[$block findInst $part] findITerm clk] getNet]
+  lassign [$gate getLocation] gate_x gate_y
+  insert_buffer -buffer_cell $cts_root_buffer -net [$net getName] -load_pins [list $part/clk] \
+    -location [list [expr {$gate_x / double($dbu)}] [expr {$gate_y / double($dbu)}]] \
+    -buffer_name partition_clkbuf_$part_clock_buffers -net_name partition_clk_$part_clock_buffers
+  set_dont_touch [get_cells partition_clkbuf_$part_clock_buffers]
+  incr part_clock_buffers
+}
+puts "cts: $part_clock_buffers partition clock pins buffered"
+estimate_parasitics -placement
 repair_clock_nets
 detailed_placement
 estimate_parasitics -placement

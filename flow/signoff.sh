@@ -3,10 +3,13 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-jobs=${SIGNOFF_JOBS:-8}
+jobs=${SIGNOFF_JOBS:-7}
+# SIGNOFF_ARGS passes more options to both runs, such as --release --record
+read -r -a extra <<< "${SIGNOFF_ARGS:-}"
 passed=0
 failed=0
 failures=()
+mkdir -p build/signoff
 
 # run one step and count it
 step() {
@@ -24,17 +27,35 @@ step() {
   fi
 }
 
+# wait for a background step and print its log
+finish() {
+  local pid=$1 log=$2
+  wait "$pid"
+  local status=$?
+  cat "$log"
+  return $status
+}
+
+# build the partition to GDS and its views
+step build-part make gds-part abstract-part
+
+# judge the partition while the top is built
+# The partition's run must end before the top's, since the top reads its power.
+signoff run signoff/zfb_part.toml -j "$jobs" "${extra[@]}" --out build/signoff/zfb_part > build/signoff/zfb_part.log 2>&1 &
+part_run=$!
+step build-top make gds-top taps-top
+
 # hold the sign-off's supply taps to the ones that the power grid was built with
 step taps bash -c "diff <(grep '^sources' build/zfb_top/power_sources.toml) <(grep '^sources' signoff/zfb_top.toml)"
+step signoff-part finish $part_run build/signoff/zfb_part.log
 
-# run every check of the command, partition first, since the top reads its result
-step signoff-part signoff run signoff/zfb_part.toml -j "$jobs" --out build/signoff/zfb_part
-step signoff-top signoff run signoff/zfb_top.toml -j "$jobs" --out build/signoff/zfb_top
-
-# run the project's own checks on the final netlists
+# judge the top while the project's own checks run on the final netlists
+signoff run signoff/zfb_top.toml -j "$jobs" "${extra[@]}" --out build/signoff/zfb_top > build/signoff/zfb_top.log 2>&1 &
+top_run=$!
 for target in scan-shift xprop bist-netlist gate-vectors power-workloads flat-timing; do
-  step "$target" make "$target"
+  step "$target" make -j 3 "$target"
 done
+step signoff-top finish $top_run build/signoff/zfb_top.log
 
 echo "signoff: failed steps: ${failures[*]:-none}"
 echo "$passed passed, $failed failed"

@@ -84,7 +84,6 @@ module top_core_regs (
       access_addr <= '0;
       write_data <= '0;
       answer <= 1'b0;
-      answer_data <= '0;
     end else begin
       case (state)
         IDLE: begin
@@ -101,7 +100,6 @@ module top_core_regs (
         end
 
         ANSWER: begin
-          answer_data <= read_data;
           answer <= 1'b1;
           state <= HOLD;
         end
@@ -113,6 +111,15 @@ module top_core_regs (
           end
         end
       endcase
+    end
+  end
+
+  // The answer data is not reset, so that rst_n in the cycles after the
+  // answer cannot clear it under the mclk side, which takes it on the
+  // synchronized answer. It changes only on the edge that raises answer.
+  always_ff @(posedge clk) begin
+    if (state == ANSWER) begin
+      answer_data <= read_data;
     end
   end
 

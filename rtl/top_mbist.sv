@@ -95,6 +95,16 @@ module top_mbist
   assign enter = state == PENDING && all_off;
   assign leave = state == CLOSE && guard == GUARD - 3'd1;
 
+  // The fail flags are not reset, so that rst_n cannot clear them under a
+  // Capture-DR of MBIST_STATUS, which passes them while the synchronized done
+  // is high. They change only where the run's last compare is taken, four
+  // cycles before done rises.
+  always_ff @(posedge clk) begin
+    if (state == TAIL && guard == GUARD && &part_done) begin
+      fail <= part_fail;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= IDLE;
@@ -107,7 +117,6 @@ module top_mbist
       index <= '0;
       busy <= 1'b0;
       done <= 1'b0;
-      fail <= '0;
       bist_en <= 1'b0;
       bist_cmd <= '0;
     end else begin
@@ -190,7 +199,6 @@ module top_mbist
           end else if (&part_done) begin
             state <= CLOSE;
             guard <= '0;
-            fail <= part_fail;
             bist_en <= 1'b0;
           end
         end

@@ -29,3 +29,8 @@ ir_drop_pct = 0.5
 [routing]
 top_layer = "Metal5"
 top_supply_layer = "TopMetal1"
+
+# outline at RTL freeze: 1.5:1 at 53% utilization, die 1597.44 x 1065.96 um
+[[goal]]
+figure = "die_area_um2"
+max = 1702810

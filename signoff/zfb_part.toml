@@ -39,3 +39,9 @@ input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
 driver = "sg13g2_buf_4"
 load_ff = 10.0
+
+# Power and IR are judged at full load: the window covers only the sustained
+# four-window traffic of the workload run, whose bounds the bench prints.
+[power]
+from_ns = "load_from_ns"
+to_ns = "load_to_ns"

@@ -72,3 +72,8 @@ min = 3.0
 [[goal]]
 figure = "bench_max_latency_cycles"
 max = 64
+
+# outline at RTL freeze: four partition outlines in a 2x2 around the spine, die 3312.48 x 2608.20 um
+[[goal]]
+figure = "die_area_um2"
+max = 8639620

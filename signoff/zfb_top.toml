@@ -166,6 +166,10 @@ reason = "a START write is refused while its CTRL enable is set and waits while 
 # chip's core ring feeds the block, on the outermost straps that cross the die.
 # The points are the ones that flow/taps.tcl writes to
 # build/zfb_top/power_sources.toml, and make's signoff target compares the two.
+# Power and IR are judged at full load: the window covers only the sustained
+# four-window traffic of the workload run, whose bounds the bench prints.
 [power]
+from_ns = "load_from_ns"
+to_ns = "load_to_ns"
 sources.VDD = [["TopMetal2", 552.08, 15.78], ["TopMetal2", 1656.24, 15.78], ["TopMetal2", 2760.40, 15.78], ["TopMetal2", 552.08, 2575.30], ["TopMetal2", 1656.24, 2575.30], ["TopMetal2", 2760.40, 2575.30]]
 sources.VSS = [["TopMetal2", 552.08, 50.30], ["TopMetal2", 1656.24, 50.30], ["TopMetal2", 2760.40, 50.30], ["TopMetal2", 552.08, 2600.30], ["TopMetal2", 1656.24, 2600.30], ["TopMetal2", 2760.40, 2600.30]]

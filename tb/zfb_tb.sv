@@ -58,6 +58,12 @@ module zfb_tb;
   // A later start only moves the test_mode windows of the test-mode runs off their port.
   localparam int BIST_START_SLACK = 200;
 
+  // test_mode over history port A and corner-turn port B, which sets all 16 flags
+  localparam int FLAG_FIRST_FROM = BIST_START_SLACK;
+  localparam int FLAG_FIRST_TO = HISTORY_PORT_CYCLES - 64;
+  localparam int FLAG_SECOND_FROM = 2 * HISTORY_PORT_CYCLES + TURN_PORT_CYCLES + BIST_START_SLACK;
+  localparam int FLAG_SECOND_TO = BIST_MIN_CYCLES - 64;
+
   // ports
   logic clk = 0;
   logic rst_n = 1;
@@ -110,13 +116,14 @@ module zfb_tb;
 
   // clocks, each with its exact period and no common edges
   // Split the clk period into two whole picoseconds, because half of 8.695 ns would round up.
+  real clk_high;
+
   initial begin
-    real high;
     void'($value$plusargs("period_ns=%f", clk_period));
-    high = $floor(clk_period * 500.0) / 1000.0;
+    clk_high = $floor(clk_period * 500.0) / 1000.0;
     forever begin
-      #(clk_period - high) clk = 1;
-      #(high) clk = 0;
+      #(clk_period - clk_high) clk = 1;
+      #(clk_high) clk = 0;
     end
   end
 
@@ -851,9 +858,15 @@ module zfb_tb;
   // Resets
   // ------------------------------------------------------------------
 
+  realtime core_reset_fall = 0;
+  realtime core_reset_rise = 0;
+  longint core_release_cycle = 0;
+  realtime register_reset_fall = 0;
+
   task automatic assert_core_reset();
     @(negedge clk);
     rst_n = 0;
+    core_reset_fall = $realtime;
     for (int w = 0; w < 4; w++) begin
       if (lane_active[w])
         end_block(w, 0);
@@ -877,6 +890,8 @@ module zfb_tb;
   task automatic release_core_reset();
     @(negedge clk);
     rst_n = 1;
+    core_reset_rise = $realtime;
+    core_release_cycle = cycle;
     hunt_from = cycle + 4;
   endtask
 
@@ -890,6 +905,7 @@ module zfb_tb;
     if (!now)
       @(negedge mclk);
     mrst_n = 0;
+    register_reset_fall = $realtime;
     for (int w = 0; w < 4; w++) begin
       if (ctrl[w])
         window_disabled(w, cycle);
@@ -921,6 +937,37 @@ module zfb_tb;
     trst_n = 1;
   endtask
 
+  // TMS low from the release of trst_n, which pulse_tap_reset makes on a falling tck edge. The
+  // two-flop synchronizer holds the TAP in reset for the next two rising edges, so the third one
+  // takes it to Run-Test/Idle and a scan can start on the fourth.
+  task automatic tap_first_cycle();
+    tms = 0;
+    tap_idle(2);
+  endtask
+
+  // rst_n for its minimum 16 cycles, then a read raised in the first mclk cycle after it.
+  // The register port must be idle, because the address is put on it during the reset.
+  task automatic core_reset_then_read(input logic [11:0] address, output logic [31:0] value);
+    assert_core_reset();
+    reg_write = 0;
+    reg_addr = address;
+    repeat (15) @(negedge clk);
+    release_core_reset();
+    @(negedge mclk);
+    reg_access(0, address, 0, value, 0, 1);
+  endtask
+
+  // mrst_n for its minimum 16 cycles, and a read whose request rises with its release
+  task automatic register_reset_then_read(input bit now, input logic [11:0] address, output logic [31:0] value);
+    assert_register_reset(now);
+    repeat (15) @(negedge mclk);
+    reg_write = 0;
+    reg_addr = address;
+    @(negedge mclk);
+    mrst_n = 1;
+    reg_access(0, address, 0, value, 0, 1);
+  endtask
+
   // ------------------------------------------------------------------
   // Register port
   // ------------------------------------------------------------------
@@ -930,6 +977,13 @@ module zfb_tb;
   int reg_wait = 0;
   bit reg_ack_before = 0;
   bit reg_req_before = 0;
+  int ack_rises = 0;
+  realtime ack_rise_time = 0;
+
+  always @(posedge reg_ack) begin
+    ack_rises++;
+    ack_rise_time = $realtime;
+  end
 
   always @(negedge mclk) begin
     if (outputs_judged && mrst_n && !reg_ack && reg_rdata !== '0)
@@ -1487,6 +1541,9 @@ module zfb_tb;
   // ------------------------------------------------------------------
 
   task automatic test_workload();
+    longint load_from;
+    int latest_first;
+
     use_file = 1;
     file_case = 1;
     power_on();
@@ -1498,6 +1555,14 @@ module zfb_tb;
 
     phase("enable four windows");
     set_ctrl(4'hf);
+
+    // The full-load window starts three blocks after the last block that any window may take
+    // first, and is at least 15 us long. Both ends follow the bench's own schedule.
+    latest_first = first_max[0];
+    for (int w = 1; w < 4; w++)
+      if (first_max[w] > latest_first)
+        latest_first = first_max[w];
+    load_from = boundary_time(latest_first + 3);
     for (int w = 0; w < 4; w++)
       wait_blocks(w, 2);
 
@@ -1517,6 +1582,12 @@ module zfb_tb;
     expect_read(ADDR_STATUS, status_model());
     check_counters();
     expect_read(ADDR_CSTATUS, 0);
+
+    do
+      @(negedge clk);
+    while (real'(cycle - load_from) * clk_period < 15000.0);
+    $display("FIGURE load_from_ns %0d", longint'($ceil($realtime - real'(cycle - load_from) * clk_period)));
+    $display("FIGURE load_to_ns %0d", longint'($floor($realtime)));
 
     phase("disable and drain");
     set_ctrl(4'h0);
@@ -2000,9 +2071,7 @@ module zfb_tb;
     // Each port of a memory passes unless test_mode covers it, so a flag left clear
     // shows a port that was reached in test mode.
     phase("BIST with test_mode high over history port A and corner-turn port B");
-    bist_test_mode_run(BIST_START_SLACK, HISTORY_PORT_CYCLES - 64,
-                       2 * HISTORY_PORT_CYCLES + TURN_PORT_CYCLES + BIST_START_SLACK,
-                       BIST_MIN_CYCLES - 64);
+    bist_test_mode_run(FLAG_FIRST_FROM, FLAG_FIRST_TO, FLAG_SECOND_FROM, FLAG_SECOND_TO);
 
     phase("BIST with test_mode high over history port B and corner-turn port A");
     bist_test_mode_run(HISTORY_PORT_CYCLES + BIST_START_SLACK, 2 * HISTORY_PORT_CYCLES + TURN_PORT_CYCLES - 64, 0, 0);
@@ -2092,14 +2161,19 @@ module zfb_tb;
   // No memory is reached in test mode, so every flag must be set at the end.
   task automatic bist_test_mode_run(input int first_from, input int first_to,
                                     input int second_from, input int second_to);
-    logic [17:0] status;
-    longint requested;
-    longint ended = -1;
-    bit windows_done = 0;
-
     tap_bist_request(0);
     tap_bist_request(1);
-    requested = update_cycle;
+    bist_test_mode_follow(update_cycle, first_from, first_to, second_from, second_to);
+  endtask
+
+  // Follow a run requested at the given cycle, raising test_mode in the given windows after it
+  task automatic bist_test_mode_follow(input longint requested, input int first_from, input int first_to,
+                                       input int second_from, input int second_to);
+    logic [17:0] status;
+    longint ended = -1;
+    bit windows_done = 0;
+    int polls = 0;
+
     bist_requested(requested);
     fork
       begin
@@ -2116,6 +2190,7 @@ module zfb_tb;
         ended = cycle;
         break;
       end
+      polls++;
       if (status[16] || status[15:0] !== '0)
         fail($sformatf("MBIST_STATUS reads %05h while busy, expected done and every fail flag clear", status));
     end
@@ -2124,6 +2199,8 @@ module zfb_tb;
       fail("BIST with test_mode did not end");
       return;
     end
+    if (polls == 0)
+      fail($sformatf("BIST with test_mode did not start: MBIST_STATUS reads %05h at the first poll", status));
     bist_finished(ended - 8 * SEEN_LATE, ended + SEEN_LATE);
     $display("%s: BIST with test_mode ended by cycle %0d, %0d cycles after the request",
              test_name, ended, ended - requested);
@@ -2532,14 +2609,330 @@ module zfb_tb;
     expect_read(ADDR_STATUS, 32'h10);
   endtask
 
+  // rst_n in each clk cycle of one clk register access, from the request until reg_ack is low
+  // again. An access acknowledged before rst_n is released was answered before the reset, so a
+  // read returns the word loaded before it and a write is cleared by it. Any other access is
+  // served again on the reset state.
+  task automatic sweep_core_reset(input bit write);
+    string name = write ? "COEF or GAIN write" : "COEF read";
+    string store;
+    string when [3] = '{"before rst_n fell", "while rst_n was low", "after rst_n was released"};
+    int outcomes [3] = '{0, 0, 0};
+    logic [31:0] value;
+    logic [31:0] check;
+    logic [31:0] want;
+    logic [11:0] address;
+    logic [15:0] word;
+    bit access_done;
+    bit preset;
+    longint requested;
+    int span;
+    int rises;
+    realtime rise_time;
+    int outcome;
+    int index;
+
+    // time one access without a reset
+    access_done = 0;
+    fork
+      begin
+        reg_access(0, ADDR_COEF, 0, value, 0);
+        access_done = 1;
+      end
+    join_none
+    wait (reg_req);
+    requested = cycle;
+    wait (access_done);
+    span = int'(cycle - requested);
+
+    for (int delay = 0; delay <= span + 2; delay++) begin
+      // writes alternate between the two stores
+      if (write && delay % 2 == 1) begin
+        store = "GAIN";
+        index = delay % KEPT_BINS;
+        address = ADDR_GAIN + 12'(index);
+      end else begin
+        store = "COEF";
+        index = (11 * delay + 3) % COEF_WORDS;
+        address = ADDR_COEF + 12'(index);
+      end
+      word = 16'($urandom) | 16'h0101;
+      if (!write)
+        write_coef(index, word, 1);
+
+      ack_rises = 0;
+      access_done = 0;
+      fork
+        begin
+          reg_access(write, address, {16'b0, word}, value, 0);
+          rises = ack_rises;
+          rise_time = ack_rise_time;
+          access_done = 1;
+        end
+      join_none
+      wait (reg_req);
+      repeat (delay) @(negedge clk);
+
+      // rst_n for 16 cycles, and a read of the word in the first mclk cycle after it if the port is free
+      assert_core_reset();
+      repeat (15) @(negedge clk);
+      preset = access_done;
+      if (preset) begin
+        reg_write = 0;
+        reg_addr = address;
+      end
+      release_core_reset();
+      if (preset) begin
+        @(negedge mclk);
+        reg_access(0, address, 0, check, 0, 1);
+      end
+      wait (access_done);
+      if (!preset)
+        reg_access(0, address, 0, check, 0);
+
+      if (rise_time < core_reset_fall)
+        outcome = 0;
+      else if (rise_time < core_reset_rise)
+        outcome = 1;
+      else
+        outcome = 2;
+      outcomes[outcome]++;
+
+      if (rises != 1)
+        fail($sformatf("%s word %0d: reg_ack rose %0d times for one access with rst_n in clk cycle %0d",
+                       store, index, rises, delay));
+      if (!write) begin
+        want = outcome < 2 ? {16'b0, word} : 32'h0;
+        if (value !== want)
+          fail($sformatf("COEF word %0d read acknowledged %s (rst_n in clk cycle %0d of the access) returned %08h, expected %08h",
+                         index, when[outcome], delay, value, want));
+        if (check !== 0)
+          fail($sformatf("COEF word %0d reads %08h after rst_n, expected 0", index, check));
+      end else begin
+        want = outcome < 2 ? 32'h0 : {16'b0, word};
+        if (check !== want)
+          fail($sformatf("%s word %0d reads %08h after its write was acknowledged %s (rst_n in clk cycle %0d of the access), expected %08h",
+                         store, index, check, when[outcome], delay, want));
+        if (store == "GAIN")
+          gain_model[index] = want[15:0];
+        else
+          coef_model[index] = want[15:0];
+      end
+    end
+    $display("%s: rst_n in clk cycles 0 to %0d of a %s (%0d cycles to reg_ack low): %0d acknowledged before rst_n, %0d while it was low, %0d served again after it",
+             test_name, span + 2, name, span, outcomes[0], outcomes[1], outcomes[2]);
+    foreach (outcomes[i])
+      if (outcomes[i] == 0)
+        fail($sformatf("bench timing: no %s was acknowledged %s", name, when[i]));
+  endtask
+
+  // Register writes that mrst_n cuts: a CTRL write that sets the enable of window w, one that
+  // clears it while all four windows run, or a START write followed by the set.
+  typedef enum int {ENABLE_SET, ENABLE_CLEAR, START_THEN_SET} enable_write_t;
+
+  realtime enable_ack_time = -1;
+
+  task automatic enable_writes(input enable_write_t kind, input int w, input int start_value);
+    logic [31:0] ignored;
+    enable_ack_time = -1;
+    if (kind == START_THEN_SET) begin
+      reg_access(1, ADDR_START + w, start_value, ignored, 0);
+      if (!mrst_n || reg_aborted)
+        return;
+    end
+    ack_rises = 0;
+    reg_access(1, ADDR_CTRL, kind == ENABLE_CLEAR ? 32'hf & ~(1 << w) : 32'(1 << w), ignored, 0);
+    if (ack_rises > 0)
+      enable_ack_time = ack_rise_time;
+  endtask
+
+  // mrst_n in the given mclk cycle after the first request. reached is set once the CTRL write
+  // was acknowledged three mclk cycles before mrst_n, by which time the sequencer has taken it.
+  task automatic register_reset_point(input enable_write_t kind, input int w, input int delay,
+                                      input int start_value, output bit reached);
+    logic [31:0] value;
+    bit access_done = 0;
+    longint requested;
+
+    fork
+      begin
+        enable_writes(kind, w, start_value);
+        access_done = 1;
+      end
+    join_none
+    wait (reg_req);
+    requested = cycle;
+    if (delay > 0)
+      repeat (delay - 1) @(negedge mclk);
+
+    // the cleared window stops somewhere between the request and mrst_n
+    if (kind == ENABLE_CLEAR && mode[w] == RUNNING) begin
+      ctrl[w] = 0;
+      stop_run(w, requested, cycle + 2 * SEEN_LATE);
+    end
+
+    register_reset_then_read(delay == 0, ADDR_CTRL, value);
+    if (!access_done)
+      fail("bench: the cut register writes were still on the port after mrst_n");
+    reached = enable_ack_time >= 0 && register_reset_fall - enable_ack_time >= 60.0;
+    if (enable_ack_time >= 0)
+      $display("%s: mrst_n in mclk cycle %0d of a %s, %0.1f ns after the CTRL write was acknowledged",
+               test_name, delay, kind.name(), register_reset_fall - enable_ack_time);
+    else
+      $display("%s: mrst_n in mclk cycle %0d of a %s, before the CTRL write was acknowledged",
+               test_name, delay, kind.name());
+    if (value !== 0)
+      fail($sformatf("CTRL reads %08h in the first mclk cycle after mrst_n in cycle %0d of a %s",
+                     value, delay, kind.name()));
+    for (int i = 0; i < 4; i++)
+      expect_read(ADDR_START + i, 0);
+    expect_read(ADDR_STATUS, 0, 32'h100);
+  endtask
+
+  localparam logic [17:0] FLAGS_DONE = 18'h1_ffff;
+
+  int captures_done = 0;
+  int request_edges = 0;
+  bit request_open = 0;
+
+  always @(posedge clk)
+    if (request_open)
+      request_edges++;
+
+  // rst_n around a Capture-DR of MBIST_STATUS, which lands on the given tck edge after rst_n
+  // falls (0 for the last edge before it). STATUS is read in the first mclk cycle after rst_n.
+  task automatic capture_over_core_reset(input int edge_count, output logic [17:0] status);
+    logic [63:0] scanned;
+    logic [31:0] value;
+
+    tap_instruction(IR_MBIST_STATUS);
+    fork
+      begin
+        tap_idle(edge_count);
+        tap_shift_dr(18, '0, scanned);
+      end
+      begin
+        repeat (3) @(posedge tck);
+        core_reset_then_read(ADDR_STATUS, value);
+        if (value !== status_model())
+          fail($sformatf("STATUS reads %08h in the first mclk cycle after rst_n, expected %08h", value, status_model()));
+      end
+    join
+    status = scanned[17:0];
+  endtask
+
+  // With the request at 1 the caller follows the run that the release of rst_n starts
+  task automatic capture_point(input int edge_count, input bit request);
+    logic [17:0] status;
+    logic [31:0] value;
+
+    capture_over_core_reset(edge_count, status);
+    $display("%s: MBIST_STATUS captured on tck edge %0d after rst_n fell reads %05h", test_name, edge_count, status);
+    if (edge_count == 0 && status !== FLAGS_DONE)
+      fail($sformatf("MBIST_STATUS captured on the tck edge before rst_n fell reads %05h, expected %05h",
+                     status, FLAGS_DONE));
+    else if (status !== FLAGS_DONE && status !== 0)
+      fail($sformatf("MBIST_STATUS captured on tck edge %0d after rst_n fell reads %05h, expected done with every flag (%05h) or nothing",
+                     edge_count, status, FLAGS_DONE));
+    else if (edge_count >= 4 && status !== 0)
+      fail($sformatf("MBIST_STATUS captured on tck edge %0d after rst_n fell still reads done (%05h)", edge_count, status));
+    if (edge_count > 0 && status[16])
+      captures_done++;
+
+    if (!request) begin
+      wait_cycles(64);
+      reg_read(ADDR_STATUS, value);
+      if (value[5])
+        fail("BIST busy after rst_n with the request at 0");
+    end
+  endtask
+
+  // Raise the BIST request in Update-DR and clear it with trst_n after the given number of rising
+  // clk edges. trst_n stays low for its minimum two tck cycles, and MBIST_STATUS is read from the
+  // first tck cycle after it.
+  task automatic tap_reset_over_request(input int edges, output int seen, output logic [17:0] status);
+    logic [63:0] ignored;
+    tap_bist_request(0);
+    tap_instruction(IR_MBIST_START);
+    tap_shift_dr(1, 64'h1, ignored);
+    request_edges = 0;
+    request_open = 1;
+    // halfway to the next rising clk edge, which can follow the tck edge by a few picoseconds
+    if (edges == 0) begin
+      realtime rise = $ceil(($realtime - (clk_period - clk_high)) / clk_period) * clk_period + clk_period - clk_high;
+      if (rise <= $realtime)
+        rise += clk_period;
+      #((rise - $realtime) / 2.0);
+    end else begin
+      wait (request_edges == edges);
+      @(negedge clk);
+    end
+    trst_n = 0;
+    request_open = 0;
+    seen = request_edges;
+    tms = 1;
+
+    // two tck periods
+    #100;
+    trst_n = 1;
+
+    // TMS low walks the TAP from Test-Logic-Reset to Run-Test/Idle whichever edges the synchronizer hides
+    tap_idle(3);
+    tap_bist_status(status);
+  endtask
+
+  // rst_n during a BIST run, which must end at once
+  task automatic cut_bist_run();
+    logic [17:0] status;
+    capture_over_core_reset(3, status);
+    if (status !== 0)
+      fail($sformatf("MBIST_STATUS reads %05h on tck edge 3 after rst_n cut a BIST run, expected busy and done low", status));
+  endtask
+
+  task automatic request_point(input int edges, output int seen);
+    logic [17:0] previous;
+    logic [17:0] status;
+    logic [31:0] value;
+    longint requested;
+
+    tap_bist_status(previous);
+    tap_reset_over_request(edges, seen, status);
+    requested = update_cycle;
+    $display("%s: trst_n after %0d rising clk edges of the BIST request, MBIST_STATUS %05h in the first access after it",
+             test_name, seen, status);
+    if (seen > 0 && !status[17])
+      fail($sformatf("a BIST request seen on %0d rising clk edges before trst_n started no run (MBIST_STATUS %05h)",
+                     seen, status));
+    if (seen == 0 && status[17])
+      fail("a BIST request cleared by trst_n before any rising clk edge started a run");
+
+    if (status[17]) begin
+      bist_test_mode_follow(requested, FLAG_FIRST_FROM, FLAG_FIRST_TO, FLAG_SECOND_FROM, FLAG_SECOND_TO);
+      tap_bist_status(status);
+      if (status !== FLAGS_DONE)
+        fail($sformatf("MBIST_STATUS reads %05h after the run that followed trst_n, expected %05h", status, FLAGS_DONE));
+    end else begin
+      if (status !== previous)
+        fail($sformatf("MBIST_STATUS reads %05h after trst_n cut the request, %05h before it", status, previous));
+      reg_read(ADDR_STATUS, value);
+      if (value[5])
+        fail("STATUS shows BIST busy after trst_n cut the request");
+    end
+  endtask
+
   task automatic test_resets();
     logic [31:0] value;
+    logic [31:0] check;
     bit access_done;
     int index;
     logic [15:0] old_word;
     logic [15:0] new_word;
     longint released;
+    longint requested;
     int took_new = 0;
+    bit reached;
+    bit [4:0] edges_seen = '0;
+    logic [17:0] status;
 
     power_on();
 
@@ -2562,12 +2955,7 @@ module zfb_tb;
     wait_blocks(0, 1);
 
     phase("mrst_n alone for 16 mclk cycles in traffic, CTRL read in the first cycle after");
-    reg_write = 0;
-    reg_addr = ADDR_CTRL;
-    assert_register_reset();
-    repeat (15) @(negedge mclk);
-    mrst_n = 1;
-    reg_access(0, ADDR_CTRL, 0, value, 0, 1);
+    register_reset_then_read(0, ADDR_CTRL, value);
     $display("%s: CTRL read in the first mclk cycle after mrst_n answered after %0d cycles", test_name, reg_wait);
     if (value !== 0)
       fail($sformatf("CTRL reads %08h after mrst_n", value));
@@ -2613,30 +3001,11 @@ module zfb_tb;
     set_ctrl(4'h0);
     wait_all_off();
 
-    phase("rst_n in each clk cycle of a COEF write");
-    for (int delay = 0; delay < 24; delay++) begin
-      index = 5 * delay + 2;
-      new_word = 16'($urandom) | 16'h1;
-      access_done = 0;
-      fork
-        begin
-          reg_access(1, ADDR_COEF + index, {16'b0, new_word}, value, 0);
-          access_done = 1;
-        end
-      join_none
-      wait (reg_req);
-      repeat (delay) @(negedge clk);
-      pulse_core_reset(16);
-      wait (access_done);
-      reg_read(ADDR_COEF + index, value);
-      if (value !== 0 && value !== {16'b0, new_word})
-        fail($sformatf("COEF word %0d reads %08h after rst_n in cycle %0d of its write of %04h",
-                       index, value, delay, new_word));
-      coef_model[index] = value[15:0];
-      took_new += value[15:0] == new_word;
-      expect_read(ADDR_COEF + index + 1, 0);
-    end
-    $display("%s: %0d of 24 writes hit by rst_n kept the new word, the rest read zero", test_name, took_new);
+    phase("rst_n in each clk cycle of a COEF read");
+    sweep_core_reset(0);
+
+    phase("rst_n in each clk cycle of a COEF or GAIN write");
+    sweep_core_reset(1);
     check_table();
 
     phase("clk register access while rst_n is low");
@@ -2738,7 +3107,100 @@ module zfb_tb;
     $display("%s: %0d of 15 writes hit by mrst_n took the new word, the rest kept the old one", test_name, took_new);
     check_table();
 
+    phase("mrst_n in each mclk cycle of a CTRL write that sets an enable");
+    reached = 0;
+    for (int delay = 0; delay < 12 && !reached; delay++) begin
+      int w = delay % 4;
+      set_start(w, 1 + $urandom_range(0, 126));
+      register_reset_point(ENABLE_SET, w, delay, 0, reached);
+      wait_cycles(32);
+      expect_read(ADDR_STATUS, status_model());
+    end
+    if (!reached)
+      fail("bench timing: mrst_n never followed the enable into the sequencer");
+
+    phase("mrst_n in each mclk cycle of a CTRL write that clears an enable, four windows running");
+    reached = 0;
+    for (int delay = 0; delay < 12 && !reached; delay++) begin
+      int w = delay % 4;
+      for (int i = 0; i < 4; i++)
+        set_start(i, 1 + $urandom_range(0, 126));
+      set_ctrl(4'hf);
+      for (int i = 0; i < 4; i++)
+        wait_blocks(i, 1);
+      set_start(w, 0);
+      expect_read(ADDR_STATUS, status_model());
+      wait_boundary(100);
+      register_reset_point(ENABLE_CLEAR, w, delay, 0, reached);
+      wait_all_off();
+      expect_read(ADDR_STATUS, status_model());
+    end
+    if (!reached)
+      fail("bench timing: mrst_n never followed the enable clear into the sequencer");
+
+    // A window whose enable is still seen high may load the start that mrst_n clears. It must
+    // go back off before it is armed, and the next start must take the new START.
+    phase("mrst_n in each mclk cycle of a START write and the enable that follows it");
+    reached = 0;
+    for (int delay = 0; delay < 20 && !reached; delay++) begin
+      int w = delay % 4;
+      register_reset_point(START_THEN_SET, w, delay, 1 + $urandom_range(0, 126), reached);
+      wait_cycles(32);
+      expect_read(ADDR_STATUS, status_model());
+
+      // start the windows of the last points on new starts
+      if (w == 3 || reached) begin
+        for (int i = 0; i <= w; i++)
+          set_start(i, $urandom_range(0, 127));
+        set_ctrl(4'((2 << w) - 1));
+        for (int i = 0; i <= w; i++)
+          wait_blocks(i, 1);
+        set_ctrl(4'h0);
+        wait_all_off();
+      end
+    end
+    if (!reached)
+      fail("bench timing: mrst_n never followed the START write into a window start");
+
+    // The run that sets every flag leaves the request at 1, so rst_n starts the next run at its
+    // release. Each capture lands on another tck edge after rst_n falls.
+    phase("BIST with test_mode over one port of each memory kind, every flag set");
+    bist_test_mode_run(FLAG_FIRST_FROM, FLAG_FIRST_TO, FLAG_SECOND_FROM, FLAG_SECOND_TO);
+    for (int edge_count = 0; edge_count < 2; edge_count++) begin
+      phase($sformatf("rst_n with Capture-DR of MBIST_STATUS on tck edge %0d after it falls", edge_count));
+      capture_point(edge_count, 1);
+      phase("the request still at 1 starts a run after rst_n");
+      bist_test_mode_follow(core_release_cycle, FLAG_FIRST_FROM, FLAG_FIRST_TO, FLAG_SECOND_FROM, FLAG_SECOND_TO);
+    end
+
+    phase("rst_n with Capture-DR on tck edge 2 after it falls");
+    capture_point(2, 1);
+    phase("the request still at 1 starts a run after rst_n");
+    bist_test_mode_follow(core_release_cycle, FLAG_FIRST_FROM, FLAG_FIRST_TO, FLAG_SECOND_FROM, FLAG_SECOND_TO);
+
+    phase("rst_n with Capture-DR on tck edge 3 after it falls, the request withdrawn");
+    tap_bist_request(0);
+    capture_point(3, 0);
+
+    phase("trst_n in each clk cycle of the MBIST_START transfer");
+    for (int edges = 0; edges < 4; edges++) begin
+      int seen;
+      request_point(edges, seen);
+      edges_seen[seen < 4 ? seen : 4] = 1;
+      if (edges >= 2) begin
+        phase($sformatf("rst_n with Capture-DR on tck edge %0d after it falls", edges + 2));
+        capture_point(edges + 2, 0);
+      end
+    end
+    if (edges_seen[3:0] != 4'hf)
+      fail($sformatf("bench timing: trst_n met the BIST request after %05b rising clk edges only", edges_seen));
+    if (captures_done == 0)
+      fail("bench timing: no Capture-DR after rst_n fell read done");
+    wait_lock();
+    load_short_set();
+
     phase("every reset together from a random state");
+    write_coef(45, 16'h1357, 1);
     for (int w = 0; w < 4; w++)
       set_start(w, $urandom_range(0, 127));
     set_ctrl(4'($urandom_range(1, 15)));
@@ -2753,11 +3215,18 @@ module zfb_tb;
     wait (reg_req);
     fork
       pulse_core_reset(16);
-      pulse_register_reset(16);
-      pulse_tap_reset(2);
+      begin
+        register_reset_then_read(0, ADDR_COEF + 45, check);
+        if (check !== 0)
+          fail($sformatf("COEF word 45 reads %08h in the first mclk cycle after the resets", check));
+      end
+      begin
+        pulse_tap_reset(2);
+        tap_first_cycle();
+        tap_read_idcode(0);
+      end
     join
     wait (access_done);
-    tap_logic_reset();
     wait_lock();
     wait_cycles(16);
     expect_read(ADDR_STATUS, status_model());
@@ -2775,13 +3244,70 @@ module zfb_tb;
 
     phase("start again after the resets");
     load_short_set();
+    write_coef(45, 16'h2468, 1);
     for (int w = 0; w < 4; w++)
       set_start(w, $urandom_range(0, 127));
     set_ctrl(4'hf);
     for (int w = 0; w < 4; w++)
       wait_blocks(w, 1);
+
+    // mrst_n (320 ns) falls first, and rst_n (139 ns) and trst_n (100 ns) follow so that all
+    // three are released within one tck cycle
+    phase("every reset released together while four windows run");
+    @(negedge mclk);
+    fork
+      begin
+        register_reset_then_read(1, ADDR_COEF + 45, check);
+        if (check !== 0)
+          fail($sformatf("COEF word 45 reads %08h in the first mclk cycle after the resets", check));
+      end
+      begin
+        #181;
+        pulse_core_reset(16);
+      end
+      begin
+        #220;
+        pulse_tap_reset(2);
+        tap_first_cycle();
+        tap_read_idcode(0);
+      end
+    join
+    wait_lock();
+    wait_cycles(16);
+    expect_read(ADDR_CTRL, 0);
+    expect_read(ADDR_STATUS, status_model());
+    check_counters();
+
+    // watch the lanes stay silent
+    wait_cycles(2 * BLOCK_CYCLES);
+
+    phase("rst_n while a BIST run waits for four windows to drain");
+    load_short_set();
+    for (int w = 0; w < 4; w++)
+      set_start(w, $urandom_range(0, 127));
+    set_ctrl(4'hf);
+    for (int w = 0; w < 4; w++)
+      wait_blocks(w, 1);
+    wait_boundary(100);
+    tap_bist_request(0);
+    tap_bist_request(1);
+    bist_requested(update_cycle);
+    wait_cycles(32);
+    if (mode[0] != DRAINING)
+      fail("bench timing: rst_n missed the drain before the BIST run");
+    cut_bist_run();
     set_ctrl(4'h0);
-    wait_all_off();
+
+    // Last in the run, because the SRAM wrappers' checkers stop the simulation when rst_n
+    // drops BIST_EN next to a memory access.
+    phase("rst_n in the March of the run that the request still at 1 starts");
+    requested = core_release_cycle;
+    bist_requested(requested);
+    tap_bist_status(status);
+    if (!status[17])
+      fail($sformatf("no BIST run after rst_n with the request at 1, MBIST_STATUS %05h", status));
+    wait_cycles(int'(requested + 5000 - cycle));
+    cut_bist_run();
   endtask
 
   initial begin
@@ -2811,8 +3337,8 @@ module zfb_tb;
 
   // watchdog
   initial begin
-    #2ms;
-    fail("watchdog: the run did not finish in 2 ms of simulated time");
+    #3ms;
+    fail("watchdog: the run did not finish in 3 ms of simulated time");
     finish_run();
   end
 

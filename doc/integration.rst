@@ -1,0 +1,481 @@
+Integration notes
+=================
+
+``zfb_top`` is a hard block that channelizes one polarization. A chip places
+two of them, one for each polarization, between the coarse filterbank that
+drives their ``cin_*`` ports and the correlator that takes their ``out_*``
+lanes. Each block contains four copies of the hardened partition ``zfb_part``
+in a 2x2 around a central spine that holds the top's own logic. The ports and
+registers are given in :doc:`interface` and are not repeated here.
+
+The layout figures below are read from the final database of run top-21, the
+last top that sign-off passed. Every other figure names the run that made it.
+
+Outline and pins
+----------------
+
+The die is 3312.48 x 2608.20 um. The partitions are placed as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - place
+     - origin (um)
+     - DEF orientation
+   * - ``u_part0``
+     - north-west
+     - 28.80, 1504.44
+     - N
+   * - ``u_part1``
+     - north-east
+     - 1686.24, 1504.44
+     - FN
+   * - ``u_part2``
+     - south-west
+     - 28.80, 37.80
+     - FS
+   * - ``u_part3``
+     - south-east
+     - 1686.24, 37.80
+     - S
+
+Every signal pin is 0.30 x 1.00 um and is placed on the die edge. The groups
+are centred on the spine (west and east) or on the channel between the
+southern partitions (south), so the nets of a group run straight into the
+spine.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - edge
+     - layer
+     - extent (um)
+     - pitch
+     - pins
+   * - ``cin_data``, ``cin_valid``, ``cin_sof``, ``cin_sob``, ``clk``,
+       ``rst_n``
+     - west
+     - Metal3
+     - y = 1194.90 to 1413.30
+     - 0.84 um
+     - 261
+   * - ``out_data``, ``out_tag``, ``out_valid``
+     - east
+     - Metal3
+     - y = 1228.92 to 1379.28
+     - 0.84 um
+     - 180
+   * - ``mclk``, ``mrst_n``, ``reg_*``, ``tck``, ``trst_n``, ``tms``,
+       ``tdi``, ``tdo``, ``test_mode``, ``scan_en``, ``scan_in``,
+       ``scan_out``
+     - south
+     - Metal2
+     - x = 1592.64 to 1720.32
+     - 0.96 um
+     - 134
+
+``clk`` sits at y = 1303.26 um and ``rst_n`` at y = 1304.10 um, in the middle
+of the west group. Signals inside the block use Metal1 to Metal5.
+TopMetal1 and TopMetal2 carry only the supplies.
+
+Power grid and supply taps
+--------------------------
+
+The block has one supply, ``VDD`` and ``VSS``, at 1.2 V typical. The grid
+that your core ring meets is the following.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - direction
+     - width
+     - pitch of one net
+     - where
+   * - TopMetal2
+     - horizontal
+     - 10 um
+     - 50 um, the two nets 25 um apart
+     - across the die, VDD at y = 75.30 + 50k um (up to 2575.30), VSS at
+       y = 50.30 + 50k um (up to 2600.30)
+   * - TopMetal2 rail
+     - horizontal
+     - 12 um
+     - one
+     - VDD along the south edge at y = 15.78 um, across the die
+   * - TopMetal1
+     - vertical
+     - 4 um
+     - 20 um, the two nets 10 um apart
+     - side margins and centre channel at full height, and the spine
+   * - TopMetal1 bridges
+     - vertical
+     - 6 um
+     - 50 um
+     - from the north and south die edges across the margins to 10 um over
+       each supply pin of the partitions, joined to the TopMetal2 straps of
+       its net
+   * - Metal1 rails
+     - horizontal
+     - 0.44 um
+     - every row
+     - spine, channels and margins
+
+Note that a 5 um VSS rail also lies at y = 30.00 um, broken at the channel.
+It ends short of the west and east edges and is not a pin.
+
+The block's supply pins are the ends of these straps. Each TopMetal2 strap
+ends in a pin on both the west and the east edge (52 pins a net on each
+edge). The TopMetal1 straps in the side margins and the channel end in pins
+on the north and south edges, 4 um wide, for VDD at x = 18.84, 1638.84,
+1658.84, 1678.84 and 3298.84 um and for VSS at x = 8.84, 28.84, 1628.84,
+1648.84, 1668.84 and 3288.84 um.
+
+Sign-off feeds each net at three taps on each of the north and south edges,
+on the outermost TopMetal2 strap of that net that crosses the die, at one
+sixth, one half and five sixths of the die width. The drop figures in
+`Power and IR drop`_ hold for a supply that enters at these points.
+
+.. list-table::
+   :header-rows: 1
+
+   * - net
+     - edge
+     - layer
+     - y (um)
+     - x (um)
+   * - VDD
+     - south
+     - TopMetal2
+     - 15.78
+     - 552.08, 1656.24, 2760.40
+   * - VDD
+     - north
+     - TopMetal2
+     - 2575.30
+     - 552.08, 1656.24, 2760.40
+   * - VSS
+     - south
+     - TopMetal2
+     - 50.30
+     - 552.08, 1656.24, 2760.40
+   * - VSS
+     - north
+     - TopMetal2
+     - 2600.30
+     - 552.08, 1656.24, 2760.40
+
+On TopMetal2 the south VDD rail and the north VSS strap are the outermost
+shapes of their edges. The south VSS strap and the north VDD strap lie behind
+them, so a ring on TopMetal2 can reach those two only at their ends on the
+west and east edges.
+
+Clocks
+------
+
+The three clocks are asynchronous to each other. Each port drives its own
+tree inside the block. The table gives the mean clock arrival at the
+registers, from the port, as sign-off measured it on run top-21.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - edge
+     - period (func, mbist)
+     - period (shift)
+     - mean arrival, slow
+     - typical
+     - fast
+   * - ``clk``
+     - west
+     - 8.695 ns
+     - 50 ns
+     - 3.593 ns
+     - 2.307 ns
+     - 1.589 ns
+   * - ``mclk``
+     - south
+     - 20 ns
+     - 50 ns
+     - 0.859 ns
+     - 0.540 ns
+     - 0.359 ns
+   * - ``tck``
+     - south
+     - 50 ns
+     - 50 ns
+     - 0.853 ns
+     - 0.531 ns
+     - 0.352 ns
+
+The corners are slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast
+(1.32 V, -40 C). The registers at the ``clk`` ports lie within 0.481 ns of
+the mean at the slow corner, those at the ``mclk`` ports within 0.055 ns and
+those at the ``tck`` ports within 0.009 ns (run top-21, sign-off).
+
+A timing session on the same database with its nominal extraction gave the
+spread behind the ``clk`` mean. At the slow corner the top's 4,811 ``clk``
+registers are reached between 2.960 and 4.114 ns (mean 3.678 ns), and the
+partitions' clock pins at 1.869 ns. Each partition adds 1.623 ns of its own
+tree (1.073 ns typical, 0.773 ns fast), as the timing views of run part-10
+state.
+
+Port budgets
+------------
+
+Every budget counts from the mean clock arrival at the registers in the table
+above, not from the clock port. To use the whole budget, you balance your
+tree so that the registers that launch into or capture from the block see
+the clock at that mean arrival. Each budget holds in every mode (func, shift
+and mbist), with the periods of the clock table. Every input is modelled as
+driven by ``sg13g2_buf_4`` and every output as loaded with 10 fF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - outside share, input (ns)
+     - outside share, output (ns)
+   * - ``cin_*``
+     - ``clk``
+     - 0 to 3.9
+     -
+   * - ``out_*``
+     - ``clk``
+     -
+     - 0 to 4.3
+   * - ``reg_*``
+     - ``mclk``
+     - 0 to 9.0
+     - 0 to 9.0
+   * - ``tms``, ``tdi``, ``tdo``
+     - ``tck``
+     - 0 to 15.0
+     - 0 to 15.0
+   * - ``scan_in*``, ``scan_out*``
+     - ``clk``
+     - 0 to 3.0
+     - 0 to 3.0
+
+The outside share is the delay that your logic and wires may take on the far
+side of the port, and the block keeps the rest of the period less the setup
+uncertainty of 0.26 ns. The lower bound of 0 ns means that the block meets
+hold with no delay on the far side. ``tdo`` changes on the falling edge of
+``tck``.
+
+The resets have no budget. Each can be asserted at any time and is released
+through a synchronizer in its own domain. ``test_mode`` and ``scan_en`` are
+static in each mode, low in func and mbist and high in shift.
+
+The block meets its side of every budget in every mode and corner at the
+sign-off of run top-21. Whether the flat timing or the timing through the
+partition's views binds is described in :doc:`flow`.
+
+Framing a pair of blocks
+------------------------
+
+The two blocks of a pair must see the same framing. You drive ``cin_sof``,
+``cin_sob`` and ``cin_valid`` of both from the same source, so that they
+arrive at both blocks in the same ``clk`` cycle, and clock both blocks from
+the same ``clk``. Every Cassowary-ZFB on the chip takes ``cin_sob`` from the
+coarse filterbank, which keeps all of them on the same block boundaries.
+
+Each block counts its schedule from the markers alone. Bin ``m`` of window
+channel ``c`` leaves ``OUT_BASE + 32c + m`` cycles after the block's
+reference cycle (see the output order in :doc:`plan`), whatever the window's
+start channel. Two blocks that see the same markers in the same cycle
+therefore send a given bin of a given block in the same cycle. When you load
+both blocks with the same coefficients, gains and start channels, the lanes
+of the pair carry the same fine channels side by side.
+
+The first valid block of a window depends on when its enable is seen, so the
+two blocks of a pair can start on different blocks. You pair the lanes from
+the first cycle in which ``out_valid`` is high on both. A realignment in one
+block, after two error frames in a row with markers out of place, masks its
+lanes and restarts its running windows with a full warm-up. This is why both
+blocks must see the same ``cin_valid`` and markers.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - domain
+     - minimum length
+   * - ``rst_n``
+     - ``clk``
+     - 16 ``clk`` cycles
+   * - ``mrst_n``
+     - ``mclk``
+     - 16 ``mclk`` cycles
+   * - ``trst_n``
+     - ``tck``
+     - 2 ``tck`` cycles
+
+The lengths count cycles of a running clock. At power-up you hold all three
+resets low together with the clocks running, for example for 20 ``mclk``
+cycles (400 ns), which covers every minimum. You can then release them in any
+order. An access to a ``clk`` register that starts while ``rst_n`` is low
+waits until ``rst_n`` has been released.
+
+After ``rst_n`` every window is off, the coefficients and gains are zero, and
+a window starts only once its enable has been seen clear. You load
+``COEF`` and ``GAIN``, write the start channels, and then set the enables.
+The framer locks on the stream's markers on its own. Each enabled window then
+starts at a block boundary, and its fourth block is the first valid one.
+After ``rst_n`` alone you clear the enables, load the coefficients and gains
+again and set the enables. The outcome of a reset that meets an access is
+given in :doc:`interface`, under the requests that meet.
+
+Test modes
+----------
+
+``test_mode`` and ``scan_en`` must be low in operation. For scan shift you
+raise both, hold every reset released, and pulse ``clk``, ``mclk`` and
+``tck`` together at 20 MHz. While ``test_mode`` is high every clock gate is
+open, each reset reaches its registers without its synchronizer, and the SRAMs
+are neither read nor written. The coefficient and gain stores lose their
+contents in test mode, so you load them again afterwards.
+
+The block has 23 chains (run top-21). Each chain starts and ends on a
+``clk`` register. Where a chain passes from one clock's registers to
+another's, a lockup latch is placed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - ports
+     - registers
+     - length
+   * - 0 to 15
+     - ``scan_in[15:0]``, ``scan_out[15:0]``
+     - four chains in each partition, ``u_partN`` on chains ``4N`` to
+       ``4N+3``
+     - 799
+   * - 16 to 22
+     - ``scan_in[22:16]``, ``scan_out[22:16]``
+     - the top's own registers
+     - 711
+
+Every chain of run top-21's final netlists shifted bit-exact in the
+gate-level scan check.
+
+The memory BIST runs March C- at speed on ``clk`` over all 16 SRAMs and is
+started and read through the TAP. Hold ``test_mode`` low during a run,
+because a port tested in test mode fails. You start a run by loading
+instruction ``1000`` (``MBIST_START``) and updating its one-bit data register
+with a 1. You then load ``1001`` (``MBIST_STATUS``) and capture it again until
+``done`` is set. A run takes at least 15,360 ``clk`` cycles. Running windows
+drain before the run starts and start again with a full warm-up after it.
+``IDCODE`` (``0010``) reads ``0x15FB0001``. The bits of ``MBIST_STATUS`` and
+the order of the fail flags are given in :doc:`interface`, under the test
+access port. All 16 macros passed the BIST through the TAP on run top-21's
+final netlists.
+
+Power and IR drop
+-----------------
+
+The workload figures below were measured on run top-21's final netlists at
+the typical corner (``make power-workloads``). Each covers a window of 2,048
+``clk`` cycles in the bench's run of that workload.
+
+.. list-table::
+   :header-rows: 1
+
+   * - workload
+     - standard cells
+     - SRAMs
+   * - full load, four windows at three bins a cycle
+     - 270.29 mW
+     - 83.34 mW
+   * - one window
+     - 89.02 mW
+     - not reported
+   * - idle, framer locked, no window enabled
+     - 10.59 mW
+     - 0.002 mW
+
+Sign-off of run top-21 read 190.4 mW for the block on the bench's workload
+run. That figure averages the whole run and counts each partition at the
+39.9 mW of the partition's own sign-off (run part-13), so it is not
+comparable to the full load above.
+
+Sign-off computes the static drop at its workload power. The top is fed at
+the taps and the partition over its own TopMetal1 supply pins. The figures at
+1.25 times that power are given for the same runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - net
+     - drop
+     - at 1.25 times
+     - limit at 1.25 times
+     - run
+   * - VDD, top
+     - 0.35%
+     - 0.44%
+     - 1.1%
+     - top-21, sign-off
+   * - VSS, top
+     - 0.38%
+     - 0.48%
+     - 1.1%
+     - top-21, sign-off
+   * - each partition
+     - 0.087%
+     - 0.109%
+     - 0.5%
+     - part-10, sign-off
+
+The maps show the drop over the block.
+
+.. image:: images/ir_zfb_top_VDD.png
+   :width: 480
+   :alt: static drop on VDD over zfb_top
+
+.. image:: images/ir_zfb_top_VSS.png
+   :width: 480
+   :alt: static drop on VSS over zfb_top
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views of both levels: GDS, LEF, Liberty at the
+slow, typical and fast corners, the netlist, SPEF, and an SDC for each mode.
+The views and where they are written are described in :doc:`handoff`.
+
+What was not checked
+--------------------
+
+* A pair of blocks. No bench runs two ``zfb_top`` side by side, so the
+  alignment of a pair rests on the schedule in :doc:`plan`.
+* A supply fed other than at the six taps a net, for example only at the
+  strap ends on the west and east edges. The ring is the chip's, and no drop
+  was computed for it.
+* Scan capture. The constraints have func, shift and mbist modes and no
+  capture mode, and no capture patterns exist. Only shift was simulated.
+* ``scan_out`` after reset. The four-state check prints it but does not judge
+  it, because a chain may end on a datapath register without reset.
+* A reset of one domain asserted in the middle of a register access or an
+  ``MBIST_STATUS`` capture. The bench does not run it, and the testbench
+  document lists the hazards that a reading of the RTL shows there. Assert a
+  reset alone only between accesses.
+* The reset in silicon. The gate-level runs raise ``test_mode`` for the
+  first 2 ns so that each reset passes its synchronizer at time 0, a
+  measure for the simulator. In silicon the reset acts on its level.
+* The ``START`` crossing, which rests on timing. A ``START`` write follows the
+  clear of its enable by at least two ``mclk`` cycles (40 ns), and the
+  synchronized enable falls within 26 ns.
+* An upper bound on the BIST run length, which the specification does not
+  give, and a fail flag set by a real memory fault, which the RTL bench cannot
+  place.
+* The saturation of ``FRAME_ERRORS`` and ``REALIGNS`` at 65535, which needs
+  half a million error frames.
