@@ -124,7 +124,8 @@ described in ``tb/README.rst``.
      - The answer data is not reset and changes only on the edge that raises
        the answer. An access acknowledged while ``rst_n`` is low returns the
        answer formed before the reset.
-     - ``regs``: ``rst_n`` in each cycle of a COEF read and write.
+     - ``resets``: ``rst_n`` in each ``clk`` cycle of a COEF read and of
+       COEF and GAIN writes.
    * - R7
      - ``rst_n`` cleared the BIST fail flags together with ``done``. A
        Capture-DR of ``MBIST_STATUS`` while the synchronized ``done`` was still
@@ -133,7 +134,8 @@ described in ``tb/README.rst``.
      - The fail flags are not reset and change only on the run's last
        compare. The TAP passes them only while the synchronized ``done`` is
        high.
-     - ``bist``: ``rst_n`` around the capture after a run that sets flags.
+     - ``resets``: ``rst_n`` on each ``tck`` edge around the capture after a
+       run that sets every flag.
    * - R8
      - ``mrst_n`` clears ``CTRL`` and ``START`` together, so a window whose
        synchronized enable is still high can load a partly cleared start.
@@ -143,3 +145,14 @@ described in ``tb/README.rst``.
        that start.
      - ``resets``: ``mrst_n`` across a ``CTRL`` set and clear and across a
        ``START`` write.
+   * - R9
+     - ``rst_n`` in the March of a BIST run drops the macros' ``BIST_EN``
+       just after an access, which the macro forbids in the cycle before and
+       after a ``BIST_EN`` edge. The SRAM wrapper's checker stops the run.
+     - low
+     - Open. The contents are lost, which a reset accepts, but the macro's
+       rule is broken. The partition's BIST collar would have to hold
+       ``BIST_EN`` until its enables have been low for a cycle, with its clock
+       still running in reset.
+     - ``resets``: ``rst_n`` 5000 cycles into the March (fails, listed in
+       ``signoff/pending``).
