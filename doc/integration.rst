@@ -8,8 +8,8 @@ lanes. Each block contains four copies of the hardened partition ``zfb_part``
 in a 2x2 around a central spine that holds the top's own logic. The ports and
 registers are given in :doc:`interface` and are not repeated here.
 
-The layout figures below are read from the final database of run top-21, the
-last top that sign-off passed. Every other figure names the run that made it.
+The layout figures below are read from the final database of run top-21.
+Run top-22 and the release run kept the same floorplan, pins and grid. Every other figure names the run that made it.
 
 Outline and pins
 ----------------
@@ -272,8 +272,13 @@ through a synchronizer in its own domain. ``test_mode`` and ``scan_en`` are
 static in each mode, low in func and mbist and high in shift.
 
 The block meets its side of every budget in every mode and corner at the
-sign-off of run top-21. Whether the flat timing or the timing through the
-partition's views binds is described in :doc:`flow`.
+sign-off of the release run (release-1.0). Inside the block, flat timing at the fast corner binds:
+the partition's views overstate hold into a partition by up to 0.04 ns on the
+worst path (:doc:`flow`, "Flat timing and the partition's views"). The
+block's own Liberty models (:doc:`handoff`) were written with the partition's
+views inside. Its functional ports reach only the top's own registers, so
+that difference does not reach their arcs, but the scan ports run into the
+partitions' chains.
 
 Framing a pair of blocks
 ------------------------
@@ -382,9 +387,10 @@ final netlists.
 Power and IR drop
 -----------------
 
-The workload figures below were measured on run top-21's final netlists at
-the typical corner (``make power-workloads``). Each covers a window of 2,048
-``clk`` cycles in the bench's run of that workload.
+The workload figures below were measured on the final netlists of the release
+run at the typical corner (``make power-workloads``, ``runs/power.rst``). The
+full load covers the bench's sustained four-window traffic, 44,536 to 76,750
+ns of its workload run, and the other two windows are 2,048 ``clk`` cycles.
 
 .. list-table::
    :header-rows: 1
@@ -393,55 +399,52 @@ the typical corner (``make power-workloads``). Each covers a window of 2,048
      - standard cells
      - SRAMs
    * - full load, four windows at three bins a cycle
-     - 270.29 mW
+     - 270.25 mW
      - 83.34 mW
    * - one window
-     - 89.02 mW
-     - not reported
+     - 88.99 mW
+     - 18.89 mW
    * - idle, framer locked, no window enabled
-     - 10.59 mW
+     - 10.57 mW
      - 0.002 mW
 
-Sign-off of run top-21 read 190.4 mW for the block on the bench's workload
-run. That figure averages the whole run and counts each partition at the
-39.9 mW of the partition's own sign-off (run part-13), so it is not
-comparable to the full load above.
-
-Sign-off computes the static drop at its workload power. The top is fed at
-the taps and the partition over its own TopMetal1 supply pins. The figures at
-1.25 times that power are given for the same runs.
+Sign-off takes the same full-load window and read 354.4 mW for the block,
+with 77.9 mW for each partition, within 0.3% of the figures above. It computes
+the static drop at that power, with the top fed at the taps and the partition
+over its own TopMetal1 supply pins. Static drop scales with current, so the
+drop at 1.25 times full load is 1.25 times the figure.
 
 .. list-table::
    :header-rows: 1
 
    * - net
-     - drop
+     - drop at full load
      - at 1.25 times
-     - limit at 1.25 times
-     - run
+     - limit at full load
    * - VDD, top
-     - 0.35%
-     - 0.44%
+     - 0.53% (6.4 mV)
+     - 0.67%
      - 1.1%
-     - top-21, sign-off
    * - VSS, top
-     - 0.38%
-     - 0.48%
+     - 0.59% (7.1 mV)
+     - 0.74%
      - 1.1%
-     - top-21, sign-off
-   * - each partition
-     - 0.087%
-     - 0.109%
+   * - VDD, each partition
+     - 0.04%
+     - 0.05%
      - 0.5%
-     - part-10, sign-off
+   * - VSS, each partition
+     - 0.148%
+     - 0.185%
+     - 0.5%
 
 The maps show the drop over the block.
 
-.. image:: images/ir_zfb_top_VDD.png
+.. image:: images/ir_zfb_top_vdd.png
    :width: 480
    :alt: static drop on VDD over zfb_top
 
-.. image:: images/ir_zfb_top_VSS.png
+.. image:: images/ir_zfb_top_vss.png
    :width: 480
    :alt: static drop on VSS over zfb_top
 
@@ -464,10 +467,10 @@ What was not checked
   capture mode, and no capture patterns exist. Only shift was simulated.
 * ``scan_out`` after reset. The four-state check prints it but does not judge
   it, because a chain may end on a datapath register without reset.
-* A reset of one domain asserted in the middle of a register access or an
-  ``MBIST_STATUS`` capture. The bench does not run it, and the testbench
-  document lists the hazards that a reading of the RTL shows there. Assert a
-  reset alone only between accesses.
+* ``rst_n`` during the March of a BIST run. It drops the macros'
+  ``BIST_EN`` just after an access, against the macro's rule, and the bench's
+  case for it fails (``signoff/pending``). Assert ``rst_n`` outside BIST runs,
+  or expect the memories' contents to be lost, which a reset accepts anyway.
 * The reset in silicon. The gate-level runs raise ``test_mode`` for the
   first 2 ns so that each reset passes its synchronizer at time 0, a
   measure for the simulator. In silicon the reset acts on its level.

@@ -35,3 +35,7 @@ part-11,zfb_part,sign-off again on the layout of run part-10 (gatesim failed 2 r
 part-12,zfb_part,sign-off again on the layout of run part-10 with the new bench (passed but for 2 pending rows of gatesim),0.37,0.00,0.02,0,0,578380
 part-13,zfb_part,sign-off again on the layout of run part-10 (SIGNOFF PASS),0.37,0.00,0.02,0,0,578380
 top-21,zfb_top,final after ECO (extracted) and sign-off (SIGNOFF PASS),0.33,0.00,0.04,0,0,7466200
+part-14,zfb_part,sign-off again on the layout of run part-10 with the reset sweeps and the full-load window (interim bench; FAIL: resets run),0.37,0.00,0.02,0,0,578380
+top-22,zfb_top,final after ECO (flow's extraction; judged in release-1.0),0.36,0.00,0.05,0,0,7466902
+release-1.0,zfb_part,clean rebuild and sign-off (FAIL: mutants on a stale pending row; open: resets run and coverage),0.37,0.00,0.02,0,0,578380
+release-1.0,zfb_top,clean rebuild and sign-off (FAIL: one clock pin 163.6 ps at typical; resets run in gatesim; levels),0.10,0.00,0.04,0,0,7466902
