@@ -150,9 +150,10 @@ described in ``tb/README.rst``.
        just after an access, which the macro forbids in the cycle before and
        after a ``BIST_EN`` edge. The SRAM wrapper's checker stops the run.
      - low
-     - Open. The contents are lost, which a reset accepts, but the macro's
-       rule is broken. The partition's BIST collar would have to hold
-       ``BIST_EN`` until its enables have been low for a cycle, with its clock
-       still running in reset.
-     - ``resets``: ``rst_n`` 5000 cycles into the March (fails, listed in
-       ``signoff/pending``).
+     - Fixed at the cause. The ``part[i]`` root clock gates stay open while
+       ``rst_n`` is low, and the BIST collar moves ``BIST_EN`` only on an edge
+       at which its memory enable has been low for that edge and the one
+       before; ``rst_n`` clears the enables at once and no longer resets
+       ``BIST_EN``. The contents are lost, which a reset accepts.
+     - ``resets``: ``rst_n`` 5000 cycles into the March, on the RTL and in
+       both levels' gate-level runs.

@@ -333,8 +333,11 @@ Requests that meet
        ``tck`` cycles after ``rst_n`` falls) reads ``done`` with the last run's
        flags whole; a later one reads ``done`` low and no flags
    * - ``rst_n`` during a BIST run
-     - the run ends at once and ``busy`` and ``done`` read low. A request still
-       at 1 when ``rst_n`` is released starts a new run
+     - the run ends at once and ``busy`` and ``done`` read low. The memory
+       enables fall at once; the partitions stay clocked in reset and take the
+       macros out of BIST two cycles later, as the macros ask. The memories'
+       contents are lost. A request still at 1 when ``rst_n`` is released
+       starts a new run
    * - ``trst_n`` while ``MBIST_START`` passes a request to ``clk``
      - ``trst_n`` clears the request. A request seen high on a rising
        ``clk`` edge starts a run, which completes; one cleared before any

@@ -313,7 +313,14 @@ macro:
 The three history banks of all four partitions run together over addresses 0 to
 255, and then the four corner-turn memories over 0 to 511. Every memory enable
 is low for two cycles before and after each ``*_BIST_EN`` edge, with the clock
-running, as the macro's datasheet requires. The BIST is started and read
+running, as the macro's datasheet requires. This holds in reset too: the
+``part[i]`` gates stay open while ``rst_n`` is low, ``rst_n`` clears the
+collar's command, and so every memory enable, at once, and the collar moves
+``*_BIST_EN`` only on an edge at which the enable has been low for this edge
+and the one before. ``*_BIST_EN`` therefore falls on the second edge after an
+access cut by ``rst_n``, and the 16-cycle reset gives it 14 more. The gates
+close on the edge that releases ``rst_n``, so a partition leaves reset with its
+clock off, as before. The BIST is started and read
 through the TAP (see :doc:`interface`).
 
 Clocks and resets
@@ -352,7 +359,7 @@ stable.
        data of the register handshake and the BIST fail flags are not reset:
        each is read only behind its flag (``answer``, ``done``), which is, so
        a reader in another domain takes it whole
-     - 16 ``clk`` cycles
+     - 16 ``clk`` cycles, with the ``part[i]`` clocks running
    * - ``mrst_n``
      - the ``mclk`` registers (enables, starts, sticky bits) and the
        handshake's request. The held address, data and direction are not

@@ -105,9 +105,13 @@ puts "eco: $split_nets clock nets split with $split_buffers buffers"
 
 # Upsize the clock drivers of slow clock pins
 # Sign-off holds every register's clock pin to 150 ps at the typical corner.
-# The slow corner reads about 1.64 times the typical slew on the top's clock
-# pins (run top-19), so drivers are upsized above 220 ps at the slow corner.
-set clock_slew_limit 0.22e-9
+# The slow corner reads 1.24 to 1.64 times the typical slew on the top's clock
+# pins: about 1.64 where the driver sets the slew (run top-19), and down to
+# 1.24 where the wire does (release-1.0: bc_coef[38] at 204.4 ps slow and
+# 163.6 ps typical, over the limit, while a threshold of 220 ps at the slow
+# corner let it pass). Drivers are upsized above 170 ps at the slow corner,
+# which holds a wire-bound pin to about 137 ps at the typical corner.
+set clock_slew_limit 0.17e-9
 set clock_sizes {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set slow_drivers {}
 set far_pins {}

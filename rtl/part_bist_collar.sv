@@ -35,11 +35,27 @@ module part_bist_collar #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      macro_bist_en <= 1'b0;
       command <= '0;
     end else begin
-      macro_bist_en <= bist_en;
       command <= bist_cmd;
+    end
+  end
+
+  // BIST_EN follows bist_en only on an edge at which the memory enable has
+  // been low for two edges, the one before and this one. The controller keeps
+  // the enables low for four cycles around each bist_en edge, so in a run
+  // BIST_EN moves on the same edge as bist_en. rst_n clears the command at
+  // once but not BIST_EN: the top keeps the partition clocked while rst_n is
+  // low, and BIST_EN falls on the second edge after the last access, with at
+  // least 14 more edges of the 16-cycle reset behind it, as the macro asks
+  // for. Neither flop is reset; at power-up the second edge in reset clears
+  // both.
+  logic men_last;
+
+  always_ff @(posedge clk) begin
+    men_last <= command[BIST_MEN];
+    if (!command[BIST_MEN] && !men_last) begin
+      macro_bist_en <= bist_en;
     end
   end
 

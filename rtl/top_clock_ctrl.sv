@@ -34,10 +34,20 @@ module top_clock_ctrl
     end
   end
 
+  // Keep every partition clocked while rst_n is low, so that its BIST collar
+  // can take the macros out of BIST with their enables low on both sides of
+  // the BIST_EN edge. rst_n is released on a clk edge, after which the gate
+  // closes before the next one: a partition leaves reset with its clock off
+  // unless its enable is set, and no partition flop sees an edge with rst_n
+  // released and its enable clear.
+  logic part_reset;
+
+  assign part_reset = !rst_n;
+
   for (genvar i = 0; i < WINDOWS; i++) begin : g_window
     zfb_clock_gate u_part_gate (
       .clk      (clk),
-      .enable   (part_enable[i]),
+      .enable   (part_enable[i] || part_reset),
       .test_mode(test_mode),
       .gated_clk(part_clk[i])
     );
