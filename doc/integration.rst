@@ -329,6 +329,12 @@ cycles (400 ns), which covers every minimum. You can then release them in any
 order. An access to a ``clk`` register that starts while ``rst_n`` is low
 waits until ``rst_n`` has been released.
 
+While ``rst_n`` is low the four partitions are clocked, whatever their
+enables, so that a reset in the middle of a BIST run takes the SRAMs out of
+BIST with their enables low on both sides of the ``BIST_EN`` edge, as the
+macros ask (the memories' contents are then lost). Their clock trees draw
+power while ``rst_n`` is low; no power figure was computed for reset.
+
 After ``rst_n`` every window is off, the coefficients and gains are zero, and
 a window starts only once its enable has been seen clear. You load
 ``COEF`` and ``GAIN``, write the start channels, and then set the enables.
@@ -467,10 +473,10 @@ What was not checked
   capture mode, and no capture patterns exist. Only shift was simulated.
 * ``scan_out`` after reset. The four-state check prints it but does not judge
   it, because a chain may end on a datapath register without reset.
-* ``rst_n`` during the March of a BIST run. It drops the macros'
-  ``BIST_EN`` just after an access, against the macro's rule, and the bench's
-  case for it fails (``signoff/pending``). Assert ``rst_n`` outside BIST runs,
-  or expect the memories' contents to be lost, which a reset accepts anyway.
+* ``rst_n`` in the guard cycles around ``BIST_EN`` and in the tail of a
+  BIST run. The bench cuts a run with ``rst_n`` only while it waits for the
+  windows and in the March, and does not follow a run started after the cut
+  in the March.
 * The reset in silicon. The gate-level runs raise ``test_mode`` for the
   first 2 ns so that each reset passes its synchronizer at time 0, a
   measure for the simulator. In silicon the reset acts on its level.

@@ -174,6 +174,92 @@ dict for {name inst} $slow_drivers {
 }
 puts "eco: $upsized clock drivers upsized for slew"
 
+# Size the buffers that repair inserts on their nets' estimated load
+# A net that repair makes carries no parasitics in this session, so repair
+# sizes its buffer on the pins alone. In the first ECO of release-1.1,
+# repair_design split a net of ten loads with a sg13g2_buf_1 that came to drive
+# 0.142 pF of wire and pins: this session then read answer_data[8] at +0.22 ns
+# and sign-off at -0.614 ns, and the same extraction in a session of its own
+# agreed with sign-off. Each new buffer outside the clock nets is sized here on
+# its load pins' capacitance and on its net's half perimeter at the signal
+# wire's capacitance of flow/config/rc_top.tcl, and is never made smaller.
+set new_buffer_sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+# Largest load in pF for each size, at about 0.25 ns of delay at the slow corner
+set new_buffer_loads {sg13g2_buf_1 0.015 sg13g2_buf_2 0.03 sg13g2_buf_4 0.06 sg13g2_buf_8 0.12}
+set wire_cap_pf_per_um 1.93345e-04
+array set sized_buffers {}
+proc size_new_buffers {} {
+  global block dbu before sized_buffers new_buffer_sizes new_buffer_loads wire_cap_pf_per_um
+  set resized 0
+  set checked 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[info exists before($name)] || [info exists sized_buffers($name)]} {
+      continue
+    }
+    set master [[$inst getMaster] getName]
+    set index [lsearch -exact $new_buffer_sizes $master]
+    if {$index < 0 || [string match "eco_clk*" $name] || [string match "eco_split*" $name]} {
+      continue
+    }
+    set sized_buffers($name) 1
+    set output [$inst findITerm X]
+    set net [$output getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    # Pins' capacitance and the net's half perimeter
+    set pin_cap 0.0
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+      lassign [$iterm getAvgXY] found x y
+      if {$found} {
+        lappend xs $x
+        lappend ys $y
+      }
+      if {[$iterm isInputSignal]} {
+        set pin [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        if {$pin ne "NULL"} {
+          set port [$pin liberty_port]
+          if {$port ne "NULL"} {
+            set pin_cap [expr {$pin_cap + [get_property $port capacitance]}]
+          }
+        }
+      }
+    }
+    foreach bterm [$net getBTerms] {
+      set box [$bterm getBBox]
+      lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+      lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    set span 0.0
+    if {[llength $xs] > 1} {
+      set xs [lsort -integer $xs]
+      set ys [lsort -integer $ys]
+      set span [expr {double([lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]) / $dbu}]
+    }
+    set load [expr {$pin_cap + $span * $wire_cap_pf_per_um}]
+    incr checked
+    # The smallest size that drives the load, never below the present one
+    set wanted [lindex $new_buffer_sizes end]
+    foreach {size limit} $new_buffer_loads {
+      if {$load <= $limit} {
+        set wanted $size
+        break
+      }
+    }
+    if {[lsearch -exact $new_buffer_sizes $wanted] > $index} {
+      if {![$inst swapMaster [[ord::get_db] findMaster $wanted]]} {
+        error "eco: $name could not take $wanted"
+      }
+      puts [format "eco: new buffer %s from %s to %s for %.3f pF (%.0f um of net)" $name $master $wanted $load $span]
+      incr resized
+    }
+  }
+  puts "eco: $checked new buffers sized on their load, $resized made larger"
+}
+
 # Repair fanout, slew and load, then setup and hold
 # Nets that repair makes carry no parasitics in this session, and
 # repair_design sized its long-wire buffers on that: in the first ECO of run
@@ -183,7 +269,9 @@ puts "eco: $upsized clock drivers upsized for slew"
 set eco_setup_margin 0.1
 set eco_wire_length 10000
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin -max_wire_length $eco_wire_length
+size_new_buffers
 repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap
+size_new_buffers
 repair_timing -hold -hold_margin $hold_margin -setup_margin $eco_setup_margin
 
 # Mend the antennas that detailed routing's rounds left
