@@ -32,6 +32,36 @@ proc require {path} {
   }
 }
 
+# Scale an extraction's capacitance to a timing corner, as sign-off does
+# Sign-off times the slow corner on 1.12 times the extracted capacitance and
+# the fast one on 0.88 times. On the nominal extraction this check read -0.018
+# ns at slow on a path that sign-off read at -0.614 ns (release-1.1, first
+# ECO). The typical corner keeps the extraction as it is.
+proc corner_spef {spef corner index} {
+  global scaled_spefs
+  set factors {slow 1.12 fast 0.88}
+  if {![dict exists $factors $corner]} {
+    return $spef
+  }
+  if {[info exists scaled_spefs($spef)]} {
+    return $scaled_spefs($spef)
+  }
+  set factor [dict get $factors $corner]
+  set handle [open $spef]
+  set text [read $handle]
+  close $handle
+  if {[regsub {\*C_UNIT 1 PF\n} $text "*C_UNIT $factor PF\n" text] != 1} {
+    error "design: $spef has no capacitance unit of 1 PF to scale"
+  }
+  set scaled $::env(OUT)/parasitics_${index}_$corner.spef
+  set handle [open $scaled w]
+  puts -nonewline $handle $text
+  close $handle
+  puts "design: $spef scaled to $factor times its capacitance for the $corner corner"
+  set scaled_spefs($spef) $scaled
+  return $scaled
+}
+
 # Link zfb_top, flat or on the partition's timing view
 proc read_design {view corner} {
   global cell_lib sram_libs parts
@@ -76,8 +106,10 @@ proc read_design {view corner} {
       lappend spefs $::env(PART_SPEF) $part
     }
   }
+  set index 0
   foreach {spef path} $spefs {
     require $spef
+    set spef [corner_spef $spef $corner [incr index]]
     if {$path eq ""} {
       set ok [quiet "reading $spef" {read_spef $spef}]
     } else {
