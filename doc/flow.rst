@@ -297,7 +297,20 @@ Flat timing and the partition's views
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``make flat-timing`` times the top with both netlists and their parasitics,
-and again with the partition's views, and writes ``comparison.csv``. Its
+and again with the partition's views, and writes ``comparison.csv``. Each
+extraction's capacitance is scaled to the corner as sign-off scales it, 1.12
+at slow and 0.88 at fast. Until release-1.1 the check read the nominal
+extraction at both corners, and on that release's first top it read -0.018 ns
+at slow on a path that sign-off read at -0.614 ns; scaled, it reads -0.614 ns
+with the same 13 violators. The figures of runs top-21 and top-22 below were
+taken on the nominal extraction.
+
+The partition's timing views are still written from its nominal extraction
+at every corner (``flow/abstract.tcl``), while the partition's own sign-off
+times slow and fast on the scaled capacitance. The views' arcs therefore
+leave out 12% of the partition's wire capacitance at slow, and add 12% at
+fast. Flat timing covers the difference; the views were not rewritten for
+release-1.1. Its
 ``all`` rows compare the worst path of each, which need not be the same path:
 the worst flat hold (+0.035 ns at slow on run top-22) runs from a flop to a
 memory inside a partition, which the views do not contain and the partition's
@@ -407,14 +420,25 @@ paths, and the router then refuses the wires (DRT-1010). The SPEF is read with
 its capacitance scaled by 1.12 at the slow corner and 0.88 at the fast one,
 which is how sign-off forms its corners from the kit's nominal rules. The
 stage splits clock nets above the fanout limit, upsizes the driver of any
-register clock pin slower than 220 ps at the slow corner (sign-off's 150 ps
-at typical, with the ratio of 1.64 between the corners on run top-19), puts
+register clock pin slower than 170 ps at the slow corner (sign-off's 150 ps
+at typical; the ratio between the corners is 1.64 where the driver sets the
+slew, run top-19, and down to 1.24 where the wire does: release-1.0 read
+``bc_coef[38]`` at 204.4 ps slow and 163.6 ps typical, over the limit,
+while the stage then upsized only above 220 ps), puts
 a ``sg13g2_buf_4`` beside such pins where the driver is already a
 ``sg13g2_buf_16`` and the wire sets the slew, mends
 antennas left by detailed routing, and repairs design rules (with no
 long-wire limit, since the routed wires are timed by extraction), setup (0.1
 ns margin) and hold (keeping 0.1 ns of setup) inside an incremental global
-route. It then legalizes, takes
+route. A net that repair makes has no parasitics in the stage's session, so
+repair sizes its buffer on the pins alone: in the first ECO of release-1.1 a
+``sg13g2_buf_1`` from fanout repair came to drive 0.142 pF, and sign-off read
+``answer_data[8]`` at -0.614 ns where the session read +0.22 ns. After
+``repair_design`` and after setup repair, every new buffer outside the clock
+nets is therefore sized on its load pins and its net's half perimeter at the
+signal wire's 0.193 fF/um (up to 15, 30, 60 and 120 fF for sizes 1, 2, 4 and
+8), and never made smaller; on that database five of the six fanout buffers
+became ``sg13g2_buf_4`` or ``sg13g2_buf_8``. It then legalizes, takes
 the wires off every new net, every net whose pins changed and every net of a
 new, moved or resized instance, and routes those again with the same antenna
 rounds as detailed routing. When nothing changes, the routed database goes

@@ -464,6 +464,12 @@ The views and where they are written are described in :doc:`handoff`.
 What was not checked
 --------------------
 
+* The partition's timing views at the scaled corners. They are written from
+  the partition's nominal extraction at every corner, while sign-off times
+  slow and fast on 1.12 and 0.88 times the extracted capacitance, and the
+  block's Liberty models carry them (:doc:`flow`, "Flat timing and the
+  partition's views"). Flat timing, which scales both levels, covers the
+  block itself.
 * A pair of blocks. No bench runs two ``zfb_top`` side by side, so the
   alignment of a pair rests on the schedule in :doc:`plan`.
 * A supply fed other than at the six taps a net, for example only at the

@@ -260,6 +260,39 @@ proc size_new_buffers {} {
   puts "eco: $checked new buffers sized on their load, $resized made larger"
 }
 
+# Legalize with the given instances held where they are
+# Left free, detailed placement also moves unchanged cells beside the new ones,
+# and their nets are routed again. In the first ECO of release-1.1 it moved a
+# clock tree's dummy load by 4 um, the leaf net that it shares with
+# bc_coef[2] was routed again with 10% more wire, and that clock pin went
+# from 167 ps at the slow corner before the ECO to 239 ps at sign-off (197 ps
+# at typical, against 150 ps).
+proc unchanged_instances {} {
+  global block before
+  set held {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[info exists before($name)] && $before($name) eq [list {*}[$inst getLocation] [[$inst getMaster] getName] [$inst getOrient]]} {
+      lappend held $inst
+    }
+  }
+  return $held
+}
+proc legalize_holding {insts} {
+  set held {}
+  foreach inst $insts {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  }
+  detailed_placement
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+  puts "eco: legalized with [llength $held] unchanged instances held in place"
+}
+
 # Repair fanout, slew and load, then setup and hold
 # Nets that repair makes carry no parasitics in this session, and
 # repair_design sized its long-wire buffers on that: in the first ECO of run
@@ -281,7 +314,7 @@ if {$antenna_start > 0} {
   puts "eco: $antenna_start nets break the antenna rule after detailed routing"
   repair_antennas $antenna_diode -iterations $antenna_iterations -ratio_margin $antenna_margin
 }
-detailed_placement
+legalize_holding [unchanged_instances]
 global_connect
 
 # Take the wires off every new net, every net whose pins changed, and every net
@@ -343,8 +376,9 @@ while {[set antenna_nets [check_antennas -report_file $reports/eco_antennas_$rou
   incr round
   puts "eco: antenna round $round for $antenna_nets nets"
   remove_fillers
+  set routed [$block getInsts]
   repair_antennas $antenna_diode -iterations $antenna_iterations -ratio_margin $antenna_margin
-  detailed_placement
+  legalize_holding $routed
   filler_placement $filler_cells
   global_connect
   check_placement -verbose
