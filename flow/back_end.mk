@@ -24,7 +24,7 @@ gds-part: final-part
 DESIGN_TOP := flow/config/zfb_top.tcl flow/config/rc_top.tcl constraints/zfb_top.sdc $(ABSTRACT_VIEWS)
 PART_HANDOFF := $(PART)/6_final.gds
 
-.PHONY: cts-top grt-top route-top eco-top final-top taps-top gds-top rc-top
+.PHONY: cts-top grt-top route-top eco-top eco2-top final-top taps-top gds-top rc-top
 
 cts-top: place-top
 	@$(STAGE) zfb_top cts $(TOP)/4_cts.odb -- flow/cts_top.tcl $(SESSION) $(BACK_END) $(DESIGN_TOP) $(ABSTRACT)/insertion_slow.txt $(TOP)/3_place.odb -- $(OPENROAD) flow/cts_top.tcl
@@ -38,8 +38,12 @@ route-top: grt-top
 eco-top: route-top
 	@$(STAGE) zfb_top eco $(TOP)/5_3_eco.odb -- flow/eco.tcl flow/extract.tcl $(SESSION) $(BACK_END) $(DESIGN_TOP) $(TOP)/5_2_route.odb -- $(OPENROAD) flow/eco.tcl
 
-final-top: eco-top
-	@$(STAGE) zfb_top final $(TOP)/6_final.odb -- flow/finish.tcl $(SESSION) $(BACK_END) $(DESIGN_TOP) $(TOP)/5_3_eco.odb -- env FINAL_SOURCE=5_3_eco $(OPENROAD) flow/finish.tcl
+# The second round times the first round's wires extracted (flow/eco.tcl, Rounds)
+eco2-top: eco-top
+	@$(STAGE) zfb_top eco2 $(TOP)/5_4_eco.odb -- flow/eco.tcl flow/extract.tcl $(SESSION) $(BACK_END) $(DESIGN_TOP) $(TOP)/5_3_eco.odb -- env ECO_SOURCE=5_3_eco ECO_NAME=5_4_eco ECO_TAG=eco2 $(OPENROAD) flow/eco.tcl
+
+final-top: eco2-top
+	@$(STAGE) zfb_top final $(TOP)/6_final.odb -- flow/finish.tcl $(SESSION) $(BACK_END) $(DESIGN_TOP) $(TOP)/5_4_eco.odb -- env FINAL_SOURCE=5_4_eco $(OPENROAD) flow/finish.tcl
 
 taps-top: final-top
 	@$(STAGE) zfb_top taps $(TOP)/power_sources.toml -- flow/taps.tcl $(SESSION) flow/config/zfb_top.tcl $(TOP)/6_final.odb -- $(OPENROAD) flow/taps.tcl

@@ -2,7 +2,21 @@
 
 source flow/session.tcl
 source flow/config/back_end.tcl
-open_stage 5_2_route {slow fast}
+
+# Rounds
+# The stage runs in rounds, the first on the routed database and the second on
+# the first's output. A round times its own new wires only by estimate, so the
+# next round times them extracted: in release-1.1 the first round's rerouted
+# clock trunk to clkbuf_leaf_33_g_window[3].u_selector.clk left a scan hold
+# path into g_window[3].u_selector.win_valid at -0.002 ns at the fast corner.
+# Clock nets are repaired in the first round only, so that a later round
+# leaves the tree's wires as they are.
+set eco_source [expr {[info exists ::env(ECO_SOURCE)] ? $::env(ECO_SOURCE) : "5_2_route"}]
+set eco_name [expr {[info exists ::env(ECO_NAME)] ? $::env(ECO_NAME) : "5_3_eco"}]
+set tag [expr {[info exists ::env(ECO_TAG)] ? $::env(ECO_TAG) : "eco"}]
+set clock_round [expr {$eco_source eq "5_2_route"}]
+puts "eco: round $tag from $eco_source to $eco_name"
+open_stage $eco_source {slow fast}
 set ::clock_tree_built 1
 read_constraints func
 source $platform_dir/setRC.tcl
@@ -17,23 +31,23 @@ file mkdir $reports
 # Time the extracted wires
 # The extraction runs in a session of its own (flow/extract.tcl), so that the
 # wires in this session stay as the router wrote them.
-exec env EXTRACT_SOURCE=5_2_route EXTRACT_SPEF=$out/eco_start.spef openroad -no_init -exit flow/extract.tcl > $out/eco_extract.log 2>@1
+exec env EXTRACT_SOURCE=$eco_source EXTRACT_SPEF=$out/${tag}_start.spef openroad -no_init -exit flow/extract.tcl > $out/${tag}_extract.log 2>@1
 
 # Scale the extraction to the sign-off corners
 # Sign-off times the slow corner on 1.12 times the extracted capacitance and
 # the fast one on 0.88 times (run top-19 missed setup there by 0.289 ns while
 # the nominal extraction read +0.022 ns).
 foreach {corner factor} {slow 1.12 fast 0.88} {
-  set scaled $out/eco_start_$corner.spef
-  exec sed "s/^\\*C_UNIT 1 PF\$/*C_UNIT $factor PF/" $out/eco_start.spef > $scaled
+  set scaled $out/${tag}_start_$corner.spef
+  exec sed "s/^\\*C_UNIT 1 PF\$/*C_UNIT $factor PF/" $out/${tag}_start.spef > $scaled
   if {[catch {exec grep -c "^\\*C_UNIT $factor PF\$" $scaled}]} {
-    error "eco: no capacitance unit to scale in $out/eco_start.spef"
+    error "eco: no capacitance unit to scale in $out/${tag}_start.spef"
   }
   read_spef -corner $corner $scaled
 }
 report_corners eco_start
-report_checks -path_delay max -corner slow -group_path_count 5 -sort_by_slack -fields {slew cap fanout} > $reports/eco_start_setup.txt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/eco_start_electrical.txt
+report_checks -path_delay max -corner slow -group_path_count 5 -sort_by_slack -fields {slew cap fanout} > $reports/${tag}_start_setup.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/${tag}_start_electrical.txt
 
 # Record each instance's place and master, and each net's pins
 proc net_pins {net} {
@@ -56,123 +70,128 @@ foreach net [$block getNets] {
 remove_fillers
 global_route -start_incremental
 
-# Split clock nets over the fanout limit
-# repair_design leaves clock nets alone. Every load of such a net gets one more
-# buffer, in groups of at most a cluster ordered by x, so the net's sinks stay
-# level with each other.
-set split_nets 0
-set split_buffers 0
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK" && ![string match clknet_* [$net getName]]} {
-    continue
-  }
-  set driver [$net getFirstOutput]
-  if {$driver eq "NULL"} {
-    continue
-  }
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      lassign [$iterm getAvgXY] found x y
-      lappend loads [list $x $y [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+# Clock nets, in the first round only
+if {$clock_round} {
+  # Split clock nets over the fanout limit
+  # repair_design leaves clock nets alone. Every load of such a net gets one more
+  # buffer, in groups of at most a cluster ordered by x, so the net's sinks stay
+  # level with each other.
+  set split_nets 0
+  set split_buffers 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" && ![string match clknet_* [$net getName]]} {
+      continue
     }
-  }
-  if {[llength $loads] <= $cts_cluster_size} {
-    continue
-  }
-  set master [[$driver getInst] getMaster]
-  set loads [lsort -integer -index 0 $loads]
-  set groups [expr {int(ceil([llength $loads] / double($cts_cluster_size)))}]
-  set size [expr {int(ceil([llength $loads] / double($groups)))}]
-  for {set first 0} {$first < [llength $loads]} {incr first $size} {
-    set group [lrange $loads $first [expr {$first + $size - 1}]]
-    set sum_x 0
-    set sum_y 0
-    set pins {}
-    foreach load $group {
-      lassign $load x y name
-      set sum_x [expr {$sum_x + $x}]
-      set sum_y [expr {$sum_y + $y}]
-      lappend pins [sta::find_pin $name]
-    }
-    set location [list [expr {$sum_x / double([llength $group]) / $dbu}] [expr {$sum_y / double([llength $group]) / $dbu}]]
-    incr split_buffers
-    insert_buffer -buffer_cell [$master getName] -load_pins $pins -location $location -buffer_name eco_split_$split_buffers
-  }
-  incr split_nets
-}
-puts "eco: $split_nets clock nets split with $split_buffers buffers"
-
-# Upsize the clock drivers of slow clock pins
-# Sign-off holds every register's clock pin to 150 ps at the typical corner.
-# The slow corner reads 1.24 to 1.64 times the typical slew on the top's clock
-# pins: about 1.64 where the driver sets the slew (run top-19), and down to
-# 1.24 where the wire does (release-1.0: bc_coef[38] at 204.4 ps slow and
-# 163.6 ps typical, over the limit, while a threshold of 220 ps at the slow
-# corner let it pass). Drivers are upsized above 170 ps at the slow corner,
-# which holds a wire-bound pin to about 137 ps at the typical corner.
-set clock_slew_limit 0.17e-9
-set clock_sizes {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
-set slow_drivers {}
-set far_pins {}
-sta::worst_slack_cmd max
-foreach pin [all_registers -clock_pins] {
-  set iterm [sta::sta_to_db_pin $pin]
-  if {$iterm eq "NULL" || [[[$iterm getInst] getMaster] isBlock]} {
-    continue
-  }
-  set vertex [lindex [$pin vertices] 0]
-  set slew [expr {max([$vertex slew rise max], [$vertex slew fall max])}]
-  if {$slew > $clock_slew_limit} {
-    set driver [[$iterm getNet] getFirstOutput]
+    set driver [$net getFirstOutput]
     if {$driver eq "NULL"} {
       continue
     }
-    set master [[[$driver getInst] getMaster] getName]
-    if {$master eq [lindex $clock_sizes end]} {
-      dict lappend far_pins [[$iterm getNet] getName] $iterm
-    } else {
-      dict set slow_drivers [[$driver getInst] getName] [$driver getInst]
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lassign [$iterm getAvgXY] found x y
+        lappend loads [list $x $y [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      }
+    }
+    if {[llength $loads] <= $cts_cluster_size} {
+      continue
+    }
+    set master [[$driver getInst] getMaster]
+    set loads [lsort -integer -index 0 $loads]
+    set groups [expr {int(ceil([llength $loads] / double($cts_cluster_size)))}]
+    set size [expr {int(ceil([llength $loads] / double($groups)))}]
+    for {set first 0} {$first < [llength $loads]} {incr first $size} {
+      set group [lrange $loads $first [expr {$first + $size - 1}]]
+      set sum_x 0
+      set sum_y 0
+      set pins {}
+      foreach load $group {
+        lassign $load x y name
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+        lappend pins [sta::find_pin $name]
+      }
+      set location [list [expr {$sum_x / double([llength $group]) / $dbu}] [expr {$sum_y / double([llength $group]) / $dbu}]]
+      incr split_buffers
+      insert_buffer -buffer_cell [$master getName] -load_pins $pins -location $location -buffer_name ${tag}_split_$split_buffers
+    }
+    incr split_nets
+  }
+  puts "eco: $split_nets clock nets split with $split_buffers buffers"
+
+  # Upsize the clock drivers of slow clock pins
+  # Sign-off holds every register's clock pin to 150 ps at the typical corner.
+  # The slow corner reads 1.24 to 1.64 times the typical slew on the top's clock
+  # pins: about 1.64 where the driver sets the slew (run top-19), and down to
+  # 1.24 where the wire does (release-1.0: bc_coef[38] at 204.4 ps slow and
+  # 163.6 ps typical, over the limit, while a threshold of 220 ps at the slow
+  # corner let it pass). Drivers are upsized above 170 ps at the slow corner,
+  # which holds a wire-bound pin to about 137 ps at the typical corner.
+  set clock_slew_limit 0.17e-9
+  set clock_sizes {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+  set slow_drivers {}
+  set far_pins {}
+  sta::worst_slack_cmd max
+  foreach pin [all_registers -clock_pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || [[[$iterm getInst] getMaster] isBlock]} {
+      continue
+    }
+    set vertex [lindex [$pin vertices] 0]
+    set slew [expr {max([$vertex slew rise max], [$vertex slew fall max])}]
+    if {$slew > $clock_slew_limit} {
+      set driver [[$iterm getNet] getFirstOutput]
+      if {$driver eq "NULL"} {
+        continue
+      }
+      set master [[[$driver getInst] getMaster] getName]
+      if {$master eq [lindex $clock_sizes end]} {
+        dict lappend far_pins [[$iterm getNet] getName] $iterm
+      } else {
+        dict set slow_drivers [[$driver getInst] getName] [$driver getInst]
+      }
     }
   }
-}
 
-# Buffer slow clock pins beside them where the driver is already the largest
-# There the wire, not the driver, sets the slew: a sg13g2_buf_16 drove
-# g_window[3].u_selector.win_valid at 209 ps typical (run top-20).
-set far_buffers 0
-dict for {name iterms} $far_pins {
-  set sum_x 0
-  set sum_y 0
-  set pins {}
-  foreach iterm $iterms {
-    lassign [$iterm getAvgXY] found x y
-    set sum_x [expr {$sum_x + $x}]
-    set sum_y [expr {$sum_y + $y}]
-    lappend pins [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+  # Buffer slow clock pins beside them where the driver is already the largest
+  # There the wire, not the driver, sets the slew: a sg13g2_buf_16 drove
+  # g_window[3].u_selector.win_valid at 209 ps typical (run top-20).
+  set far_buffers 0
+  dict for {name iterms} $far_pins {
+    set sum_x 0
+    set sum_y 0
+    set pins {}
+    foreach iterm $iterms {
+      lassign [$iterm getAvgXY] found x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+      lappend pins [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    }
+    set location [list [expr {$sum_x / double([llength $iterms]) / $dbu}] [expr {$sum_y / double([llength $iterms]) / $dbu}]]
+    incr far_buffers
+    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $pins -location $location -buffer_name ${tag}_clkslew_$far_buffers
+    puts "eco: $name buffered beside [llength $pins] slow clock pins"
   }
-  set location [list [expr {$sum_x / double([llength $iterms]) / $dbu}] [expr {$sum_y / double([llength $iterms]) / $dbu}]]
-  incr far_buffers
-  insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $pins -location $location -buffer_name eco_clkslew_$far_buffers
-  puts "eco: $name buffered beside [llength $pins] slow clock pins"
-}
 
-set upsized 0
-dict for {name inst} $slow_drivers {
-  set master [[$inst getMaster] getName]
-  set index [lsearch -exact $clock_sizes $master]
-  if {$index < 0} {
-    puts "eco: clock driver $name ($master) left as it is"
-    continue
+  set upsized 0
+  dict for {name inst} $slow_drivers {
+    set master [[$inst getMaster] getName]
+    set index [lsearch -exact $clock_sizes $master]
+    if {$index < 0} {
+      puts "eco: clock driver $name ($master) left as it is"
+      continue
+    }
+    set bigger [lindex $clock_sizes [expr {$index + 1}]]
+    if {![$inst swapMaster [[ord::get_db] findMaster $bigger]]} {
+      error "eco: $name could not take $bigger"
+    }
+    puts "eco: $name from $master to $bigger"
+    incr upsized
   }
-  set bigger [lindex $clock_sizes [expr {$index + 1}]]
-  if {![$inst swapMaster [[ord::get_db] findMaster $bigger]]} {
-    error "eco: $name could not take $bigger"
-  }
-  puts "eco: $name from $master to $bigger"
-  incr upsized
+  puts "eco: $upsized clock drivers upsized for slew"
+} else {
+  puts "eco: clock nets left as the first round routed them"
 }
-puts "eco: $upsized clock drivers upsized for slew"
 
 # Size the buffers that repair inserts on their nets' estimated load
 # A net that repair makes carries no parasitics in this session, so repair
@@ -189,7 +208,7 @@ set new_buffer_loads {sg13g2_buf_1 0.015 sg13g2_buf_2 0.03 sg13g2_buf_4 0.06 sg1
 set wire_cap_pf_per_um 1.93345e-04
 array set sized_buffers {}
 proc size_new_buffers {} {
-  global block dbu before sized_buffers new_buffer_sizes new_buffer_loads wire_cap_pf_per_um
+  global block dbu before sized_buffers new_buffer_sizes new_buffer_loads wire_cap_pf_per_um tag
   set resized 0
   set checked 0
   foreach inst [$block getInsts] {
@@ -199,7 +218,7 @@ proc size_new_buffers {} {
     }
     set master [[$inst getMaster] getName]
     set index [lsearch -exact $new_buffer_sizes $master]
-    if {$index < 0 || [string match "eco_clk*" $name] || [string match "eco_split*" $name]} {
+    if {$index < 0 || [string match "${tag}_clkslew_*" $name] || [string match "${tag}_split_*" $name]} {
       continue
     }
     set sized_buffers($name) 1
@@ -309,7 +328,7 @@ repair_timing -hold -hold_margin $hold_margin -setup_margin $eco_setup_margin
 
 # Mend the antennas that detailed routing's rounds left
 # The diodes are new instances, so their nets are routed again below.
-set antenna_start [check_antennas -report_file $reports/eco_antennas_start.txt]
+set antenna_start [check_antennas -report_file $reports/${tag}_antennas_start.txt]
 if {$antenna_start > 0} {
   puts "eco: $antenna_start nets break the antenna rule after detailed routing"
   repair_antennas $antenna_diode -iterations $antenna_iterations -ratio_margin $antenna_margin
@@ -348,12 +367,12 @@ foreach inst [$block getInsts] {
 puts "eco: $changed instances new, moved or resized, [dict size $nets] nets to route again"
 if {$changed == 0 && [dict size $nets] == 0} {
   # Nothing to route: the routed database goes on as it is
-  global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
+  global_route -end_incremental -congestion_report_file $reports/${tag}_congestion.rpt
   filler_placement $filler_cells
   global_connect
   check_placement -verbose
   puts "eco: no change, 0 violations left"
-  write_db $out/5_3_eco.odb
+  write_db $out/$eco_name.odb
   return
 }
 dict for {name net} $nets {
@@ -362,7 +381,7 @@ dict for {name net} $nets {
     odb::dbWire_destroy $wire
   }
 }
-global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
+global_route -end_incremental -congestion_report_file $reports/${tag}_congestion.rpt
 
 # Route the changed nets, then mend antennas as detailed routing does
 filler_placement $filler_cells
@@ -370,9 +389,9 @@ global_connect
 check_placement -verbose
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_thread_count $route_threads
-detailed_route -output_drc $reports/eco_violations.rpt -droute_end_iter $route_end_iteration -verbose 1
+detailed_route -output_drc $reports/${tag}_violations.rpt -droute_end_iter $route_end_iteration -verbose 1
 set round 0
-while {[set antenna_nets [check_antennas -report_file $reports/eco_antennas_$round.txt]] > 0 && $round < $antenna_route_rounds} {
+while {[set antenna_nets [check_antennas -report_file $reports/${tag}_antennas_$round.txt]] > 0 && $round < $antenna_route_rounds} {
   incr round
   puts "eco: antenna round $round for $antenna_nets nets"
   remove_fillers
@@ -382,16 +401,16 @@ while {[set antenna_nets [check_antennas -report_file $reports/eco_antennas_$rou
   filler_placement $filler_cells
   global_connect
   check_placement -verbose
-  detailed_route -output_drc $reports/eco_violations.rpt -droute_end_iter $route_end_iteration -verbose 1
+  detailed_route -output_drc $reports/${tag}_violations.rpt -droute_end_iter $route_end_iteration -verbose 1
 }
 puts "eco: $antenna_nets nets break the antenna rule after $round rounds"
 
 # Count the router's markers
 set markers 0
-if {[file exists $reports/eco_violations.rpt]} {
-  set handle [open $reports/eco_violations.rpt]
+if {[file exists $reports/${tag}_violations.rpt]} {
+  set handle [open $reports/${tag}_violations.rpt]
   set markers [regexp -all -line {^\s*violation type:} [read $handle]]
   close $handle
 }
 puts "eco: $markers violations left"
-write_db $out/5_3_eco.odb
+write_db $out/$eco_name.odb
