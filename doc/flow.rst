@@ -55,6 +55,9 @@ command changes, not their dates. ``flow/stage.sh`` keeps a hash of them in
    * - ``eco-top``
      - timing and fanout ECO on the routed top, routed again
      - ``5_3_eco.odb``
+   * - ``eco2-top``
+     - a second ECO round on the first round's extracted wires
+     - ``5_4_eco.odb``
    * - ``final-part``, ``final-top``
      - final database, DEF, netlist, SPEF
      - ``6_final.odb``
@@ -371,6 +374,12 @@ views are for planning only. The figures come from ``make flat-timing`` and a
 per-pin comparison of the worst hold path through each of the 1,236 partition
 data pins, in func mode.
 
+On release-1.1, with both extractions scaled to the corner, the worst hold
+into a partition is +0.083 ns flat against +0.120 ns on the views at fast
+(+0.462 against +0.534 ns at slow), and out of a partition +0.216 against
++0.220 ns at fast. The worst flat hold of all is +0.040 ns at fast, and the
+worst setup +0.167 ns at slow, equal on both (``make flat-timing``).
+
 The tree builder left the tck root driving 16 leaf buffers (run top-17), over
 the kit's fanout limit of 8, which binds clocks too. The top's stage then
 splits every clock net above 8 loads: each load gets one more buffer, in
@@ -443,6 +452,30 @@ the wires off every new net, every net whose pins changed and every net of a
 new, moved or resized instance, and routes those again with the same antenna
 rounds as detailed routing. When nothing changes, the routed database goes
 on unchanged. The final stage's own reports read the nominal extraction.
+
+Legalization holds every unchanged instance in place, so that only new and
+resized cells move. Left free, it moved a clock tree's dummy load by 4 um in
+the first ECO of release-1.1, and the leaf net that the load shares with
+``bc_coef[2]`` was routed again with 10% more wire: that clock pin went from
+167 ps at slow before the ECO to 197 ps at typical at sign-off.
+
+The stage runs in two rounds (``eco-top`` from ``5_2_route.odb``, then
+``eco2-top`` from ``5_3_eco.odb``). A round times its own rerouted wires only
+by estimate, so the second round extracts the first round's result and
+repairs it again, with the same steps but for the clock nets, which only the
+first round touches. In release-1.1 the first round upsized
+``clkbuf_leaf_33_g_window[3].u_selector.clk`` for slew, the 1,220 um trunk net
+into it was routed again, and a scan hold path into
+``g_window[3].u_selector.win_valid`` came out at -0.002 ns at the fast corner
+at sign-off, in every mode. With the second round that path passes and the
+top signs off (hold +0.040 ns). The second round also found output ports
+short of hold at fast, the worst ``out_tag[43]`` at -0.286 ns, and put 215
+hold buffers in, 62 of them driving output ports, where sign-off had read
++0.042 ns. The round's session holds both corners, and the port budgets'
+reference pin, chosen at the mean arrival, then sits 0.19 ns late at fast
+(the final stage's own report shows the same -0.20 ns on ``out_tag[15]``).
+Those buffers make the outputs later than they need be, within their setup
+budget; the stage does not yet time ports one corner at a time.
 
 ``flow/finish.tcl`` writes ``6_final.odb``, the DEF and the netlist ahead of
 extraction, which drops the router's patches, then extracts ``6_final.spef``

@@ -9,7 +9,7 @@ in a 2x2 around a central spine that holds the top's own logic. The ports and
 registers are given in :doc:`interface` and are not repeated here.
 
 The layout figures below are read from the final database of run top-21.
-Run top-22 and the release run kept the same floorplan, pins and grid. Every other figure names the run that made it.
+Runs top-22, release-1.0 and release-1.1 kept the same floorplan, pins and grid. Every other figure names the run that made it.
 
 Outline and pins
 ----------------
@@ -177,7 +177,7 @@ Clocks
 
 The three clocks are asynchronous to each other. Each port drives its own
 tree inside the block. The table gives the mean clock arrival at the
-registers, from the port, as sign-off measured it on run top-21.
+registers, from the port, as sign-off measured it on release-1.1.
 
 .. list-table::
    :header-rows: 1
@@ -193,35 +193,36 @@ registers, from the port, as sign-off measured it on run top-21.
      - west
      - 8.695 ns
      - 50 ns
-     - 3.593 ns
-     - 2.307 ns
-     - 1.589 ns
+     - 3.569 ns
+     - 2.293 ns
+     - 1.578 ns
    * - ``mclk``
      - south
      - 20 ns
      - 50 ns
-     - 0.859 ns
-     - 0.540 ns
-     - 0.359 ns
+     - 0.843 ns
+     - 0.535 ns
+     - 0.361 ns
    * - ``tck``
      - south
      - 50 ns
      - 50 ns
-     - 0.853 ns
-     - 0.531 ns
-     - 0.352 ns
+     - 1.170 ns
+     - 0.746 ns
+     - 0.506 ns
 
 The corners are slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast
-(1.32 V, -40 C). The registers at the ``clk`` ports lie within 0.481 ns of
-the mean at the slow corner, those at the ``mclk`` ports within 0.055 ns and
-those at the ``tck`` ports within 0.009 ns (run top-21, sign-off).
+(1.32 V, -40 C). The registers at the ``clk`` ports lie within 0.424 ns of
+the mean at the slow corner, those at the ``mclk`` ports within 0.049 ns and
+those at the ``tck`` ports within 0.317 ns (release-1.1, sign-off).
 
-A timing session on the same database with its nominal extraction gave the
-spread behind the ``clk`` mean. At the slow corner the top's 4,811 ``clk``
+A timing session on run top-21's database with its nominal extraction gave
+the spread behind the ``clk`` mean there. At the slow corner the top's 4,811 ``clk``
 registers are reached between 2.960 and 4.114 ns (mean 3.678 ns), and the
 partitions' clock pins at 1.869 ns. Each partition adds 1.623 ns of its own
 tree (1.073 ns typical, 0.773 ns fast), as the timing views of run part-10
-state.
+state; in release-1.1 the partition adds 1.541 ns (1.023 ns typical, 0.738 ns
+fast).
 
 Port budgets
 ------------
@@ -272,9 +273,9 @@ through a synchronizer in its own domain. ``test_mode`` and ``scan_en`` are
 static in each mode, low in func and mbist and high in shift.
 
 The block meets its side of every budget in every mode and corner at the
-sign-off of the release run (release-1.0). Inside the block, flat timing at the fast corner binds:
-the partition's views overstate hold into a partition by up to 0.04 ns on the
-worst path (:doc:`flow`, "Flat timing and the partition's views"). The
+sign-off of the release run (release-1.1). Inside the block, flat timing at the fast corner binds:
+the partition's views overstate hold into a partition by 0.037 ns on the
+worst path (+0.083 ns flat against +0.120 ns) (:doc:`flow`, "Flat timing and the partition's views"). The
 block's own Liberty models (:doc:`handoff`) were written with the partition's
 views inside. Its functional ports reach only the top's own registers, so
 that difference does not reach their arcs, but the scan ports run into the
@@ -354,7 +355,7 @@ open, each reset reaches its registers without its synchronizer, and the SRAMs
 are neither read nor written. The coefficient and gain stores lose their
 contents in test mode, so you load them again afterwards.
 
-The block has 23 chains (run top-21). Each chain starts and ends on a
+The block has 23 chains (release-1.1). Each chain starts and ends on a
 ``clk`` register. Where a chain passes from one clock's registers to
 another's, a lockup latch is placed.
 
@@ -369,13 +370,13 @@ another's, a lockup latch is placed.
      - ``scan_in[15:0]``, ``scan_out[15:0]``
      - four chains in each partition, ``u_partN`` on chains ``4N`` to
        ``4N+3``
-     - 799
+     - 800 on chain ``4N``, 799 on the others
    * - 16 to 22
      - ``scan_in[22:16]``, ``scan_out[22:16]``
      - the top's own registers
      - 711
 
-Every chain of run top-21's final netlists shifted bit-exact in the
+Every chain of release-1.1's final netlists shifted bit-exact in the
 gate-level scan check.
 
 The memory BIST runs March C- at speed on ``clk`` over all 16 SRAMs and is
@@ -387,14 +388,14 @@ with a 1. You then load ``1001`` (``MBIST_STATUS``) and capture it again until
 drain before the run starts and start again with a full warm-up after it.
 ``IDCODE`` (``0010``) reads ``0x15FB0001``. The bits of ``MBIST_STATUS`` and
 the order of the fail flags are given in :doc:`interface`, under the test
-access port. All 16 macros passed the BIST through the TAP on run top-21's
+access port. All 16 macros passed the BIST through the TAP on release-1.1's
 final netlists.
 
 Power and IR drop
 -----------------
 
 The workload figures below were measured on the final netlists of the release
-run at the typical corner (``make power-workloads``, ``runs/power.rst``). The
+run (release-1.1) at the typical corner (``make power-workloads``, ``runs/power.rst``). The
 full load covers the bench's sustained four-window traffic, 44,536 to 76,750
 ns of its workload run, and the other two windows are 2,048 ``clk`` cycles.
 
@@ -405,17 +406,17 @@ ns of its workload run, and the other two windows are 2,048 ``clk`` cycles.
      - standard cells
      - SRAMs
    * - full load, four windows at three bins a cycle
-     - 270.25 mW
+     - 255.78 mW
      - 83.34 mW
    * - one window
-     - 88.99 mW
+     - 85.67 mW
      - 18.89 mW
    * - idle, framer locked, no window enabled
-     - 10.57 mW
+     - 11.15 mW
      - 0.002 mW
 
-Sign-off takes the same full-load window and read 354.4 mW for the block,
-with 77.9 mW for each partition, within 0.3% of the figures above. It computes
+Sign-off takes the same full-load window and read 339.7 mW for the block,
+with 74.0 mW for each partition, within 0.3% of the figures above (release-1.1). It computes
 the static drop at that power, with the top fed at the taps and the partition
 over its own TopMetal1 supply pins. Static drop scales with current, so the
 drop at 1.25 times full load is 1.25 times the figure.
@@ -428,20 +429,20 @@ drop at 1.25 times full load is 1.25 times the figure.
      - at 1.25 times
      - limit at full load
    * - VDD, top
-     - 0.53% (6.4 mV)
-     - 0.67%
+     - 0.52% (6.3 mV)
+     - 0.65%
      - 1.1%
    * - VSS, top
-     - 0.59% (7.1 mV)
-     - 0.74%
+     - 0.57% (6.9 mV)
+     - 0.72%
      - 1.1%
    * - VDD, each partition
      - 0.04%
      - 0.05%
      - 0.5%
    * - VSS, each partition
-     - 0.148%
-     - 0.185%
+     - 0.060%
+     - 0.076%
      - 0.5%
 
 The maps show the drop over the block.

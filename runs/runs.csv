@@ -39,3 +39,5 @@ part-14,zfb_part,sign-off again on the layout of run part-10 with the reset swee
 top-22,zfb_top,final after ECO (flow's extraction; judged in release-1.0),0.36,0.00,0.05,0,0,7466902
 release-1.0,zfb_part,clean rebuild and sign-off (FAIL: mutants on a stale pending row; open: resets run and coverage),0.37,0.00,0.02,0,0,578380
 release-1.0,zfb_top,clean rebuild and sign-off (FAIL: one clock pin 163.6 ps at typical; resets run in gatesim; levels),0.10,0.00,0.04,0,0,7466902
+release-1.1,zfb_part,clean rebuild at 6c2e8b7 and sign-off (PASS),0.47,0.00,0.04,0,0,567818
+release-1.1,zfb_top,clean rebuild at 6c2e8b7 (FAIL: setup -0.614 ns after the ECO); ECO stage again at b1f6134 and sign-off (PASS),0.17,0.00,0.04,0,0,661654
