@@ -89,8 +89,10 @@ with step 1's partition rows missing). ``signoff/pending`` is empty.
 Own checks (step 4): scan shift through the 23 chains, four-state, BIST
 through the TAP (16 of 16 macros), gate-level vectors of the three workloads,
 workload power and flat timing (``compare: PASS, no flat violator in any
-mode or corner``) all passed. ``make handoff`` wrote and read back the views
-of both levels.
+mode or corner``) all passed. ``make handoff HANDOFF_RUN=release-1.1`` wrote and read back 24
+views of both levels in 166 s (``build/handoff/MANIFEST.csv``). The manifest
+records commit b1f6134 and a tree with one changed path, ``runs/signoff.csv``,
+which the ``--record`` run had rewritten.
 
 Figures against the README
 --------------------------
