@@ -380,6 +380,21 @@ into a partition is +0.083 ns flat against +0.120 ns on the views at fast
 +0.220 ns at fast. The worst flat hold of all is +0.040 ns at fast, and the
 worst setup +0.167 ns at slow, equal on both (``make flat-timing``).
 
+The views' extraction does not explain that difference. With the partition's
+extraction scaled to each corner as sign-off scales it (a trial copy of
+``flow/abstract.tcl`` on the release-1.1 databases, not part of the flow), the
+worst hold into a partition read +0.126 ns on the views at fast, 0.043 ns
+above flat, against 0.037 ns on the nominal extraction. The cause is the
+derates: ``write_timing_model`` leaves them out. The fast view written with
+the derates set to 1.0 came out byte for byte the same as the one written with
+early 0.95 and late 1.05, while the same session's mean insertion delay fell
+from 0.724 ns to 0.690 ns. A view's hold arc into a partition is therefore the
+partition's check without the 5% late derate on its tree (0.75 ns from the pin
+to the flop on the worst path at fast, hence about 0.037 ns). The partition's
+views are left as they are, since the top's sign-off, the own checks and flat
+timing all time the partitions flat. The top's hand-off model adds the
+difference to its arcs (:doc:`handoff`, "How the views are made").
+
 The tree builder left the tck root driving 16 leaf buffers (run top-17), over
 the kit's fanout limit of 8, which binds clocks too. The top's stage then
 splits every clock net above 8 loads: each load gets one more buffer, in

@@ -162,6 +162,41 @@ corner, with the partitions as macros. It then reads the hand-off func
 constraints without their ``set_driving_cell`` lines. ``write_timing_model`` would otherwise add the
 driving cell of every input, the clock ports included, to each arc from that
 input (about 0.12 ns at the slow corner), and the chip adds its own drivers.
+Each input and output delay is set to 0 ns at its clock's port, without its
+reference pin, so that the session's constraints name only ports and clocks.
+
+``write_timing_model`` leaves out the derates of the constraints (early 0.95,
+late 1.05): on the release-1.1 top, the fast model came out byte for byte the
+same with and without them, and with and without the port delays. A setup or
+hold arc of the model is then the block's check without the derates on its
+clock tree and on its paths from the port, which the chip cannot put back,
+since it derates only the delays it sees. On the release-1.1 top that made the
+hold arcs 0.055 to 0.105 ns and the setup arcs up to 0.113 ns too easy at fast,
+and up to 0.244 ns (hold) and 0.293 ns (setup) at slow (run model-test of
+``make handoff`` on that build, ``model_CORNER.out``). The session therefore
+times each input's worst setup and hold path twice, with the derates and
+without, from an input delay of 0 ns, and adds the difference of the slack to
+the input's arcs of that check. Each input has arcs to one clock, and an arc
+without a timed path, or against another clock than the timed path's, stops
+the target. The model as written is kept as
+``logs/zfb_top/model_CORNER_raw.lib``, the timed slacks and differences as
+``logs/zfb_top/model_CORNER_derates.csv``. The clock-to-output arcs are delays,
+which the chip derates as it does any cell's, and nothing is added to them.
+
+The model check (``flow/handoff/model_check.tcl``, one ``sta`` session for each
+corner) reads the model as the only cell of a wrapper with the block's ports,
+puts the same constraints on the wrapper, and times the worst setup and hold
+path from each input and to each output. Each input's slack must be within
+0.002 ns of the block's own in ``model_CORNER_derates.csv``. The three resets
+are left out: their limits (``set_max_delay -ignore_clock_latency``) have no
+Liberty form, and the model's arcs count the clock tree, which the limits
+leave out. The outputs are listed and printed, not judged. On the release-1.1
+top (run model-test) every input was within 0.0001 ns at all three corners,
+and the clock-to-output arcs lay later than the block's paths by up to
+0.040 ns at slow, 0.023 ns at typical and 0.013 ns at fast (``out_data[126]``
+each time): pessimistic for the chip's setup and optimistic for its hold by
+that much. The cause was not found.
+
 The model therefore describes functional and BIST operation. ``test_mode`` and
 ``scan_en`` are held low and have no arcs, and nothing in the model times
 scan shift. ``VDD`` and ``VSS`` appear as plain input pins without
@@ -338,9 +373,11 @@ The read-back and the trial do not check the following:
 Fault cases
 -----------
 
-``make handoff-fault`` damages copies of the partition views of an existing
+``make handoff-fault`` damages copies of the partition views and the top model of an existing
 ``build/handoff/`` and runs the check that must refuse each one. Each must be
-refused with its own message. On top-21 the ten cases took 45 s to 50 s.
+refused with its own message. On top-21 the ten cases took 45 s to 50 s. The
+eleventh case gives the model check the top's fast model as written, without
+the derates added.
 
 .. list-table::
    :header-rows: 1
@@ -368,3 +405,5 @@ refused with its own message. On top-21 the ten cases took 45 s to 50 s.
    * - ``zfb_part.lef`` with pin ``clk`` 3 um inside the block
      - the LEF read-back, a pin off the edge, and the pin access trial,
        DRT-0073 (no access point)
+   * - ``zfb_top_fast.lib`` as ``write_timing_model`` wrote it
+     - the model check, inputs up to 0.113 ns off the block's slack

@@ -275,11 +275,25 @@ static in each mode, low in func and mbist and high in shift.
 The block meets its side of every budget in every mode and corner at the
 sign-off of the release run (release-1.1). Inside the block, flat timing at the fast corner binds:
 the partition's views overstate hold into a partition by 0.037 ns on the
-worst path (+0.083 ns flat against +0.120 ns) (:doc:`flow`, "Flat timing and the partition's views"). The
+worst path (+0.083 ns flat against +0.120 ns), because ``write_timing_model``
+leaves out the derates (:doc:`flow`, "Flat timing and the partition's views"). The
 block's own Liberty models (:doc:`handoff`) were written with the partition's
 views inside. Its functional ports reach only the top's own registers, so
 that difference does not reach their arcs, but the scan ports run into the
 partitions' chains.
+
+The block's Liberty models carry the block's own derates in their setup and
+hold arcs: ``write_timing_model`` leaves them out, and the hand-off adds to
+each input's arcs what the derates take from its worst path. You derate the
+models' clock-to-output arcs as you derate any cell. Through the model, each
+input's setup and hold slack equals the block's own within 0.002 ns at every
+corner (model check of ``make handoff``). The clock-to-output arcs lie up to
+0.040 ns at slow and 0.013 ns at fast later than the block's paths, so the
+model reads hold at your registers after an output up to that much better
+than the block's netlist and SPEF do; time those from the netlist and SPEF
+where that margin matters. The resets' arcs count the block's clock tree,
+which their limits in the constraints leave out, and were not compared; the
+resets have no budget (see above).
 
 Framing a pair of blocks
 ------------------------
@@ -465,12 +479,13 @@ The views and where they are written are described in :doc:`handoff`.
 What was not checked
 --------------------
 
-* The partition's timing views at the scaled corners. They are written from
-  the partition's nominal extraction at every corner, while sign-off times
-  slow and fast on 1.12 and 0.88 times the extracted capacitance, and the
-  block's Liberty models carry them (:doc:`flow`, "Flat timing and the
-  partition's views"). Flat timing, which scales both levels, covers the
-  block itself.
+* The partition's timing views at the scaled corners, and with the derates.
+  They are written from the partition's nominal extraction at every corner,
+  while sign-off times slow and fast on 1.12 and 0.88 times the extracted
+  capacitance, and ``write_timing_model`` leaves the derates out of them. The
+  block's Liberty models carry them, on paths that run through a partition's
+  pins (:doc:`flow`, "Flat timing and the partition's views"). Flat timing,
+  which scales both levels and derates every cell, covers the block itself.
 * A pair of blocks. No bench runs two ``zfb_top`` side by side, so the
   alignment of a pair rests on the schedule in :doc:`plan`.
 * A supply fed other than at the six taps a net, for example only at the

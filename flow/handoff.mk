@@ -37,7 +37,7 @@ HANDOFF_MADE := $(foreach copy,$(HANDOFF_COPIES) $(HANDOFF_EXTRACTIONS),$(firstw
   $(HANDOFF_TOP_VIEWS)/zfb_top.lef=flow/handoff/lef.tcl=$(HANDOFF_TOP)
 HANDOFF_VIEWS := $(foreach made,$(HANDOFF_MADE),$(firstword $(subst =, ,$(made))))
 HANDOFF_CHECKS := $(foreach level,zfb_part zfb_top,$(HANDOFF_LOGS)/$(level)_gds.pass $(HANDOFF_LOGS)/$(level)_route.pass \
-  $(HANDOFF_MODES:%=$(HANDOFF_LOGS)/$(level)_%.pass))
+  $(HANDOFF_MODES:%=$(HANDOFF_LOGS)/$(level)_%.pass)) $(HANDOFF_CORNERS:%=$(HANDOFF_LOGS)/zfb_top_model_%.pass)
 HANDOFF_ENV = env LEVEL=$(1) OUT=$(HANDOFF_LOGS)/$(1) RUN=$(HANDOFF_RUN) PART_VIEWS=$(HANDOFF_PART_VIEWS) VIEWS=$(HANDOFF_OUT)/$(1)
 
 .PHONY: handoff handoff-fault
@@ -87,10 +87,24 @@ $(HANDOFF_TOP_VIEWS)/zfb_top_%.sdc: flow/handoff/sdc.tcl $(SESSION) constraints/
 	@grep '^sdc: .* off by\|^sdc: .* setup' $(HANDOFF_LOGS)/zfb_top/sdc_$*.out
 
 # Top timing model, one session for each corner
+# The session adds the derates, which write_timing_model leaves out, to the
+# input arcs, and keeps the model as written (model_CORNER_raw.lib) and the
+# derate differences (model_CORNER_derates.csv) in the logs.
 $(HANDOFF_TOP_VIEWS)/zfb_top_%.lib: flow/handoff/model.tcl $(SESSION) $(HANDOFF_TOP_VIEWS)/zfb_top_func.sdc $(HANDOFF_TOP)/6_final.odb $(HANDOFF_TOP_VIEWS)/zfb_top_%.spef $(HANDOFF_PART_LIBS)
 	@echo "handoff: zfb_top $* model, log in $(HANDOFF_LOGS)/zfb_top/model_$*.out"
 	@$(call HANDOFF_ENV,zfb_top) CORNER=$* SOURCE=$(HANDOFF_TOP) SDC=$(HANDOFF_TOP_VIEWS)/zfb_top_func.sdc SPEF=$(HANDOFF_TOP_VIEWS)/zfb_top_$*.spef LIB=$@ \
 	  $(OPENROAD) flow/handoff/model.tcl > $(HANDOFF_LOGS)/zfb_top/model_$*.out 2>&1 || { tail -n 5 $(HANDOFF_LOGS)/zfb_top/model_$*.out; exit 1; }
+	@grep '^model: derates added' $(HANDOFF_LOGS)/zfb_top/model_$*.out
+
+# Top timing model against the block's own timing, one session for each corner
+HANDOFF_MODEL_CHECK = env CORNER=$(1) MODEL=$(2) NETLIST=$(HANDOFF_TOP_VIEWS)/zfb_top.v SDC=$(HANDOFF_LOGS)/zfb_top/model_$(1).sdc \
+  RECORD=$(HANDOFF_LOGS)/zfb_top/model_$(1)_derates.csv OUT=$(3) $(STA) flow/handoff/model_check.tcl
+$(HANDOFF_LOGS)/zfb_top_model_%.pass: flow/handoff/model_check.tcl $(HANDOFF_TOP_VIEWS)/zfb_top_%.lib $(HANDOFF_TOP_VIEWS)/zfb_top.v
+	@echo "handoff: zfb_top $* model check, log in $(HANDOFF_LOGS)/zfb_top_model_$*.out"
+	@$(call HANDOFF_MODEL_CHECK,$*,$(HANDOFF_TOP_VIEWS)/zfb_top_$*.lib,$(HANDOFF_LOGS)/zfb_top/model_check_$*) \
+	  > $(HANDOFF_LOGS)/zfb_top_model_$*.out 2>&1 || { tail -n 5 $(HANDOFF_LOGS)/zfb_top_model_$*.out; exit 1; }
+	@grep '^model-check: ' $(HANDOFF_LOGS)/zfb_top_model_$*.out
+	@touch $@
 
 # Top abstract
 $(HANDOFF_TOP_VIEWS)/zfb_top.lef: flow/handoff/lef.tcl $(SESSION) $(HANDOFF_TOP)/6_final.odb
@@ -141,7 +155,7 @@ HANDOFF_FAULT_VIEWS = rm -rf $(HANDOFF_FAULTS)/$(1) && mkdir -p $(HANDOFF_FAULTS
 HANDOFF_FAULT_READ_BACK = $(call HANDOFF_READ_BACK,zfb_part,func,$(HANDOFF_FAULTS)/$(1)/zfb_part,$(HANDOFF_FAULTS)/$(1)/logs,$(HANDOFF_LOGS)/zfb_part/slack_func.txt) \
   > $(HANDOFF_FAULTS)/$(1).out 2>&1; test $$? -ne 0
 
-handoff-fault: $(call HANDOFF_LEVEL_VIEWS,zfb_part)
+handoff-fault: $(call HANDOFF_LEVEL_VIEWS,zfb_part) $(HANDOFF_TOP_VIEWS)/zfb_top_fast.lib $(HANDOFF_TOP_VIEWS)/zfb_top.v
 	@echo "handoff-fault: the layout cut after 1 MB"
 	$(call HANDOFF_FAULT_VIEWS,layout,zfb_part.gds)
 	head -c 1000000 $(HANDOFF_PART_VIEWS)/zfb_part.gds > $(HANDOFF_FAULTS)/layout/zfb_part/zfb_part.gds
@@ -238,4 +252,11 @@ handoff-fault: $(call HANDOFF_LEVEL_VIEWS,zfb_part)
 	tail -n 1 $(HANDOFF_FAULTS)/access_route.out
 	grep -q "No access point for u_block/clk" $(HANDOFF_FAULTS)/access_route.out
 	@echo "handoff-fault: the buried pin is refused by the read-back and not reached in the pin access trial"
-	@echo "handoff-fault: all 10 damaged inputs are refused"
+
+	@echo "handoff-fault: the top's fast model as written, without the derates added to its arcs"
+	rm -rf $(HANDOFF_FAULTS)/derates
+	$(call HANDOFF_MODEL_CHECK,fast,$(HANDOFF_LOGS)/zfb_top/model_fast_raw.lib,$(HANDOFF_FAULTS)/derates) > $(HANDOFF_FAULTS)/derates.out 2>&1; test $$? -ne 0
+	tail -n 1 $(HANDOFF_FAULTS)/derates.out
+	grep -q "checks fail: an input slack off the block's" $(HANDOFF_FAULTS)/derates.out
+	@echo "handoff-fault: the model without the derates is refused"
+	@echo "handoff-fault: all 11 damaged inputs are refused"
