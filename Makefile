@@ -112,6 +112,7 @@ signoff:
 # Own checks on the final netlists
 include checks/sim.mk
 include checks/sta.mk
+include checks/antenna.mk
 
 # Hand-off views of both levels, after make signoff
 include flow/handoff.mk

@@ -294,7 +294,15 @@ spare. The steps are recorded in ``reports/cts_boundary.txt`` and the result
 for each partition in ``reports/cts_partition_clocks.txt``. Before global
 routing the stage puts a ``sg13g2_antennanp`` beside every partition input and
 beside every gate that a partition drives, since the abstract carries no
-antenna figures.
+antenna figures. Repair at global routing and the ECO split nets again with
+new buffers, and the new piece that reaches a partition's pin then has no
+diode: on release-1.1, 172 partition pins were left so, and one of them, the
+net from ``wire21729`` to ``u_part2/scan_in[3]``, carried 376 times the gate
+area of the partition's input in Metal3 before it reached its driver. The
+global routing stage and each ECO round therefore guard again every partition
+pin that has no diode on its net within 80 um (``flow/guard.tcl``): 153 diodes
+at global routing on release-1.1's database, where legalization set 75 of
+them more than 20 um and 5 more than 40 um from their pins.
 
 Flat timing and the partition's views
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -421,6 +429,18 @@ extraction gave up to 45% more load than the estimate on long wires
 (``runs/part-7.rst``). It then repairs setup and hold inside an incremental
 route and adds diodes where the global routes break the antenna rule.
 
+The router judges a memory input by the memory's LEF, and its antenna check
+counts a net's driver as protection even where only a higher metal joins it.
+On release-1.1 two partition nets into ``u_turn``'s memory, to ``A_ADDR[3]``
+and ``B_ADDR[3]``, came to 271 times the gate area in Metal2 and Metal3 in the
+kit's deck when a diode counts only where it is joined (limit 200), and passed
+the router's check. Before global routing the partition's stage therefore puts
+a diode beside every memory input on a net whose pins span more than 100 um
+and that no tie cell drives (``flow/guard.tcl``): 338 diodes on release-1.1's
+database, legalized up to 67 um from their pins outside the memories' halos.
+``make antenna-strict`` runs that stricter deck on both GDS files ("Antenna
+check" below).
+
 Detailed routing (``flow/drt.tcl``) fills the rows first, with no decap cells,
 because decap cells next to the router's Metal1 broke M1.b. After routing, the
 stage checks antennas on the routed wires and, for up to three rounds, takes
@@ -498,6 +518,29 @@ with the kit's rules and records the memory clock leads. ``flow/gds.py``
 streams the DEF with the kit's cell and memory layouts, and, at the top, the
 partition's own GDS in place of its abstract. It stops on a missing view, a
 cell without layout, or routing without vias or pin labels.
+
+Antenna check
+~~~~~~~~~~~~~
+
+Sign-off's antenna check is the router's (``check_antennas``), which sees a
+partition only through its abstract and a memory only through its LEF. The
+kit's own KLayout deck reads the layout, but takes a net as protected when any
+diffusion joins it on any layer, so a driver that only a higher metal reaches
+counts for the lower metals too. ``make antenna-strict`` (``checks/antenna.mk``)
+writes a copy of the kit's deck into ``build/antenna/`` in which a diffusion of
+more than 0.16 um2 counts only where the layers up to the one judged join it,
+and runs it on each level's GDS with two threads; the top's GDS holds the four
+partitions' layouts, so the top's run judges every net across the partitions'
+edges. ``checks/antenna/report.py`` lists each gate region that breaks a rule,
+with its largest cumulative ratio, and fails on any; a cut report and a report
+without the cumulative rules are refused (``make antenna-strict-fault``). The
+copy stops when the kit's deck no longer has the lines it edits. ``make
+signoff`` runs it beside the top's sign-off.
+
+On release-1.1's GDS the deck took 424 s on the partition and about 20 minutes
+on the top. It found the two memory address nets of each partition (cumulative
+ratio 271.1) and the top's net into ``u_part2/scan_in[3]`` (389.4), which the
+guards above answer.
 
 Constraints
 -----------
