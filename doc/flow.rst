@@ -298,11 +298,8 @@ antenna figures. Repair at global routing and the ECO split nets again with
 new buffers, and the new piece that reaches a partition's pin then has no
 diode: on release-1.1, 172 partition pins were left so, and one of them, the
 net from ``wire21729`` to ``u_part2/scan_in[3]``, carried 376 times the gate
-area of the partition's input in Metal3 before it reached its driver. The
-global routing stage and each ECO round therefore guard again every partition
-pin that has no diode on its net within 80 um (``flow/guard.tcl``): 153 diodes
-at global routing on release-1.1's database, where legalization set 75 of
-them more than 20 um and 5 more than 40 um from their pins.
+area of the partition's input in Metal3 before it reached its driver ("Antenna
+check" below). That net is open.
 
 Flat timing and the partition's views
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -434,12 +431,7 @@ counts a net's driver as protection even where only a higher metal joins it.
 On release-1.1 two partition nets into ``u_turn``'s memory, to ``A_ADDR[3]``
 and ``B_ADDR[3]``, came to 271 times the gate area in Metal2 and Metal3 in the
 kit's deck when a diode counts only where it is joined (limit 200), and passed
-the router's check. Before global routing the partition's stage therefore puts
-a diode beside every memory input on a net whose pins span more than 100 um
-and that no tie cell drives (``flow/guard.tcl``): 338 diodes on release-1.1's
-database, legalized up to 67 um from their pins outside the memories' halos.
-``make antenna-strict`` runs that stricter deck on both GDS files ("Antenna
-check" below).
+the router's check ("Antenna check" below). Both are open.
 
 Detailed routing (``flow/drt.tcl``) fills the rows first, with no decap cells,
 because decap cells next to the router's Metal1 broke M1.b. After routing, the
@@ -539,8 +531,22 @@ signoff`` runs it beside the top's sign-off.
 
 On release-1.1's GDS the deck took 424 s on the partition and about 20 minutes
 on the top. It found the two memory address nets of each partition (cumulative
-ratio 271.1) and the top's net into ``u_part2/scan_in[3]`` (389.4), which the
-guards above answer.
+ratio 271.1) and the top's net into ``u_part2/scan_in[3]`` (389.4). Release
+1.2 has the same layouts, so ``make antenna-strict`` fails on it with those
+three nets, and they are open.
+
+A trial (commit ef50072, run release-1.3, withdrawn) answered them with
+diodes placed before detailed routing: beside each partition pin with no
+diode on its net within 80 um, at the top's global routing (124 diodes) and in
+each ECO round, and beside each memory input on a net spanning over 100 um
+that no tie cell drives, at the partition's global routing (338 diodes,
+legalized up to 67 um from their pins outside the memories' halos). The
+partition's layout then passed the stricter deck (0 items, 468 s), but its
+sign-off failed on slew: four memory inputs of ``u_turn``, the worst
+``A_BIST_DIN[15]`` and ``B_BIST_DIN[15]`` at 0.709 ns against 0.595 ns at the
+slow corner, whose nets now also ran to diodes tens of microns away. A guard
+for the memory inputs needs the diode at the pin, or the net's slew repaired
+after the diodes are routed; neither was tried.
 
 Constraints
 -----------

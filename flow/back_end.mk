@@ -9,7 +9,7 @@ cts-part: place-part
 	@$(STAGE) zfb_part cts $(PART)/4_cts.odb -- flow/cts.tcl $(SESSION) $(BACK_END) $(DESIGN_PART) $(PART)/3_place.odb -- $(OPENROAD) flow/cts.tcl
 
 grt-part: cts-part
-	@$(STAGE) zfb_part grt $(PART)/5_1_grt.odb -- flow/grt.tcl flow/guard.tcl $(SESSION) $(BACK_END) $(DESIGN_PART) $(PART)/4_cts.odb -- $(OPENROAD) flow/grt.tcl
+	@$(STAGE) zfb_part grt $(PART)/5_1_grt.odb -- flow/grt.tcl $(SESSION) $(BACK_END) $(DESIGN_PART) $(PART)/4_cts.odb -- $(OPENROAD) flow/grt.tcl
 
 route-part: grt-part
 	@$(STAGE) zfb_part route $(PART)/5_2_route.odb -- flow/drt.tcl $(SESSION) $(BACK_END) $(DESIGN_PART) $(PART)/5_1_grt.odb -- $(OPENROAD) flow/drt.tcl
@@ -30,17 +30,17 @@ cts-top: place-top
 	@$(STAGE) zfb_top cts $(TOP)/4_cts.odb -- flow/cts_top.tcl $(SESSION) $(BACK_END) $(DESIGN_TOP) $(ABSTRACT)/insertion_slow.txt $(TOP)/3_place.odb -- $(OPENROAD) flow/cts_top.tcl
 
 grt-top: cts-top
-	@$(STAGE) zfb_top grt $(TOP)/5_1_grt.odb -- flow/grt.tcl flow/guard.tcl flow/grt_top.tcl $(SESSION) $(BACK_END) $(DESIGN_TOP) $(TOP)/4_cts.odb -- $(OPENROAD) flow/grt.tcl
+	@$(STAGE) zfb_top grt $(TOP)/5_1_grt.odb -- flow/grt.tcl flow/grt_top.tcl $(SESSION) $(BACK_END) $(DESIGN_TOP) $(TOP)/4_cts.odb -- $(OPENROAD) flow/grt.tcl
 
 route-top: grt-top
 	@$(STAGE) zfb_top route $(TOP)/5_2_route.odb -- flow/drt.tcl $(SESSION) $(BACK_END) $(DESIGN_TOP) $(TOP)/5_1_grt.odb -- $(OPENROAD) flow/drt.tcl
 
 eco-top: route-top
-	@$(STAGE) zfb_top eco $(TOP)/5_3_eco.odb -- flow/eco.tcl flow/extract.tcl flow/guard.tcl $(SESSION) $(BACK_END) $(DESIGN_TOP) $(TOP)/5_2_route.odb -- $(OPENROAD) flow/eco.tcl
+	@$(STAGE) zfb_top eco $(TOP)/5_3_eco.odb -- flow/eco.tcl flow/extract.tcl $(SESSION) $(BACK_END) $(DESIGN_TOP) $(TOP)/5_2_route.odb -- $(OPENROAD) flow/eco.tcl
 
 # The second round times the first round's wires extracted (flow/eco.tcl, Rounds)
 eco2-top: eco-top
-	@$(STAGE) zfb_top eco2 $(TOP)/5_4_eco.odb -- flow/eco.tcl flow/extract.tcl flow/guard.tcl $(SESSION) $(BACK_END) $(DESIGN_TOP) $(TOP)/5_3_eco.odb -- env ECO_SOURCE=5_3_eco ECO_NAME=5_4_eco ECO_TAG=eco2 $(OPENROAD) flow/eco.tcl
+	@$(STAGE) zfb_top eco2 $(TOP)/5_4_eco.odb -- flow/eco.tcl flow/extract.tcl $(SESSION) $(BACK_END) $(DESIGN_TOP) $(TOP)/5_3_eco.odb -- env ECO_SOURCE=5_3_eco ECO_NAME=5_4_eco ECO_TAG=eco2 $(OPENROAD) flow/eco.tcl
 
 final-top: eco2-top
 	@$(STAGE) zfb_top final $(TOP)/6_final.odb -- flow/finish.tcl $(SESSION) $(BACK_END) $(DESIGN_TOP) $(TOP)/5_4_eco.odb -- env FINAL_SOURCE=5_4_eco $(OPENROAD) flow/finish.tcl

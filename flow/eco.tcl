@@ -333,11 +333,6 @@ if {$antenna_start > 0} {
   puts "eco: $antenna_start nets break the antenna rule after detailed routing"
   repair_antennas $antenna_diode -iterations $antenna_iterations -ratio_margin $antenna_margin
 }
-
-# Guard the partitions' pins on nets that this round's repair made (flow/guard.tcl)
-source flow/guard.tcl
-set guards [guard_partition_pins $block [[ord::get_db] findMaster $antenna_diode] ${tag}_partition_antenna]
-puts "eco: [llength $guards] diodes guard partition pins on nets that repair made"
 legalize_holding [unchanged_instances]
 global_connect
 

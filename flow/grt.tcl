@@ -11,16 +11,6 @@ set_propagated_clock [all_clocks]
 set reports $out/reports
 file mkdir $reports
 
-# Antenna guards (flow/guard.tcl)
-source flow/guard.tcl
-set diode_master [[ord::get_db] findMaster $antenna_diode]
-if {$design eq "zfb_part"} {
-  set guards [guard_memory_pins [ord::get_db_block] $diode_master 100 memory_antenna]
-  detailed_placement
-  global_connect
-  puts "grt: [llength $guards] diodes guard memory inputs on nets over 100 um"
-}
-
 # Route globally on the cell grid's tracks
 set_routing_layers -signal $signal_layers -clock $clock_layers
 if {$design eq "zfb_top"} {
@@ -42,10 +32,6 @@ global_route -start_incremental
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin -max_wire_length $max_wire_length
 repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
 repair_timing -hold -hold_margin $hold_margin
-if {$design eq "zfb_top"} {
-  set guards [guard_partition_pins [ord::get_db_block] $diode_master grt_partition_antenna]
-  puts "grt: [llength $guards] diodes guard partition pins on nets that repair made"
-}
 detailed_placement
 global_connect
 global_route -end_incremental -congestion_report_file $reports/grt_congestion_repair.rpt
