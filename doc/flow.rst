@@ -531,9 +531,9 @@ signoff`` runs it beside the top's sign-off.
 
 On release-1.1's GDS the deck took 424 s on the partition and about 20 minutes
 on the top. It found the two memory address nets of each partition (cumulative
-ratio 271.1) and the top's net into ``u_part2/scan_in[3]`` (389.4). Release
-1.2 has the same layouts, so ``make antenna-strict`` fails on it with those
-three nets, and they are open.
+ratio 271.1) and the top's net into ``u_part2/scan_in[3]`` (389.4). In
+release 1.2's ``make signoff`` it found the same three nets (1,929 s on the
+top, ``runs/release-1.2.rst``), and they are open.
 
 A trial (commit ef50072, run release-1.3, withdrawn) answered them with
 diodes placed before detailed routing: beside each partition pin with no
@@ -547,6 +547,19 @@ sign-off failed on slew: four memory inputs of ``u_turn``, the worst
 slow corner, whose nets now also ran to diodes tens of microns away. A guard
 for the memory inputs needs the diode at the pin, or the net's slew repaired
 after the diodes are routed; neither was tried.
+
+Why the router passes the memory nets was read on release-1.2's partition
+(``check_antennas -net ... -verbose`` on ``6_final.odb``, outside the flow).
+The net into ``u_turn``'s ``A_ADDR[3]`` runs from the register
+``u_turn.u_sram.write_addr[3]`` to the memory and to one scan input. At the
+memory's pin the router reads cumulative area ratios of 18.45 on Metal2,
+56.04 on Metal3 and 81.57 on Metal4 against 200, with the gate area of the
+memory's LEF (0.20085 um2); at the scan input it allows 12,648 on Metal3 and
+Metal4, since it counts the driver's diffusion there. The stricter deck's
+271.1 on the layout is 4.8 times the router's Metal3 figure, so the two count
+a different gate area or different metal; which, was not measured. A
+run-time copy of the memory's LEF with the gate area that its layout has would
+let the router's own repair see the net; that was not tried either.
 
 Constraints
 -----------

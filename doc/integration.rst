@@ -9,7 +9,7 @@ in a 2x2 around a central spine that holds the top's own logic. The ports and
 registers are given in :doc:`interface` and are not repeated here.
 
 The layout figures below are read from the final database of run top-21.
-Runs top-22, release-1.0 and release-1.1 kept the same floorplan, pins and grid. Every other figure names the run that made it.
+Runs top-22, release-1.0, release-1.1 and release-1.2 kept the same floorplan, pins and grid, and release-1.2 gave every figure of release-1.1 again (``runs/release-1.2.rst``). Every other figure names the run that made it.
 
 Outline and pins
 ----------------
@@ -486,6 +486,19 @@ What was not checked
   block's Liberty models carry them, on paths that run through a partition's
   pins (:doc:`flow`, "Flat timing and the partition's views"). Flat timing,
   which scales both levels and derates every cell, covers the block itself.
+* Antennas across the block's edge. The hand-off LEF, like the partition's
+  abstract, carries no antenna figures for the pins (``write_abstract_lef``
+  writes none; the partition's abstract of release-1.2 holds no ``ANTENNA``
+  line), so the chip's router cannot see the gates behind the inputs nor the
+  drivers behind the outputs. A diode beside each input pin on the chip's
+  side covers the first; the chip's antenna deck on the merged layout judges
+  both.
+* Three nets inside the block break the kit's antenna rule as its deck judges
+  them when a diode counts only where it is joined: the top's net into
+  ``u_part2/scan_in[3]`` (cumulative ratio 389.4) and, in every partition,
+  the nets into ``u_turn``'s ``A_ADDR[3]`` and ``B_ADDR[3]`` (271.1), against
+  200. Sign-off's antenna check and the kit's deck as shipped pass them. They
+  are open (:doc:`flow`, "Antenna check").
 * A pair of blocks. No bench runs two ``zfb_top`` side by side, so the
   alignment of a pair rests on the schedule in :doc:`plan`.
 * A supply fed other than at the six taps a net, for example only at the
