@@ -55,7 +55,7 @@ level                   verdict
 Both runs used ``--record``. Each wrote the same figures as release 1.1, so ``runs/signoff.csv`` came
 out unchanged and the checkout stayed clean. ``signoff/pending`` was empty for
 the run; the failed own step was listed there afterwards, as the project's own
-row ``zfb_*:antenna-strict``, which no check of the command reads.
+row ``zfb_*:antenna-strict``, whose key names no check of the command.
 
 Own checks
 ----------
