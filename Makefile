@@ -49,7 +49,7 @@ ABSTRACT_STAGE_6_final := final-part
 ABSTRACT_STAGE_3_place := place-part
 abstract-part: $(ABSTRACT_STAGE_$(ABSTRACT_FROM))
 	@for corner in slow fast typ; do \
-	  $(STAGE) zfb_part abstract_$$corner $(ABSTRACT)/zfb_part_$$corner.lib -- flow/abstract.tcl $(SESSION) flow/config/zfb_part.tcl constraints/zfb_part.sdc $(ABSTRACT_INPUTS_$(ABSTRACT_FROM)) -- env CORNER=$$corner ABSTRACT_FROM=$(ABSTRACT_FROM) $(OPENROAD) flow/abstract.tcl || exit 1; \
+	  $(STAGE) zfb_part abstract_$$corner $(ABSTRACT)/zfb_part_$$corner.lib -- flow/abstract.tcl flow/handoff/derates.tcl flow/antenna/pin_figures.tcl $(SESSION) flow/config/zfb_part.tcl constraints/zfb_part.sdc $(ABSTRACT_INPUTS_$(ABSTRACT_FROM)) -- env CORNER=$$corner ABSTRACT_FROM=$(ABSTRACT_FROM) $(OPENROAD) flow/abstract.tcl || exit 1; \
 	done
 
 # Partition back end
@@ -112,7 +112,6 @@ signoff:
 # Own checks on the final netlists
 include checks/sim.mk
 include checks/sta.mk
-include checks/antenna.mk
 
 # Hand-off views of both levels, after make signoff
 include flow/handoff.mk

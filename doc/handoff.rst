@@ -119,8 +119,12 @@ equals the flow's own ``6_final.spef``, which is not handed off.
 
 The partition LEF and Liberty are the files in ``build/zfb_part/abstract/``.
 They were written from the routed partition by ``flow/abstract.tcl``, one
-session for each corner. Metal1 to Metal5 are obstructed over the whole
-partition, except for a window in Metal2 around each pin.
+session for each corner. Each Liberty view is timed on the flow's extraction
+with its capacitance scaled as sign-off scales it (1.12 at slow, 0.88 at fast),
+and its setup and hold arcs and output pins are treated as those of the top
+model below, with the same script (``flow/handoff/derates.tcl``). Metal1 to
+Metal5 are obstructed over the whole partition, except for a window in Metal2
+around each pin.
 
 The top LEF comes from ``write_abstract_lef -bloat_occupied_layers`` on the
 final top database (``flow/handoff/lef.tcl``), which obstructs every layer
@@ -151,8 +155,8 @@ of the layer stays obstructed.
 Between two neighbouring windows the obstruction is left as a strip 0.24 um
 wide on Metal2 and 0.12 um wide on Metal3. The supply pins are the edge ends of
 the top's TopMetal1 and TopMetal2 straps, and they keep the written obstruction
-of their layers, as the partition's TopMetal1 pins do. Neither LEF has antenna
-data.
+of their layers, as the partition's TopMetal1 pins do. Both LEFs carry antenna
+figures on their signal pins ("Antenna figures" below).
 
 The top Liberty comes from ``write_timing_model`` (``flow/handoff/model.tcl``).
 Each corner is written in its own session, because with several corners
@@ -183,25 +187,234 @@ the target. The model as written is kept as
 ``logs/zfb_top/model_CORNER_derates.csv``. The clock-to-output arcs are delays,
 which the chip derates as it does any cell's, and nothing is added to them.
 
+``write_timing_model`` also gives each output pin a capacitance, that of the
+block's own net at the port (6.8 fF on ``out_data[126]`` at slow). The pin's
+clock-to-output tables already count that net, since their index is the load
+outside the port. OpenSTA adds a driving pin's own capacitance to the load
+that its arcs see, so each arc was read at the external load plus the pin's
+capacitance. The model check read ``out_data[126]`` at 16.8 fF instead of
+10 fF, which made its arc 0.038 ns late at slow before the derate. The session
+therefore writes every output pin without capacitance. At the external load
+the written tables give the block's own arrival without derates within
+0.0004 ns for every output at all three corners, the earlier of the rise and
+fall arcs for the minimum path and the later for the maximum path. One
+``rising_edge`` arc for each output thus serves both checks, and no separate
+minimum and maximum libraries are written.
+
 The model check (``flow/handoff/model_check.tcl``, one ``sta`` session for each
 corner) reads the model as the only cell of a wrapper with the block's ports,
 puts the same constraints on the wrapper, and times the worst setup and hold
-path from each input and to each output. Each input's slack must be within
-0.002 ns of the block's own in ``model_CORNER_derates.csv``. The three resets
-are left out: their limits (``set_max_delay -ignore_clock_latency``) have no
-Liberty form, and the model's arcs count the clock tree, which the limits
-leave out. The outputs are listed and printed, not judged. On the release-1.1
-top (run model-test) every input was within 0.0001 ns at all three corners,
-and the clock-to-output arcs lay later than the block's paths by up to
-0.040 ns at slow, 0.023 ns at typical and 0.013 ns at fast (``out_data[126]``
-each time): pessimistic for the chip's setup and optimistic for its hold by
-that much. The cause was not found.
+path from each input and to each output. Each port's slack, for inputs and
+outputs alike, must be within 0.002 ns of the block's own in
+``model_CORNER_derates.csv``. The three resets are left out: their limits
+(``set_max_delay -ignore_clock_latency``) have no Liberty form, and the model's
+arcs count the clock tree, which the limits leave out.
+
+The models of run model-load, written from the release-1.2 top databases with
+the release-1.2 partition views, passed the check at every corner with these
+largest differences (model slack less block slack, in ns):
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - input setup
+     - input hold
+     - output setup
+     - output hold
+   * - slow
+     - -0.0001
+     - -0.0001
+     - -0.0004 (``out_data[121]``)
+     - +0.0003 (``out_data[121]``)
+   * - typical
+     - -0.0001
+     - +0.0001
+     - -0.0003 (``out_data[79]``)
+     - +0.0004 (``out_data[67]``)
+   * - fast
+     - -0.0001
+     - +0.0001
+     - -0.0003 (``reg_rdata[28]``)
+     - +0.0003 (``out_data[121]``)
+
+The release-1.2 hand-off models, whose output pins keep their capacitance,
+fail the same check. Their clock-to-output arcs lie later than the block's
+paths by up to 0.040 ns at slow and 0.013 ns at fast (``out_data[126]``), which
+is pessimistic for the chip's setup and optimistic for its hold by that much.
 
 The model therefore describes functional and BIST operation. ``test_mode`` and
 ``scan_en`` are held low and have no arcs, and nothing in the model times
 scan shift. ``VDD`` and ``VSS`` appear as plain input pins without
 ``pg_pin`` groups, as in the partition views, and the models carry no power
 data.
+
+Antenna figures
+---------------
+
+Both LEF abstracts carry antenna figures on every signal pin, so that the
+chip's router sees the gates behind the block's inputs and the drivers behind
+its outputs. ``write_abstract_lef`` writes none, and
+``flow/antenna/pin_figures.tcl`` adds them to the written LEF from the routed
+database that the LEF abstracts. ``flow/abstract.tcl`` calls it in its slow
+session for the partition and ``flow/handoff/lef.tcl`` for the top, each after
+the obstructions are rewritten. The statements follow the pin's ``USE`` line,
+in the order of the kit's cell and memory LEFs:
+
+.. code-block:: text
+
+     PIN scan_in[3]
+       DIRECTION INPUT ;
+       USE SIGNAL ;
+       ANTENNAPARTIALMETALAREA 0.0609 LAYER Metal1 ;
+       ANTENNAPARTIALMETALAREA 2.1248 LAYER Metal2 ;
+       ANTENNAPARTIALMETALAREA 0.8260 LAYER Metal3 ;
+       ANTENNAPARTIALCUTAREA 0.0361 LAYER Via1 ;
+       ANTENNAPARTIALCUTAREA 0.0722 LAYER Via2 ;
+       ANTENNAMODEL OXIDE1 ;
+         ANTENNAGATEAREA 0.1092 LAYER Metal3 ;
+       PORT
+
+Each figure is taken from the level's own net at the pin, in square microns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - statement
+     - how it is obtained
+   * - ``ANTENNAGATEAREA``
+     - sum of the ``OXIDE1`` gate areas that the kit's cell and memory LEFs,
+       and at the top the partition abstract, give for the instance pins on
+       the net; left out when the net reaches no gate
+   * - ``ANTENNADIFFAREA``
+     - sum of the diffusion areas of the instance pins on the net, which are
+       the driver's output and any ``sg13g2_antennanp`` diode
+   * - ``LAYER`` of both
+     - the lowest metal that, with every layer below it, joins the pin to a
+       gate (or a diffusion), or the layer that a memory's or partition's own
+       LEF gives for its gate where that is higher
+   * - ``ANTENNAPARTIALMETALAREA``
+     - for each metal, the merged area of the net's routed segments and via
+       pads and of the pin's own shape, plus the partial metal areas that a
+       memory or partition LEF gives for its pin on the net
+   * - ``ANTENNAPARTIALCUTAREA``
+     - for each via layer, the cuts of the net's routed vias, plus the partial
+       cut areas of a memory or partition pin on the net
+
+Clock and scan pins are treated like any other signal pin. The script stops
+the session, and leaves the LEF as it was, when a LEF pin has no port in the
+database, when a port has no net, when an instance pin on the net has neither
+a gate nor a diffusion area in the LEFs it was given, when a net with instance
+pins has no routed wire, when the wire does not reach one of them, or when the
+LEF already holds antenna statements. A port with no instance pin at all gets
+only the metal area of its own shape. At the top these are the 16 unused
+inputs ``reg_wdata[16]`` to ``reg_wdata[31]``.
+
+At the top a partition pin counts with the figures of the partition abstract
+that the top reads (``block_lefs`` in ``flow/config/zfb_top.tcl``), so you must
+write that abstract with its figures first. On the release-1.2 top no port's
+net reaches a partition pin, since every port is buffered, so none of the top's
+figures includes a partition's.
+
+OpenROAD reads both LEFs without a warning, and the gate and diffusion areas
+that ``odb`` holds for each signal pin after ``read_lef`` equal the written
+ones. Its ``check_antennas`` uses the gate area of a macro pin but not the
+partial metal and cut areas. On the release-1.2 partition its ratios at the
+memory pins equal the partition's own wires over the memory's gate area. The
+partial areas serve a router that reads them. Whether ``check_antennas`` uses
+a macro pin's diffusion area was not checked.
+
+Figures of release 1.2
+~~~~~~~~~~~~~~~~~~~~~~
+
+Run release-1.2-antenna ran ``flow/abstract.tcl`` (slow corner,
+``ABSTRACT_FROM=6_final``) and ``flow/handoff/lef.tcl`` on copies of the
+release-1.2 ``6_final.odb`` of both levels.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - signal pins
+     - with gate area
+     - with diffusion area
+     - time
+   * - ``zfb_part``
+     - 312
+     - 258
+     - 54
+     - below 1 s of a 34 s to 55 s session
+   * - ``zfb_top``
+     - 575
+     - 322
+     - 243, of which 6 also have a gate area
+     - 6 s for the whole session
+
+Two partition pins were worked by hand from the routed wires of
+``6_final.odb``. Each net leaves its pin on Metal2, crosses on Metal3 and comes
+down on Metal2 to a Via1 on the cell's pin, so each gate or diffusion is joined
+at Metal3. A wire is 0.2 um wide, a Via1 or Via2 cut is 0.19 um square, and a
+via pad overhangs its wire by 0.045 um at the end and 0.005 um at the sides.
+The Metal2 area of ``scan_in[3]`` is the pin (0.300), the first wire less its
+overlap with the pin (0.828), the second wire (0.964) and the pad overhangs
+(0.0328), which is 2.1248.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``scan_in[3]``, input
+     - ``scan_out[3]``, output
+   * - instance pin on the net
+     - ``hold10600/A`` (``sg13g2_dlygate4sd3_1``)
+     - ``output6948/X`` (``sg13g2_buf_1``)
+   * - route from the pin
+     - Metal2 4.30 um, Metal3 4.04 um, Metal2 4.82 um
+     - Metal2 4.72 um, Metal3 9.32 um, Metal2 3.14 um
+   * - Metal1, one Via1 pad
+     - 0.0609
+     - 0.0609
+   * - Metal2
+     - 2.1248
+     - 1.8728
+   * - Metal3, the wire and two pad overhangs
+     - 0.8260
+     - 1.8820
+   * - Via1, Via2
+     - 0.0361, 0.0722
+     - 0.0361, 0.0722
+   * - gate area
+     - 0.1092 on Metal3
+     - none
+   * - diffusion area
+     - none
+     - 0.7086 on Metal3
+
+With the new partition abstract the router sees the gate behind each partition
+input. ``check_antennas`` was run on the release-1.2 top's ``6_final.def``,
+read after the kit's LEFs and the partition abstract, with each abstract in
+turn. The net ``net21723`` runs from ``wire21729`` to ``u_part2/scan_in[3]``
+and ``mouth_3119156/A``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - partition abstract
+     - reading at ``u_part2/scan_in[3]``
+     - whole top
+   * - release 1.2, without figures
+     - none. The net's only reading is at ``mouth_3119156/A``, 96.96 on
+       Metal3
+     - no violation
+   * - with figures
+     - 368.91 on Metal3, cumulative 373.82 against 200
+     - one violation, on ``net21723``
+
+The script was also given a copy of the release-1.2 partition abstract with
+pin ``scan_in[3]`` renamed ``scan_in[9]``. It stopped with
+``pin_figures: LEF pin scan_in[9] has no port in zfb_part``. Given a cell LEF
+without gate areas, it stopped at the first input pin, ``bc_bin[0]``, because
+``hold10598/A`` had neither a gate nor a diffusion area.
 
 Constraints
 -----------
@@ -377,7 +590,8 @@ Fault cases
 ``build/handoff/`` and runs the check that must refuse each one. Each must be
 refused with its own message. On top-21 the ten cases took 45 s to 50 s. The
 eleventh case gives the model check the top's fast model as written, without
-the derates added.
+the derates added, and the twelfth the fast model with the rise arc of
+``out_data[126]`` made 0.005 ns late.
 
 .. list-table::
    :header-rows: 1
@@ -407,3 +621,6 @@ the derates added.
        DRT-0073 (no access point)
    * - ``zfb_top_fast.lib`` as ``write_timing_model`` wrote it
      - the model check, inputs up to 0.113 ns off the block's slack
+   * - ``zfb_top_fast.lib`` with the ``out_data[126]`` rise arc 0.005 ns late
+     - the model check, that output's hold slack 0.0041 ns off the block's
+       (run model-load)

@@ -88,9 +88,10 @@ $(HANDOFF_TOP_VIEWS)/zfb_top_%.sdc: flow/handoff/sdc.tcl $(SESSION) constraints/
 
 # Top timing model, one session for each corner
 # The session adds the derates, which write_timing_model leaves out, to the
-# input arcs, and keeps the model as written (model_CORNER_raw.lib) and the
-# derate differences (model_CORNER_derates.csv) in the logs.
-$(HANDOFF_TOP_VIEWS)/zfb_top_%.lib: flow/handoff/model.tcl $(SESSION) $(HANDOFF_TOP_VIEWS)/zfb_top_func.sdc $(HANDOFF_TOP)/6_final.odb $(HANDOFF_TOP_VIEWS)/zfb_top_%.spef $(HANDOFF_PART_LIBS)
+# input arcs, writes the output pins without capacitance, and keeps the model
+# as written (model_CORNER_raw.lib) and the derate differences
+# (model_CORNER_derates.csv) in the logs.
+$(HANDOFF_TOP_VIEWS)/zfb_top_%.lib: flow/handoff/model.tcl flow/handoff/derates.tcl $(SESSION) $(HANDOFF_TOP_VIEWS)/zfb_top_func.sdc $(HANDOFF_TOP)/6_final.odb $(HANDOFF_TOP_VIEWS)/zfb_top_%.spef $(HANDOFF_PART_LIBS)
 	@echo "handoff: zfb_top $* model, log in $(HANDOFF_LOGS)/zfb_top/model_$*.out"
 	@$(call HANDOFF_ENV,zfb_top) CORNER=$* SOURCE=$(HANDOFF_TOP) SDC=$(HANDOFF_TOP_VIEWS)/zfb_top_func.sdc SPEF=$(HANDOFF_TOP_VIEWS)/zfb_top_$*.spef LIB=$@ \
 	  $(OPENROAD) flow/handoff/model.tcl > $(HANDOFF_LOGS)/zfb_top/model_$*.out 2>&1 || { tail -n 5 $(HANDOFF_LOGS)/zfb_top/model_$*.out; exit 1; }
@@ -107,7 +108,7 @@ $(HANDOFF_LOGS)/zfb_top_model_%.pass: flow/handoff/model_check.tcl $(HANDOFF_TOP
 	@touch $@
 
 # Top abstract
-$(HANDOFF_TOP_VIEWS)/zfb_top.lef: flow/handoff/lef.tcl $(SESSION) $(HANDOFF_TOP)/6_final.odb
+$(HANDOFF_TOP_VIEWS)/zfb_top.lef: flow/handoff/lef.tcl flow/antenna/pin_figures.tcl $(SESSION) $(HANDOFF_TOP)/6_final.odb $(ABSTRACT)/zfb_part.lef
 	@mkdir -p $(@D) $(HANDOFF_LOGS)/zfb_top
 	@echo "handoff: zfb_top abstract, log in $(HANDOFF_LOGS)/zfb_top/lef.out"
 	@$(call HANDOFF_ENV,zfb_top) SOURCE=$(HANDOFF_TOP) LEF=$@ \
@@ -257,6 +258,17 @@ handoff-fault: $(call HANDOFF_LEVEL_VIEWS,zfb_part) $(HANDOFF_TOP_VIEWS)/zfb_top
 	rm -rf $(HANDOFF_FAULTS)/derates
 	$(call HANDOFF_MODEL_CHECK,fast,$(HANDOFF_LOGS)/zfb_top/model_fast_raw.lib,$(HANDOFF_FAULTS)/derates) > $(HANDOFF_FAULTS)/derates.out 2>&1; test $$? -ne 0
 	tail -n 1 $(HANDOFF_FAULTS)/derates.out
-	grep -q "checks fail: an input slack off the block's" $(HANDOFF_FAULTS)/derates.out
+	grep -q "checks fail: a port's slack off the block's" $(HANDOFF_FAULTS)/derates.out
 	@echo "handoff-fault: the model without the derates is refused"
-	@echo "handoff-fault: all 11 damaged inputs are refused"
+
+	@echo "handoff-fault: the top's fast model with the clock-to-output rise arc of out_data[126] 0.005 ns late"
+	rm -rf $(HANDOFF_FAULTS)/output && mkdir -p $(HANDOFF_FAULTS)/output
+	awk '/pin\("out_data\[126\]"\)/ { port = 1 } port && /cell_rise/ { arc = 1 } arc && /values\("/ { split($$0, part, "\""); count = split(part[2], value, ","); \
+	  late = ""; for (i = 1; i <= count; i++) late = late (i > 1 ? "," : "") sprintf("%.5f", value[i] + 0.005); sub(part[2], late); arc = 0; port = 0 } { print }' \
+	  $(HANDOFF_TOP_VIEWS)/zfb_top_fast.lib > $(HANDOFF_FAULTS)/output/zfb_top_fast.lib
+	! cmp -s $(HANDOFF_TOP_VIEWS)/zfb_top_fast.lib $(HANDOFF_FAULTS)/output/zfb_top_fast.lib
+	$(call HANDOFF_MODEL_CHECK,fast,$(HANDOFF_FAULTS)/output/zfb_top_fast.lib,$(HANDOFF_FAULTS)/output) > $(HANDOFF_FAULTS)/output.out 2>&1; test $$? -ne 0
+	tail -n 1 $(HANDOFF_FAULTS)/output.out
+	grep -q "out_data\[126\] min slack .* off the block's" $(HANDOFF_FAULTS)/output.out
+	@echo "handoff-fault: the model with a late output arc is refused"
+	@echo "handoff-fault: all 12 damaged inputs are refused"

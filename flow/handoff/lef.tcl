@@ -171,3 +171,8 @@ set handle [open $lef w]
 puts -nonewline $handle "$head$obs"
 close $handle
 puts "lef: $signal_pins signal pins in windows, the written obstruction kept on $kept"
+
+# Add the pins' antenna figures to the abstract
+# A partition's pin counts with the figures of the partition's abstract.
+source flow/antenna/pin_figures.tcl
+add_pin_figures $lef [concat [list $cell_lef] $sram_lefs $block_lefs]

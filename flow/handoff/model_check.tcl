@@ -1,14 +1,9 @@
 # Top timing model against the block's own timing
 # Reads the hand-off model of one corner as the only cell of a wrapper with the
 # block's ports, puts the model session's constraints on the wrapper, and times
-# the worst setup and hold path from each input and to each output. Each
-# input's slack must equal, within the tolerance, the one that the model
-# session timed on the routed block with the derates (model_CORNER_derates.csv).
-# The derates that the model session adds to the input arcs are what brings the
-# two together. The outputs' differences are printed and listed but not judged:
-# their clock-to-output arcs, which nothing adds to, lay 1 to 40 ps later than
-# the block's paths on the release-1.1 top (40 ps at slow, 13 ps at fast on
-# out_data[126]), which is pessimistic for setup and optimistic for hold.
+# the worst setup and hold path from each input and to each output. Each port's
+# slack must equal, within the tolerance, the one that the model session timed
+# on the routed block with the derates (model_CORNER_derates.csv).
 
 set corner $::env(CORNER)
 set model $::env(MODEL)
@@ -198,7 +193,8 @@ foreach {port direction} $ports {
       dict set worst_difference $direction,$check $difference
       dict set worst_port $direction,$check $port
     }
-    if {$direction eq "input" && abs($difference) > $tolerance} {
+    if {abs($difference) > $tolerance} {
+      puts [format "model-check: %s %s slack %+.4f ns off the block's" $port $check $difference]
       incr failures
     }
   }
@@ -206,15 +202,14 @@ foreach {port direction} $ports {
 close $report
 foreach direction {input output} {
   foreach check {max min} name {setup hold} {
-    puts [format "model-check: %s %s, %d ports, largest difference %+.4f ns (model less block) at %s%s" $direction $name \
-      [dict get $compared $direction,$check] [dict get $worst_difference $direction,$check] [dict get $worst_port $direction,$check] \
-      [expr {$direction eq "output" ? ", reported, not judged" : ""}]]
+    puts [format "model-check: %s %s, %d ports, largest difference %+.4f ns (model less block) at %s" $direction $name \
+      [dict get $compared $direction,$check] [dict get $worst_difference $direction,$check] [dict get $worst_port $direction,$check]]
     if {[dict get $compared $direction,$check] == 0} {
       error "model-check: no $direction $name path compared"
     }
   }
 }
 if {$failures > 0} {
-  error "model-check: $failures checks fail: an input slack off the block's by more than $tolerance ns, or a path or clock that differs, see $out/comparison.csv"
+  error "model-check: $failures checks fail: a port's slack off the block's by more than $tolerance ns, or a path or clock that differs, see $out/comparison.csv"
 }
-puts "model-check: $corner PASS, every input's setup and hold slack through the model within $tolerance ns of the block's"
+puts "model-check: $corner PASS, every input's and output's setup and hold slack through the model within $tolerance ns of the block's"
