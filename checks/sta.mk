@@ -75,3 +75,23 @@ power-workloads-fault:
 	grep -q "^power: cut activity file is unreadable: no time stamp" $(STA_OUT)/faults/power.out
 	grep -q "^power: idle has no activity file" $(STA_OUT)/faults/power.out
 	@echo "power-workloads-fault: the misplaced full load, the unmatched scope, the dump without a window and the missing activity file are refused"
+
+# Setup and hold where a top scan chain changes clock, in shift, one session a corner
+# The routed top is timed with sign-off's extraction of each corner.
+SHIFT_DATABASE ?= build/zfb_top/6_final.odb
+SHIFT_PARASITICS ?= build/signoff/zfb_top/parasitics
+SHIFT_SDC ?= constraints/zfb_top.sdc
+SHIFT_OUT ?= $(STA_OUT)/shift_crossings
+
+.PHONY: shift-crossings
+
+shift-crossings:
+	@mkdir -p $(SHIFT_OUT)
+	@failed=""; for corner in slow fast; do \
+	  echo "shift-crossings: $$corner running, log in $(SHIFT_OUT)/$$corner.log"; \
+	  env CORNER=$$corner DATABASE=$(SHIFT_DATABASE) PARASITICS=$(SHIFT_PARASITICS) SDC=$(SHIFT_SDC) PART_LIB=$(STA_PART_LIB) \
+	    OUT=$(SHIFT_OUT)/$$corner $(OPENROAD) checks/sta/shift_crossings.tcl > $(SHIFT_OUT)/$$corner.log 2>&1 || failed="$$failed $$corner"; \
+	  grep '^shift: \|^design: \|^Error' $(SHIFT_OUT)/$$corner.log; \
+	done; \
+	if [ -n "$$failed" ]; then echo "shift-crossings: FAILED at$$failed"; exit 1; fi; \
+	echo "shift-crossings: every clock change in the chains meets setup and hold at slow and fast"

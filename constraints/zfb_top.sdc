@@ -14,7 +14,8 @@ if {$zfb_mode ni {func shift mbist}} {
 set zfb_shift [expr {$zfb_mode eq "shift"}]
 
 # Clocks
-# Scan shift runs every clock at 20 MHz.
+# In shift the tester drives clk, mclk and tck from one source at 20 MHz, in
+# phase, so the three clocks are timed together there (see Crossings).
 set zfb_period(clk) [expr {$zfb_shift ? 50.0 : 8.695}]
 set zfb_period(mclk) [expr {$zfb_shift ? 50.0 : 20.0}]
 set zfb_period(tck) 50.0
@@ -125,26 +126,44 @@ set_max_delay -ignore_clock_latency $zfb_period(tck) -from [get_ports trst_n]
 # trst_n is asserted asynchronously, so it has no hold check
 set_false_path -hold -from [get_ports trst_n]
 
+# Crossings
+# In func and mbist the three clocks are unrelated, so each crossing is bounded
+# by a maximum delay and has no hold check. In shift the tester drives them from
+# one source in phase, which the chains' lockup latches rely on, so the paths
+# into scan inputs are timed there as synchronous ones, with setup and hold.
+# Shift keeps the bounds on the functional data inputs alone. scan_en selects
+# every flop's scan input there, so a hold check on D would only measure the
+# skew between the trees (-1.17 ns from mclk into clk on release 1.2, fast).
+
+# Pick the capture side of each clock's crossings
+foreach zfb_clock {clk mclk tck} {
+  if {$zfb_shift} {
+    set zfb_capture($zfb_clock) [get_pins -of_objects [all_registers -edge_triggered -clock $zfb_clock] -filter "lib_pin_name == D"]
+  } else {
+    set zfb_capture($zfb_clock) [get_clocks $zfb_clock]
+  }
+}
+
 # Crossings between clk and mclk
 # Enables, starts and status bits cross through two-flop synchronizers, and
 # register data through a request and acknowledge handshake that holds it stable.
 # mclk to clk: synchronizer inputs and held data, bounded by one clk period
-set_max_delay -ignore_clock_latency $zfb_period(clk) -from [get_clocks mclk] -to [get_clocks clk]
-# mclk to clk: unrelated clocks, so no hold check
-set_false_path -hold -from [get_clocks mclk] -to [get_clocks clk]
+set_max_delay -ignore_clock_latency $zfb_period(clk) -from [get_clocks mclk] -to $zfb_capture(clk)
+# mclk to clk: unrelated clocks, or a deselected input in shift, so no hold check
+set_false_path -hold -from [get_clocks mclk] -to $zfb_capture(clk)
 # clk to mclk: synchronizer inputs and held data, bounded by one clk period
-set_max_delay -ignore_clock_latency $zfb_period(clk) -from [get_clocks clk] -to [get_clocks mclk]
-# clk to mclk: unrelated clocks, so no hold check
-set_false_path -hold -from [get_clocks clk] -to [get_clocks mclk]
+set_max_delay -ignore_clock_latency $zfb_period(clk) -from [get_clocks clk] -to $zfb_capture(mclk)
+# clk to mclk: unrelated clocks, or a deselected input in shift, so no hold check
+set_false_path -hold -from [get_clocks clk] -to $zfb_capture(mclk)
 
 # Crossings between clk and tck
 # The BIST request crosses into clk and its done and busy flags into tck, each
 # through a two-flop synchronizer, and the fail flags are stable once done is seen.
 # tck to clk: the request synchronizer, bounded by one clk period
-set_max_delay -ignore_clock_latency $zfb_period(clk) -from [get_clocks tck] -to [get_clocks clk]
-# tck to clk: unrelated clocks, so no hold check
-set_false_path -hold -from [get_clocks tck] -to [get_clocks clk]
+set_max_delay -ignore_clock_latency $zfb_period(clk) -from [get_clocks tck] -to $zfb_capture(clk)
+# tck to clk: unrelated clocks, or a deselected input in shift, so no hold check
+set_false_path -hold -from [get_clocks tck] -to $zfb_capture(clk)
 # clk to tck: flag synchronizers and stable fail flags, bounded by one clk period
-set_max_delay -ignore_clock_latency $zfb_period(clk) -from [get_clocks clk] -to [get_clocks tck]
-# clk to tck: unrelated clocks, so no hold check
-set_false_path -hold -from [get_clocks clk] -to [get_clocks tck]
+set_max_delay -ignore_clock_latency $zfb_period(clk) -from [get_clocks clk] -to $zfb_capture(tck)
+# clk to tck: unrelated clocks, or a deselected input in shift, so no hold check
+set_false_path -hold -from [get_clocks clk] -to $zfb_capture(tck)

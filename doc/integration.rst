@@ -175,9 +175,11 @@ west and east edges.
 Clocks
 ------
 
-The three clocks are asynchronous to each other. Each port drives its own
-tree inside the block. The table gives the mean clock arrival at the
-registers, from the port, as sign-off measured it on release-1.1.
+In functional and BIST operation the three clocks are asynchronous to each
+other. In scan shift the tester drives them from one source, in phase
+("Shift clocks" below). Each port drives its own tree inside the block. The
+table gives the mean clock arrival at the registers, from the port, as
+sign-off measured it on release-1.1.
 
 .. list-table::
    :header-rows: 1
@@ -405,6 +407,77 @@ the order of the fail flags are given in :doc:`interface`, under the test
 access port. All 16 macros passed the BIST through the TAP on release-1.1's
 final netlists.
 
+Shift clocks
+~~~~~~~~~~~~
+
+The tester drives ``clk``, ``mclk`` and ``tck`` from one source in shift, at
+20 MHz (50 ns) and in phase. The rising edges of the three are aligned at the
+ports, and each clock is high for the first 25 ns of the period. The
+gate-level scan check drives them the same way. Its bench sets all three
+clocks in the same time step and changes ``scan_in`` and the functional inputs
+5 ns after the falling edge. It runs without delays, so it checks the order of
+the chains but not their timing.
+
+The lockup latches rely on the common source. A ``sg13g2_dllrq_1`` on the
+clock of a segment's last register holds that register's old value while the
+clock is high, so the first register of the next segment takes it on the same
+rising edge, whatever the skew between the two trees up to half a period.
+Shift mode in the constraints therefore times the three clocks as one
+synchronous group, with setup and hold on every path into a scan input. Only
+the functional data inputs across the clocks keep the bounds of the other
+modes, because no flop takes its ``D`` input while ``scan_en`` is high.
+
+Two of the top's chains change clock, each through two lockup latches. The
+table gives the slack from each latch into the next register, from
+``make shift-crossings`` on release-1.2's database with sign-off's
+extraction.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - latch
+     - from, to
+     - setup, slow
+     - hold, slow
+     - setup, fast
+     - hold, fast
+   * - 17
+     - ``scan_lockup_17_1``
+     - ``clk``, ``tck``
+     - 45.989 ns
+     - 2.967 ns
+     - 48.105 ns
+     - 1.275 ns
+   * - 17
+     - ``scan_lockup_17_2``
+     - ``tck``, ``clk``
+     - 24.771 ns
+     - 23.949 ns
+     - 24.941 ns
+     - 24.356 ns
+   * - 18
+     - ``scan_lockup_18_1``
+     - ``clk``, ``mclk``
+     - 20.758 ns
+     - 28.208 ns
+     - 23.031 ns
+     - 26.357 ns
+   * - 18
+     - ``scan_lockup_18_2``
+     - ``mclk``, ``clk``
+     - 25.596 ns
+     - 23.138 ns
+     - 25.244 ns
+     - 24.053 ns
+
+The register after ``scan_lockup_17_1`` is ``tdo``'s, which samples on the
+falling edge of ``tck``, while the latch opens on the falling edge of
+``clk``. Its hold margin is therefore only the difference between the two
+trees, and the ``tck`` edge at its port must lag the ``clk`` edge by less than
+1.275 ns. The path from each segment's last register into its latch stays on
+one clock and has at least 0.126 ns of hold slack, at the fast corner.
+
 Power and IR drop
 -----------------
 
@@ -486,19 +559,15 @@ What was not checked
   block's Liberty models carry them, on paths that run through a partition's
   pins (:doc:`flow`, "Flat timing and the partition's views"). Flat timing,
   which scales both levels and derates every cell, covers the block itself.
-* Antennas across the block's edge. The hand-off LEF, like the partition's
-  abstract, carries no antenna figures for the pins (``write_abstract_lef``
-  writes none; the partition's abstract of release-1.2 holds no ``ANTENNA``
-  line), so the chip's router cannot see the gates behind the inputs nor the
-  drivers behind the outputs. A diode beside each input pin on the chip's
-  side covers the first; the chip's antenna deck on the merged layout judges
-  both.
-* Three nets inside the block break the kit's antenna rule as its deck judges
-  them when a diode counts only where it is joined: the top's net into
-  ``u_part2/scan_in[3]`` (cumulative ratio 389.4) and, in every partition,
-  the nets into ``u_turn``'s ``A_ADDR[3]`` and ``B_ADDR[3]`` (271.1), against
-  200. Sign-off's antenna check and the kit's deck as shipped pass them. They
-  are open (:doc:`flow`, "Antenna check").
+* The memory net inside each partition that joins ``u_turn``'s
+  ``A_BIST_ADDR[7]`` and ``B_BIST_ADDR[7]`` reaches a cumulative antenna ratio
+  of 271 on Metal3 when the memory's own metal is counted and a diode counts
+  only where it is joined, against 200. Sign-off's antenna check and the kit's
+  deck as shipped pass it (:doc:`flow`, "Antenna check"). It is open.
+* The antenna figures on the hand-off LEF count the block's own wiring and the
+  gates and drivers inside it (:doc:`handoff`, "Antenna figures"). The chip's
+  router must add its own wiring to them, and the chip's antenna deck on the
+  merged layout judges both.
 * A pair of blocks. No bench runs two ``zfb_top`` side by side, so the
   alignment of a pair rests on the schedule in :doc:`plan`.
 * A supply fed other than at the six taps a net, for example only at the
