@@ -428,10 +428,10 @@ route and adds diodes where the global routes break the antenna rule.
 
 The router judges a memory input by the memory's LEF, and its antenna check
 counts a net's driver as protection even where only a higher metal joins it.
-On release-1.1 two partition nets into ``u_turn``'s memory, to ``A_ADDR[3]``
-and ``B_ADDR[3]``, came to 271 times the gate area in Metal2 and Metal3 in the
-kit's deck when a diode counts only where it is joined (limit 200), and passed
-the router's check ("Antenna check" below). Both are open.
+The partition's net into ``u_turn``'s ``A_BIST_ADDR[7]`` and ``B_BIST_ADDR[7]``
+passes it at 189.30 but comes to 271 when the memory's own Metal2 is counted
+and a diode counts only where it is joined ("Antenna check" below). It is
+open.
 
 Detailed routing (``flow/drt.tcl``) fills the rows first, with no decap cells,
 because decap cells next to the router's Metal1 broke M1.b. After routing, the
@@ -514,52 +514,88 @@ cell without layout, or routing without vias or pin labels.
 Antenna check
 ~~~~~~~~~~~~~
 
-Sign-off's antenna check is the router's (``check_antennas``), which sees a
-partition only through its abstract and a memory only through its LEF. The
-kit's own KLayout deck reads the layout, but takes a net as protected when any
-diffusion joins it on any layer, so a driver that only a higher metal reaches
-counts for the lower metals too. ``make antenna-strict`` (``checks/antenna.mk``)
-writes a copy of the kit's deck into ``build/antenna/`` in which a diffusion of
-more than 0.16 um2 counts only where the layers up to the one judged join it,
-and runs it on each level's GDS with two threads; the top's GDS holds the four
-partitions' layouts, so the top's run judges every net across the partitions'
-edges. ``checks/antenna/report.py`` lists each gate region that breaks a rule,
-with its largest cumulative ratio, and fails on any; a cut report and a report
-without the cumulative rules are refused (``make antenna-strict-fault``). The
-copy stops when the kit's deck no longer has the lines it edits. ``make
-signoff`` runs it beside the top's sign-off.
+Sign-off's antenna check is the router's (``check_antennas``). It sees a
+memory through the antenna statements of the memory's LEF and a partition
+through those of the partition's abstract, which ``flow/antenna/pin_figures.tcl``
+writes from the routed partition (``doc/handoff.rst``, "Antenna figures").
+Each level's flow repairs what the router reports: diodes at global routing
+(``repair_antennas``, margin 30%) and up to three rounds after detailed routing
+and in each ECO round. At the top, the router thus judges every net into a
+partition pin with the gate area behind the pin.
 
-On release-1.1's GDS the deck took 424 s on the partition and about 20 minutes
-on the top. It found the two memory address nets of each partition (cumulative
-ratio 271.1) and the top's net into ``u_part2/scan_in[3]`` (389.4). In
-release 1.2's ``make signoff`` it found the same three nets (1,929 s on the
-top, ``runs/release-1.2.rst``), and they are open.
+Until release 1.2 the abstract had no antenna statements. A reading of release
+1.2's layouts with a stricter copy of the kit's KLayout deck, in which a
+diffusion counts only where the layers up to the one judged join it (``make
+antenna-strict`` of commit 5e44aa8, since removed, as the project keeps no copy
+of a sign-off check), found three nets over 200 that sign-off and the kit's
+deck as shipped pass:
 
-A trial (commit ef50072, run release-1.3, withdrawn) answered them with
-diodes placed before detailed routing: beside each partition pin with no
-diode on its net within 80 um, at the top's global routing (124 diodes) and in
-each ECO round, and beside each memory input on a net spanning over 100 um
-that no tie cell drives, at the partition's global routing (338 diodes,
-legalized up to 67 um from their pins outside the memories' halos). The
-partition's layout then passed the stricter deck (0 items, 468 s), but its
-sign-off failed on slew: four memory inputs of ``u_turn``, the worst
-``A_BIST_DIN[15]`` and ``B_BIST_DIN[15]`` at 0.709 ns against 0.595 ns at the
-slow corner, whose nets now also ran to diodes tens of microns away. A guard
-for the memory inputs needs the diode at the pin, or the net's slew repaired
-after the diodes are routed; neither was tried.
+.. list-table::
+   :header-rows: 1
 
-Why the router passes the memory nets was read on release-1.2's partition
-(``check_antennas -net ... -verbose`` on ``6_final.odb``, outside the flow).
-The net into ``u_turn``'s ``A_ADDR[3]`` runs from the register
-``u_turn.u_sram.write_addr[3]`` to the memory and to one scan input. At the
-memory's pin the router reads cumulative area ratios of 18.45 on Metal2,
-56.04 on Metal3 and 81.57 on Metal4 against 200, with the gate area of the
-memory's LEF (0.20085 um2); at the scan input it allows 12,648 on Metal3 and
-Metal4, since it counts the driver's diffusion there. The stricter deck's
-271.1 on the layout is 4.8 times the router's Metal3 figure, so the two count
-a different gate area or different metal; which, was not measured. A
-run-time copy of the memory's LEF with the gate area that its layout has would
-let the router's own repair see the net; that was not tried either.
+   * - net
+     - stricter deck on release 1.2
+     - router on release 1.2
+     - cause
+   * - top, into ``u_part2/scan_in[3]`` (``net21723``)
+     - 389.4
+     - no reading at the pin, since the abstract had no gate area
+     - the partition's gate was not visible to the top's router
+   * - each partition, into ``u_turn``'s ``A_BIST_ADDR[7]`` and
+       ``B_BIST_ADDR[7]``
+     - 271.1 (270.76 on Metal3)
+     - 189.30 on Metal3
+     - the router leaves out the memory's own metal behind the pin
+
+With the partition abstract's figures, the router reads the top's net at
+368.91 on Metal3 (cumulative 373.82) on release 1.2's top, and the top's own
+repair now treats it.
+
+The memory net was measured once on the memory's layout
+(``flow/antenna/measure_sram.py``, a KLayout trace from each pin through the
+kit's metal and via layers to the gate poly over active). Behind each pin the
+layout has 0.2009 um2 of thin-oxide gate, as the LEF's ``ANTENNAGATEAREA
+0.20085``, and 0.182 um2 of Metal1 and 16.18 um2 of Metal2, against the LEF's
+16.11 um2. The LEF therefore states the memory correctly, and no run-time copy
+of it is made. The two pins share one net in the partition, with a 365 um
+Metal3 wire (x 772.2 um to 1137.7 um, y 230.5 um), and the driver's diffusion
+joins that net only on Metal4 and Metal5.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reading at ``A_BIST_ADDR[7]``
+     - Metal2
+     - Metal3, cumulative
+   * - router, the partition's own wires over the gate area
+     - 7.28
+     - 189.30
+   * - the memory's own Metal1 and Metal2 added, (0.182 + 16.18) / 0.20085
+     - 88.7
+     - 270.75
+   * - stricter deck on the layout
+     - 87.83
+     - 270.76
+
+``check_antennas`` reads a macro pin's gate area but not its partial metal
+areas, so the router does not add the 81.45 that the memory's own Metal2
+gives. The kit's deck as shipped passes the net, because it counts the
+driver's diffusion for every layer once any layer joins it. Under the stricter
+reading, in which the charge collected while Metal3 is etched has no diffusion
+to drain into, the net is over the limit of 200 and over the 220 that the
+kit's guidance lets stand. It is listed as an open weakness in the README. A
+diode at the memory pin, or a route that joins the driver below Metal4, would
+answer it; neither is in the flow. The net into ``A_ADDR[3]``, which earlier
+notes named in its place, reads 56.04 in the router and 59.06 traced on the
+layout, and passes.
+
+A trial (commit ef50072, run release-1.3, withdrawn) put diodes before
+detailed routing beside each partition pin with no diode on its net within
+80 um (124 at the top) and beside each memory input on a net spanning over
+100 um (338 in the partition, legalized up to 67 um from their pins). The
+partition then failed its sign-off on slew at four memory inputs of
+``u_turn``, the worst ``A_BIST_DIN[15]`` and ``B_BIST_DIN[15]`` at 0.709 ns
+against 0.595 ns at the slow corner.
 
 Constraints
 -----------

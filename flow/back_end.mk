@@ -64,3 +64,10 @@ rc-top: final-top
 pictures: gds-part gds-top
 	$(PYTHON_EXE) flow/picture.py $(PART)/6_final.gds doc/images/zfb_part.png
 	$(PYTHON_EXE) flow/picture.py $(TOP)/6_final.gds doc/images/zfb_top.png
+
+# IR drop maps for the documents, from both levels' sign-off runs
+IR_RUN ?= unnamed
+.PHONY: ir-maps
+ir-maps:
+	python3 flow/ir_map.py build/signoff/zfb_part zfb_part $(IR_RUN)
+	python3 flow/ir_map.py build/signoff/zfb_top zfb_top $(IR_RUN)

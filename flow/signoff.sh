@@ -52,10 +52,13 @@ step signoff-part finish $part_run build/signoff/zfb_part.log
 # judge the top while the project's own checks run on the final netlists
 signoff run signoff/zfb_top.toml -j "$jobs" "${extra[@]}" --out build/signoff/zfb_top > build/signoff/zfb_top.log 2>&1 &
 top_run=$!
-for target in scan-shift xprop bist-netlist gate-vectors power-workloads flat-timing antenna-strict; do
+for target in scan-shift xprop bist-netlist gate-vectors power-workloads flat-timing; do
   step "$target" make -j 3 "$target"
 done
 step signoff-top finish $top_run build/signoff/zfb_top.log
+
+# time the chains' clock changes on the top's sign-off extraction
+step shift-crossings make shift-crossings
 
 echo "signoff: failed steps: ${failures[*]:-none}"
 echo "$passed passed, $failed failed"

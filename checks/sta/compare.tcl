@@ -4,6 +4,9 @@ set folder [lindex $argv 0]
 set modes {func shift mbist}
 set corners {slow fast}
 set groups {all top_to_part part_to_top clock_gates}
+# Paths through the partitions' pins should read alike flat and through the
+# views; a larger difference is reported for the flow notes, not failed
+set agreement 0.020
 
 # Read every session's summary
 # A missing session or row fails, because the summary is written only when the
@@ -35,6 +38,7 @@ set table [open $folder/comparison.csv w]
 puts $table "mode,corner,group,check,flat_worst_ns,abstract_worst_ns,difference_ns,flat_tns_ns,abstract_tns_ns,flat_violators,abstract_violators"
 puts [format "%-5s %-4s %-11s %-5s %9s %9s %8s %11s %11s %6s %6s" mode corn group check flat views diff flat_tns views_tns flat# views#]
 set failed 0
+set apart {}
 foreach mode $modes {
   foreach corner $corners {
     set flat [read_summary $folder/flat_${mode}_$corner/summary.csv]
@@ -56,12 +60,19 @@ foreach mode $modes {
         if {$group eq "all" && $flat_count > 0} {
           incr failed
         }
+        if {$group in {top_to_part part_to_top} && $diff ne "-" && abs($diff) > $agreement} {
+          lappend apart "$mode $corner $group $check $diff"
+        }
       }
     }
   }
 }
 close $table
 puts "compare: wrote $folder/comparison.csv"
+puts [format "compare: %d partition pin rows differ by more than %.3f ns between flat timing and the views" [llength $apart] $agreement]
+foreach row $apart {
+  puts "compare: apart $row"
+}
 
 # Judge the flat run alone
 if {$failed} {
