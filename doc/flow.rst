@@ -495,14 +495,8 @@ first round touches. In release-1.1 the first round upsized
 into it was routed again, and a scan hold path into
 ``g_window[3].u_selector.win_valid`` came out at -0.002 ns at the fast corner
 at sign-off, in every mode. With the second round that path passes and the
-top signs off (hold +0.040 ns). The second round also found output ports
-short of hold at fast, the worst ``out_tag[43]`` at -0.286 ns, and put 215
-hold buffers in, 62 of them driving output ports, where sign-off had read
-+0.042 ns. The round's session holds both corners, and the port budgets'
-reference pin, chosen at the mean arrival, then sits 0.19 ns late at fast
-(the final stage's own report shows the same -0.20 ns on ``out_tag[15]``).
-Those buffers make the outputs later than they need be, within their setup
-budget; the stage does not yet time ports one corner at a time.
+top signs off (hold +0.040 ns). Each round times the ports against
+sign-off's own reference pins, as the next section describes.
 
 ``flow/finish.tcl`` writes ``6_final.odb``, the DEF and the netlist ahead of
 extraction, which drops the router's patches, then extracts ``6_final.spef``
@@ -510,6 +504,83 @@ with the kit's rules and records the memory clock leads. ``flow/gds.py``
 streams the DEF with the kit's cell and memory layouts, and, at the top, the
 partition's own GDS in place of its abstract. It stops on a missing view, a
 cell without layout, or routing without vias or pin labels.
+
+Port budgets in the ECO
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The top's port budgets count from a register clock pin that the budgets'
+helper picks at the mean clock arrival (sign-off's guide, timing, port
+budgets). Sign-off times one corner in each session and reads the extraction
+ahead of the SDC, so it picks its own pin at each corner. Each ECO round
+finds the same pins before it repairs. It runs ``flow/eco.tcl`` once more for
+each corner with ``ECO_CORNER`` set, in a session that reads the round's
+source, the round's extraction scaled to that corner and the SDC in func
+mode, in that order. You find the pins in ``eco_reference_slow.txt`` and
+``eco_reference_fast.txt`` beside the databases (``eco2_`` in the second
+round). The round's own session then sets every port delay that has a
+reference pin again, with the value and clock edge that the SDC gave it.
+OpenSTA keeps one reference pin for a port's ``-min`` and ``-max`` delays,
+so the ports are timed against the slow corner's pins through design and
+setup repair and against the fast corner's pins through hold repair. The log
+prints each clock's two pins with their arrivals at both corners, and the
+``eco_start`` and ``eco_repaired`` lines give each corner against its own
+pins, with the worst slack at the output ports. While hold is repaired, the
+setup guard on port paths reads the fast corner's pins at the slow corner,
+where they arrived within 0.038 ns of the slow corner's pins in the test
+below.
+
+Before this change the round's session picked one pin for both corners, and
+it read the SDC before the extraction, so the helper measured clock wires
+without parasitics. In the second round of release 1.2 it picked
+``g_window[3].u_selector.capture[0]`` for ``clk``, which arrived at 1.931 ns
+at the fast corner against a mean of 1.578 ns. That round read
+``out_tag[43]`` at -0.286 ns and put in 247 delay cells (RSZ-0032 reports
+215). Of these, 241 lie on the paths to the 180 ``out_*`` ports, 62 on the
+ports' own nets and the rest ahead of the port buffers. The same database,
+timed at the fast corner alone, read +0.050 ns at ``out_tag[43]``, above the
+0.04 ns hold margin. A session with both corners that read the extraction
+first picked a pin within 1 ps of the mean at both corners, so the order of
+reading caused most of the offset.
+
+Both rounds were run with the change on a copy of release 1.2's
+``5_2_route.odb``, with the release's thread counts. The test's figures were
+then read in one session for each corner, on a fresh extraction of its
+``5_4_eco.odb`` scaled by 1.12 and 0.88 as the stage scales it, with the SDC
+read as sign-off reads it. On release 1.2's ``5_4_eco.odb`` the same
+sessions gave sign-off's own figures: the same reference pins, hold +0.040
+ns, setup +0.167 ns, and 0.184 ns and 1.930 ns at the output ports. Sign-off
+itself was not run on the test's database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.2
+     - test on release 1.2's ``5_2_route.odb``
+   * - hold buffers in the first round, on output port paths
+     - 91, 34
+     - 72, 15
+   * - hold buffers in the second round, on output port paths
+     - 247, 241
+     - 8, 2
+   * - worst setup slack of ``out_*`` at slow (budget 4.3 ns)
+     - 1.930 ns (``out_data[11]``)
+     - 3.085 ns (``out_data``)
+   * - worst hold slack at output ports at fast
+     - 0.184 ns (``reg_rdata[12]``)
+     - 0.039 ns (``out_tag[18]``)
+   * - worst setup slack at slow, worst hold slack at fast
+     - 0.167 ns, 0.040 ns
+     - 0.167 ns, 0.039 ns
+   * - leakage of the top's cells at typical (``report_power``), routed and
+       after the second round
+     - 10.118 uW, 10.259 uW
+     - 10.118 uW, 10.156 uW
+
+A hold buffer counts as on an output port path when its output reaches the
+port through buffers alone. Two output ports of the test end under the
+stage's 0.04 ns hold margin at the fast corner, by 1 ps at most, and every
+path keeps positive hold.
 
 Antenna check
 ~~~~~~~~~~~~~

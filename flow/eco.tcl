@@ -16,17 +16,37 @@ set eco_name [expr {[info exists ::env(ECO_NAME)] ? $::env(ECO_NAME) : "5_3_eco"
 set tag [expr {[info exists ::env(ECO_TAG)] ? $::env(ECO_TAG) : "eco"}]
 set clock_round [expr {$eco_source eq "5_2_route"}]
 puts "eco: round $tag from $eco_source to $eco_name"
-open_stage $eco_source {slow fast}
-set ::clock_tree_built 1
-read_constraints func
-source $platform_dir/setRC.tcl
-source flow/config/rc_top.tcl
-set_dont_use $dont_use
-set_propagated_clock [all_clocks]
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
 set reports $out/reports
 file mkdir $reports
+
+# Report sign-off's reference pins at one corner
+# This part runs alone, once for each corner (ECO_CORNER), on the round's
+# source and its extraction scaled to that corner. Sign-off reads one corner in
+# each session, the extraction ahead of the SDC, and the port budgets' helper
+# picks the register clock pin nearest that corner's mean arrival. The round's
+# own session reads the SDC before the extraction and holds both corners: in
+# the second round of release-1.2 it picked
+# g_window[3].u_selector.capture[0]$_DFF_PN0_/CLK for clk, which arrived at
+# 1.931 ns at the fast corner against a mean of 1.578 ns. The first round
+# picks ahead of its clock repairs, and the second picks again on its result.
+if {[info exists ::env(ECO_CORNER)]} {
+  set corner $::env(ECO_CORNER)
+  open_stage $eco_source $corner
+  read_spef $out/${tag}_start_$corner.spef
+  set ::clock_tree_built 1
+
+  # Read the constraints with test_mode and scan_en held, as sign-off does
+  read_constraints func 0
+  set handle [open $out/${tag}_reference_$corner.txt w]
+  puts $handle "# Port budgets' reference pins at the $corner corner, written by flow/eco.tcl"
+  foreach key [lsort [array names ::clock_arrival::chosen]] {
+    regexp {^([^,]+),(.*)$} $key -> clock pin
+    puts $handle "$clock $pin"
+    puts "eco: $corner reference pin of $clock is $pin"
+  }
+  close $handle
+  exit
+}
 
 # Time the extracted wires
 # The extraction runs in a session of its own (flow/extract.tcl), so that the
@@ -43,9 +63,100 @@ foreach {corner factor} {slow 1.12 fast 0.88} {
   if {[catch {exec grep -c "^\\*C_UNIT $factor PF\$" $scaled}]} {
     error "eco: no capacitance unit to scale in $out/${tag}_start.spef"
   }
-  read_spef -corner $corner $scaled
 }
-report_corners eco_start
+
+# Find the reference pins, one corner a session
+set reference_pins {}
+foreach corner {slow fast} {
+  file delete $out/${tag}_reference_$corner.txt
+  exec env ECO_CORNER=$corner ECO_SOURCE=$eco_source ECO_TAG=$tag \
+    openroad -no_init -exit flow/eco.tcl > $out/${tag}_reference_$corner.log 2>@1
+  set handle [open $out/${tag}_reference_$corner.txt]
+  foreach line [split [read $handle] \n] {
+    if {[regexp {^(\S+) (\S+)$} $line -> clock pin]} {
+      dict set reference_pins $corner $clock $pin
+    }
+  }
+  close $handle
+}
+
+open_stage $eco_source {slow fast}
+set ::clock_tree_built 1
+read_constraints func
+source $platform_dir/setRC.tcl
+source flow/config/rc_top.tcl
+set_dont_use $dont_use
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+foreach corner {slow fast} {
+  read_spef -corner $corner $out/${tag}_start_$corner.spef
+}
+
+# Keep the port delays that carry a reference pin
+# OpenSTA holds one reference pin for a port's -min and -max delays, so the
+# ports are timed against one corner's pins at a time: setup against the slow
+# corner's and hold against the fast corner's. While hold is repaired, the
+# setup guard on port paths reads the fast corner's pins, whose arrival at the
+# slow corner is printed below. Each delay is set again as the timer holds it,
+# with its clock edge and value, because an input delay with a reference pin
+# must not be unset.
+write_sdc -no_timestamp -digits 6 $out/${tag}_constraints.sdc
+set handle [open $out/${tag}_constraints.sdc]
+set port_delays {}
+foreach line [split [read $handle] \n] {
+  if {[regexp {^set_(input|output)_delay .*-clock \[get_clocks \{([^\}]+)\}\].* -reference_pin \[get_pins \{[^\}]+\}\]} $line -> direction clock]} {
+    if {![dict exists $reference_pins slow $clock] || ![dict exists $reference_pins fast $clock]} {
+      error "eco: no reference pin for $clock at each corner, see $out/${tag}_reference_slow.log and $out/${tag}_reference_fast.log"
+    }
+    lappend port_delays $clock $line
+  }
+}
+close $handle
+if {![llength $port_delays]} {
+  error "eco: no port delay with a reference pin in $out/${tag}_constraints.sdc"
+}
+
+# Print each clock's reference pins and their arrivals at both corners
+sta::worst_slack_cmd max
+foreach clock [lsort [dict keys [dict get $reference_pins slow]]] {
+  set arrivals {}
+  foreach corner {slow fast} {
+    set pin [dict get $reference_pins $corner $clock]
+    set times [dict get [::clock_arrival::at_vertex [lindex [[get_pins $pin] vertices] 0] rise 1] $clock]
+    lappend arrivals [format "%s %s (%.3f ns slow, %.3f ns fast)" $corner $pin [expr {[dict get $times slow] * 1e9}] [expr {[dict get $times fast] * 1e9}]]
+  }
+  puts "eco: $clock reference pins [join $arrivals {, }]"
+}
+
+# Set the port delays against one corner's reference pins
+proc use_reference_pins {corner} {
+  global port_delays reference_pins
+  foreach {clock line} $port_delays {
+    set pin [dict get $reference_pins $corner $clock]
+    regexp -indices { -reference_pin \[get_pins \{[^\}]+\}\]} $line span
+    uplevel #0 [string replace $line {*}$span " -reference_pin \[get_pins {$pin}\]"]
+  }
+  puts "eco: [expr {[llength $port_delays] / 2}] port delays against the $corner corner's reference pins"
+}
+
+# Report each corner against its own reference pins
+proc report_signoff_corners {stage} {
+  foreach corner {slow fast} {
+    use_reference_pins $corner
+    set scene [sta::find_scene $corner]
+    foreach {check side} {setup max hold min} {
+      set worst [sta::worst_slack_scene $scene $side]
+      set total [sta::total_negative_slack_scene_cmd $scene $side]
+      puts [format "%s: %s %s wns %.3f tns %.3f" $stage $corner $check [expr {min(0.0, $worst * 1e9)}] [expr {$total * 1e9}]]
+      puts [format "%s: %s %s worst slack %.3f" $stage $corner $check [expr {$worst * 1e9}]]
+      set path [lindex [find_timing_paths -to [all_outputs] -path_delay $side -corner $corner] 0]
+      puts [format "%s: %s %s worst slack at output ports %.3f" $stage $corner $check [get_property $path slack]]
+    }
+  }
+}
+report_signoff_corners eco_start
+use_reference_pins slow
 report_checks -path_delay max -corner slow -group_path_count 5 -sort_by_slack -fields {slew cap fanout} > $reports/${tag}_start_setup.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/${tag}_start_electrical.txt
 
@@ -324,7 +435,9 @@ repair_design -slew_margin $slew_margin -cap_margin $cap_margin -max_wire_length
 size_new_buffers
 repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap
 size_new_buffers
+use_reference_pins fast
 repair_timing -hold -hold_margin $hold_margin -setup_margin $eco_setup_margin
+report_signoff_corners eco_repaired
 
 # Mend the antennas that detailed routing's rounds left
 # The diodes are new instances, so their nets are routed again below.
@@ -373,7 +486,7 @@ if {$changed == 0 && [dict size $nets] == 0} {
   check_placement -verbose
   puts "eco: no change, 0 violations left"
   write_db $out/$eco_name.odb
-  return
+  exit
 }
 dict for {name net} $nets {
   set wire [$net getWire]
