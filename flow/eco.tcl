@@ -266,22 +266,50 @@ if {$clock_round} {
 
   # Buffer slow clock pins beside them where the driver is already the largest
   # There the wire, not the driver, sets the slew: a sg13g2_buf_16 drove
-  # g_window[3].u_selector.win_valid at 209 ps typical (run top-20).
+  # g_window[3].u_selector.win_valid at 209 ps typical (run top-20). One net's
+  # slow pins can lie far apart, so each buffer takes only the pins within
+  # 100 um of the first one it took: in run top-23 a buffer at the mean of four
+  # pins drove u_tap.data_shift[14] 1.2 mm away at 424 ps typical.
+  set reach [expr {100 * $dbu}]
   set far_buffers 0
   dict for {name iterms} $far_pins {
-    set sum_x 0
-    set sum_y 0
-    set pins {}
+    set placed {}
     foreach iterm $iterms {
       lassign [$iterm getAvgXY] found x y
-      set sum_x [expr {$sum_x + $x}]
-      set sum_y [expr {$sum_y + $y}]
-      lappend pins [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      lappend placed [list $x $y $iterm]
     }
-    set location [list [expr {$sum_x / double([llength $iterms]) / $dbu}] [expr {$sum_y / double([llength $iterms]) / $dbu}]]
-    incr far_buffers
-    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $pins -location $location -buffer_name ${tag}_clkslew_$far_buffers
-    puts "eco: $name buffered beside [llength $pins] slow clock pins"
+    set clusters {}
+    foreach entry [lsort -integer -index 0 $placed] {
+      lassign $entry x y
+      set index -1
+      for {set i 0} {$i < [llength $clusters]} {incr i} {
+        lassign [lindex $clusters $i 0] seed_x seed_y
+        if {abs($x - $seed_x) + abs($y - $seed_y) <= $reach} {
+          set index $i
+          break
+        }
+      }
+      if {$index < 0} {
+        lappend clusters [list $entry]
+      } else {
+        lset clusters $index [linsert [lindex $clusters $index] end $entry]
+      }
+    }
+    foreach cluster $clusters {
+      set sum_x 0
+      set sum_y 0
+      set pins {}
+      foreach entry $cluster {
+        lassign $entry x y iterm
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+        lappend pins [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      }
+      set location [list [expr {$sum_x / double([llength $cluster]) / $dbu}] [expr {$sum_y / double([llength $cluster]) / $dbu}]]
+      incr far_buffers
+      insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $pins -location $location -buffer_name ${tag}_clkslew_$far_buffers
+      puts [format "eco: %s buffered beside %d slow clock pins at (%.1f, %.1f)" $name [llength $pins] {*}$location]
+    }
   }
 
   set upsized 0
