@@ -619,8 +619,28 @@ deck as shipped pass:
      - the router leaves out the memory's own metal behind the pin
 
 With the partition abstract's figures, the router reads the top's net at
-368.91 on Metal3 (cumulative 373.82) on release 1.2's top, and the top's own
-repair now treats it.
+368.91 on Metal3 (cumulative 373.82) on release 1.2's top. On release 1.3's
+top, built against those figures, the net into ``u_part2/scan_in[3]``
+(``net21713``) was routed up to Metal5 and reads a cumulative 12.20 up to
+Metal4 against 200, and 178.03 on Metal5, where its driver's diffusion joins
+it and the limit is 56,544 (``check_antennas -net net21713 -verbose`` on run
+top-23's ``6_final.odb``, which equals release 1.3's). No diode was needed on
+it.
+
+A diode protects a gate only where the router joins it below the layer that
+breaks the rule. In release 1.3's run the top's net ``net19103`` read 206.80
+on Metal2 at ``wire21649/A`` (a ``sg13g2_buf_4``) after detailed routing and
+after the three diode rounds of the first ECO stage, with eight diodes beside
+the buffer, all joined through Metal3. The second ECO stage's reroute cleared
+it. The stage after the ECO rounds (``flow/antenna_fix.tcl``, ``make
+antenna-top``, added after that run) therefore upsizes each buffer whose input
+still breaks the rule to the next size, whose larger gate (0.7254 um2 for
+``sg13g2_buf_8`` against 0.3146 um2) takes the ratio of the same wire to about
+90. It legalizes the buffer with every other cell held, routes its nets
+again and counts what is left for sign-off to judge. On a copy of release
+1.3's ``5_3_eco.odb`` it upsized ``wire21649``, routed two nets again and
+left no antenna and no routing violation, in about 9 minutes (run
+antenna-fix-test).
 
 The memory net was measured once on the memory's layout
 (``flow/antenna/measure_sram.py``, a KLayout trace from each pin through the
@@ -660,7 +680,7 @@ answer it; neither is in the flow. The net into ``A_ADDR[3]``, which earlier
 notes named in its place, reads 56.04 in the router and 59.06 traced on the
 layout, and passes.
 
-A trial (commit ef50072, run release-1.3, withdrawn) put diodes before
+A trial (commit ef50072, run guard-trial, withdrawn) put diodes before
 detailed routing beside each partition pin with no diode on its net within
 80 um (124 at the top) and beside each memory input on a net spanning over
 100 um (338 in the partition, legalized up to 67 um from their pins). The

@@ -24,7 +24,7 @@ gds-part: final-part
 DESIGN_TOP := flow/config/zfb_top.tcl flow/config/rc_top.tcl constraints/zfb_top.sdc $(ABSTRACT_VIEWS)
 PART_HANDOFF := $(PART)/6_final.gds
 
-.PHONY: cts-top grt-top route-top eco-top eco2-top final-top taps-top gds-top rc-top
+.PHONY: cts-top grt-top route-top eco-top eco2-top antenna-top final-top taps-top gds-top rc-top
 
 cts-top: place-top
 	@$(STAGE) zfb_top cts $(TOP)/4_cts.odb -- flow/cts_top.tcl $(SESSION) $(BACK_END) $(DESIGN_TOP) $(ABSTRACT)/insertion_slow.txt $(TOP)/3_place.odb -- $(OPENROAD) flow/cts_top.tcl
@@ -42,8 +42,12 @@ eco-top: route-top
 eco2-top: eco-top
 	@$(STAGE) zfb_top eco2 $(TOP)/5_4_eco.odb -- flow/eco.tcl flow/extract.tcl $(SESSION) $(BACK_END) $(DESIGN_TOP) $(TOP)/5_3_eco.odb -- env ECO_SOURCE=5_3_eco ECO_NAME=5_4_eco ECO_TAG=eco2 $(OPENROAD) flow/eco.tcl
 
-final-top: eco2-top
-	@$(STAGE) zfb_top final $(TOP)/6_final.odb -- flow/finish.tcl $(SESSION) $(BACK_END) $(DESIGN_TOP) $(TOP)/5_4_eco.odb -- env FINAL_SOURCE=5_4_eco $(OPENROAD) flow/finish.tcl
+# Antennas that the rounds' diodes left, by a larger gate
+antenna-top: eco2-top
+	@$(STAGE) zfb_top antenna $(TOP)/5_5_antenna.odb -- flow/antenna_fix.tcl $(SESSION) $(BACK_END) $(DESIGN_TOP) $(TOP)/5_4_eco.odb -- env FIX_SOURCE=5_4_eco FIX_NAME=5_5_antenna $(OPENROAD) flow/antenna_fix.tcl
+
+final-top: antenna-top
+	@$(STAGE) zfb_top final $(TOP)/6_final.odb -- flow/finish.tcl $(SESSION) $(BACK_END) $(DESIGN_TOP) $(TOP)/5_5_antenna.odb -- env FINAL_SOURCE=5_5_antenna $(OPENROAD) flow/finish.tcl
 
 taps-top: final-top
 	@$(STAGE) zfb_top taps $(TOP)/power_sources.toml -- flow/taps.tcl $(SESSION) flow/config/zfb_top.tcl $(TOP)/6_final.odb -- $(OPENROAD) flow/taps.tcl

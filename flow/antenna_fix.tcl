@@ -1,0 +1,106 @@
+# Antenna repair by gate size on the routed top
+
+source flow/session.tcl
+source flow/config/back_end.tcl
+set source $::env(FIX_SOURCE)
+set name $::env(FIX_NAME)
+open_stage $source slow
+set block [ord::get_db_block]
+set reports $out/reports
+file mkdir $reports
+
+# Find the gates that still break the rule
+# A diode helps only where the router joins it below the layer that breaks
+# the rule. In release 1.3's ECO rounds eight diodes beside wire21649/A were
+# joined through Metal3 and its Metal2 stayed at 206.8 against 200. A larger
+# buffer has a larger gate, so the same wire reads less against it.
+set start [check_antennas -report_file $reports/antenna_fix_start.txt]
+puts "antenna_fix: $start nets break the antenna rule in $source"
+if {$start == 0} {
+  write_db $out/$name.odb
+  exit
+}
+set handle [open $reports/antenna_fix_start.txt]
+set text [read $handle]
+close $handle
+set gates [dict create]
+set pin ""
+foreach line [split $text \n] {
+  if {[regexp {^\s*Pin:\s+(\S+)/(\S+)\s+\((\S+)\)} $line -> instance port master]} {
+    set pin [list $instance $master]
+  } elseif {[string match "*(VIOLATED)*" $line]} {
+    if {$pin eq ""} {
+      error "antenna_fix: a violation without a pin in $reports/antenna_fix_start.txt"
+    }
+    dict set gates {*}$pin
+  }
+}
+if {![dict size $gates]} {
+  error "antenna_fix: no violated pin read from $reports/antenna_fix_start.txt"
+}
+
+# Upsize each buffer whose input breaks the rule
+remove_fillers
+global_route -start_incremental
+set sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set nets [dict create]
+dict for {instance master} $gates {
+  set index [lsearch -exact $sizes $master]
+  if {$index < 0 || $index == [llength $sizes] - 1} {
+    error "antenna_fix: $instance ($master) has no larger buffer to take"
+  }
+  set inst [$block findInst $instance]
+  if {$inst eq "NULL"} {
+    error "antenna_fix: no instance $instance"
+  }
+  set bigger [lindex $sizes [expr {$index + 1}]]
+  if {![$inst swapMaster [[ord::get_db] findMaster $bigger]]} {
+    error "antenna_fix: $instance could not take $bigger"
+  }
+  puts "antenna_fix: $instance from $master to $bigger"
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set nets [$net getName] $net
+    }
+  }
+}
+
+# Legalize the resized cells with every other cell held
+set held {}
+foreach inst [$block getInsts] {
+  if {![dict exists $gates [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
+  }
+}
+detailed_placement
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
+filler_placement $filler_cells
+global_connect
+check_placement -verbose
+
+# Route the resized cells' nets again
+dict for {net_name net} $nets {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+global_route -end_incremental -congestion_report_file $reports/antenna_fix_congestion.rpt
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_thread_count $route_threads
+detailed_route -output_drc $reports/antenna_fix_violations.rpt -droute_end_iter $route_end_iteration -verbose 1
+
+# Count what is left for sign-off to judge
+set left [check_antennas -report_file $reports/antenna_fix.txt]
+set markers 0
+if {[file exists $reports/antenna_fix_violations.rpt]} {
+  set handle [open $reports/antenna_fix_violations.rpt]
+  set markers [regexp -all -line {^\s*violation type:} [read $handle]]
+  close $handle
+}
+puts "antenna_fix: [dict size $gates] buffers upsized, [dict size $nets] nets routed again, $left nets break the antenna rule, $markers routing violations"
+write_db $out/$name.odb
