@@ -240,94 +240,108 @@ if {$clock_round} {
   # which holds a wire-bound pin to about 137 ps at the typical corner.
   set clock_slew_limit 0.17e-9
   set clock_sizes {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
-  set slow_drivers {}
-  set far_pins {}
-  sta::worst_slack_cmd max
-  foreach pin [all_registers -clock_pins] {
-    set iterm [sta::sta_to_db_pin $pin]
-    if {$iterm eq "NULL" || [[[$iterm getInst] getMaster] isBlock]} {
-      continue
-    }
-    set vertex [lindex [$pin vertices] 0]
-    set slew [expr {max([$vertex slew rise max], [$vertex slew fall max])}]
-    if {$slew > $clock_slew_limit} {
-      set driver [[$iterm getNet] getFirstOutput]
-      if {$driver eq "NULL"} {
-        continue
-      }
-      set master [[[$driver getInst] getMaster] getName]
-      if {$master eq [lindex $clock_sizes end]} {
-        dict lappend far_pins [[$iterm getNet] getName] $iterm
-      } else {
-        dict set slow_drivers [[$driver getInst] getName] [$driver getInst]
-      }
-    }
-  }
-
-  # Buffer slow clock pins beside them where the driver is already the largest
-  # There the wire, not the driver, sets the slew: a sg13g2_buf_16 drove
-  # g_window[3].u_selector.win_valid at 209 ps typical (run top-20). One net's
-  # slow pins can lie far apart, so each buffer takes only the pins within
-  # 100 um of the first one it took: in run top-23 a buffer at the mean of four
-  # pins drove u_tap.data_shift[14] 1.2 mm away at 424 ps typical.
   set reach [expr {100 * $dbu}]
   set far_buffers 0
-  dict for {name iterms} $far_pins {
-    set placed {}
-    foreach iterm $iterms {
-      lassign [$iterm getAvgXY] found x y
-      lappend placed [list $x $y $iterm]
-    }
-    set clusters {}
-    foreach entry [lsort -integer -index 0 $placed] {
-      lassign $entry x y
-      set index -1
-      for {set i 0} {$i < [llength $clusters]} {incr i} {
-        lassign [lindex $clusters $i 0] seed_x seed_y
-        if {abs($x - $seed_x) + abs($y - $seed_y) <= $reach} {
-          set index $i
-          break
+
+  # Repeat until no clock pin is over the limit
+  # An upsized driver can leave its farthest pins over the limit: in release
+  # 1.3 clkbuf_leaf_33_g_window[3].u_selector.clk went from sg13g2_buf_4 to
+  # sg13g2_buf_8 and g_window[3].u_selector.capture[2], 560 um away, still
+  # read 152.9 ps at typical. The next pass upsizes again or buffers beside the
+  # pin. New nets carry no extraction here, so a pass reads them without wire.
+  for {set pass 1} {$pass <= 3} {incr pass} {
+    set slow_drivers {}
+    set far_pins {}
+    sta::worst_slack_cmd max
+    foreach pin [all_registers -clock_pins] {
+      set iterm [sta::sta_to_db_pin $pin]
+      if {$iterm eq "NULL" || [[[$iterm getInst] getMaster] isBlock]} {
+        continue
+      }
+      set vertex [lindex [$pin vertices] 0]
+      set slew [expr {max([$vertex slew rise max], [$vertex slew fall max])}]
+      if {$slew > $clock_slew_limit} {
+        set driver [[$iterm getNet] getFirstOutput]
+        if {$driver eq "NULL"} {
+          continue
+        }
+        set master [[[$driver getInst] getMaster] getName]
+        if {$master eq [lindex $clock_sizes end]} {
+          dict lappend far_pins [[$iterm getNet] getName] $iterm
+        } else {
+          dict set slow_drivers [[$driver getInst] getName] [$driver getInst]
         }
       }
-      if {$index < 0} {
-        lappend clusters [list $entry]
-      } else {
-        lset clusters $index [linsert [lindex $clusters $index] end $entry]
-      }
     }
-    foreach cluster $clusters {
-      set sum_x 0
-      set sum_y 0
-      set pins {}
-      foreach entry $cluster {
-        lassign $entry x y iterm
-        set sum_x [expr {$sum_x + $x}]
-        set sum_y [expr {$sum_y + $y}]
-        lappend pins [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-      }
-      set location [list [expr {$sum_x / double([llength $cluster]) / $dbu}] [expr {$sum_y / double([llength $cluster]) / $dbu}]]
-      incr far_buffers
-      insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $pins -location $location -buffer_name ${tag}_clkslew_$far_buffers
-      puts [format "eco: %s buffered beside %d slow clock pins at (%.1f, %.1f)" $name [llength $pins] {*}$location]
-    }
-  }
 
-  set upsized 0
-  dict for {name inst} $slow_drivers {
-    set master [[$inst getMaster] getName]
-    set index [lsearch -exact $clock_sizes $master]
-    if {$index < 0} {
-      puts "eco: clock driver $name ($master) left as it is"
-      continue
+    if {![dict size $slow_drivers] && ![dict size $far_pins]} {
+      puts "eco: clock slew pass $pass finds every clock pin within the limit"
+      break
     }
-    set bigger [lindex $clock_sizes [expr {$index + 1}]]
-    if {![$inst swapMaster [[ord::get_db] findMaster $bigger]]} {
-      error "eco: $name could not take $bigger"
+
+    # Buffer slow clock pins beside them where the driver is already the largest
+    # There the wire, not the driver, sets the slew: a sg13g2_buf_16 drove
+    # g_window[3].u_selector.win_valid at 209 ps typical (run top-20). One net's
+    # slow pins can lie far apart, so each buffer takes only the pins within
+    # 100 um of the first one it took: in run top-23 a buffer at the mean of four
+    # pins drove u_tap.data_shift[14] 1.2 mm away at 424 ps typical.
+    dict for {name iterms} $far_pins {
+      set placed {}
+      foreach iterm $iterms {
+        lassign [$iterm getAvgXY] found x y
+        lappend placed [list $x $y $iterm]
+      }
+      set clusters {}
+      foreach entry [lsort -integer -index 0 $placed] {
+        lassign $entry x y
+        set index -1
+        for {set i 0} {$i < [llength $clusters]} {incr i} {
+          lassign [lindex $clusters $i 0] seed_x seed_y
+          if {abs($x - $seed_x) + abs($y - $seed_y) <= $reach} {
+            set index $i
+            break
+          }
+        }
+        if {$index < 0} {
+          lappend clusters [list $entry]
+        } else {
+          lset clusters $index [linsert [lindex $clusters $index] end $entry]
+        }
+      }
+      foreach cluster $clusters {
+        set sum_x 0
+        set sum_y 0
+        set pins {}
+        foreach entry $cluster {
+          lassign $entry x y iterm
+          set sum_x [expr {$sum_x + $x}]
+          set sum_y [expr {$sum_y + $y}]
+          lappend pins [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        }
+        set location [list [expr {$sum_x / double([llength $cluster]) / $dbu}] [expr {$sum_y / double([llength $cluster]) / $dbu}]]
+        incr far_buffers
+        insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $pins -location $location -buffer_name ${tag}_clkslew_$far_buffers
+        puts [format "eco: %s buffered beside %d slow clock pins at (%.1f, %.1f)" $name [llength $pins] {*}$location]
+      }
     }
-    puts "eco: $name from $master to $bigger"
-    incr upsized
+
+    set upsized 0
+    dict for {name inst} $slow_drivers {
+      set master [[$inst getMaster] getName]
+      set index [lsearch -exact $clock_sizes $master]
+      if {$index < 0} {
+        puts "eco: clock driver $name ($master) left as it is"
+        continue
+      }
+      set bigger [lindex $clock_sizes [expr {$index + 1}]]
+      if {![$inst swapMaster [[ord::get_db] findMaster $bigger]]} {
+        error "eco: $name could not take $bigger"
+      }
+      puts "eco: $name from $master to $bigger"
+      incr upsized
+    }
+    puts "eco: $upsized clock drivers upsized for slew"
   }
-  puts "eco: $upsized clock drivers upsized for slew"
 } else {
   puts "eco: clock nets left as the first round routed them"
 }
