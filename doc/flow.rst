@@ -313,12 +313,10 @@ at slow on a path that sign-off read at -0.614 ns; scaled, it reads -0.614 ns
 with the same 13 violators. The figures of runs top-21 and top-22 below were
 taken on the nominal extraction.
 
-The partition's timing views are still written from its nominal extraction
-at every corner (``flow/abstract.tcl``), while the partition's own sign-off
-times slow and fast on the scaled capacitance. The views' arcs therefore
-leave out 12% of the partition's wire capacitance at slow, and add 12% at
-fast. Flat timing covers the difference; the views were not rewritten for
-release-1.1. Its
+Since release 1.3 the partition's timing views are written from the
+partition's own extraction scaled to each corner, with the derates folded into
+their setup and hold arcs (:doc:`handoff`), so the top is built and signed off
+against arcs timed as the partition's own sign-off times it. The comparison's
 ``all`` rows compare the worst path of each, which need not be the same path:
 the worst flat hold (+0.035 ns at slow on run top-22) runs from a flop to a
 memory inside a partition, which the views do not contain and the partition's
@@ -385,20 +383,66 @@ into a partition is +0.083 ns flat against +0.120 ns on the views at fast
 +0.220 ns at fast. The worst flat hold of all is +0.040 ns at fast, and the
 worst setup +0.167 ns at slow, equal on both (``make flat-timing``).
 
-The views' extraction does not explain that difference. With the partition's
-extraction scaled to each corner as sign-off scales it (a trial copy of
-``flow/abstract.tcl`` on the release-1.1 databases, not part of the flow), the
-worst hold into a partition read +0.126 ns on the views at fast, 0.043 ns
-above flat, against 0.037 ns on the nominal extraction. The cause is the
-derates: ``write_timing_model`` leaves them out. The fast view written with
-the derates set to 1.0 came out byte for byte the same as the one written with
-early 0.95 and late 1.05, while the same session's mean insertion delay fell
-from 0.724 ns to 0.690 ns. A view's hold arc into a partition is therefore the
-partition's check without the 5% late derate on its tree (0.75 ns from the pin
-to the flop on the worst path at fast, hence about 0.037 ns). The partition's
-views are left as they are, since the top's sign-off, the own checks and flat
-timing all time the partitions flat. The top's hand-off model adds the
-difference to its arcs (:doc:`handoff`, "How the views are made").
+On release-1.1 the views' extraction explained little of that difference
+and the derates most: a view's hold arc into a partition was the partition's
+check without the 5% late derate on its tree, which release 1.3's views add.
+
+On release 1.3 (``make flat-timing`` in its run) the two readings through the
+partitions' pins compare as follows, worst slack in ns, func mode. The rows
+of the other modes are the same.
+
+.. list-table::
+   :header-rows: 1
+
+   * - paths
+     - check
+     - slow, flat
+     - slow, views
+     - fast, flat
+     - fast, views
+   * - into a partition
+     - setup
+     - 2.363
+     - 2.330
+     - 4.274
+     - 4.273
+   * - into a partition
+     - hold
+     - 0.438
+     - 0.447
+     - 0.063
+     - 0.073
+   * - out of a partition
+     - setup
+     - 2.361
+     - 2.519
+     - 4.250
+     - 4.287
+   * - out of a partition
+     - hold
+     - 0.484
+     - 0.416
+     - 0.186
+     - 0.159
+
+Into a partition the two agree within 0.010 ns but for setup at slow, where
+the views are 0.033 ns pessimistic (release 1.2: up to 0.112 ns apart). Out of
+a partition they differ by up to 0.158 ns, for two causes. The views are
+written with an ideal clock edge at the partition's ``clk`` pin, and their
+clock-to-output tables have no index for the clock's transition, while the
+top drives that pin at about 0.12 ns at slow. Timed flat, the partition's
+first tree buffer is slower, and the worst path out of ``u_part2`` reaches
+the partition's edge 0.07 ns later than the view's arc says (3.28 ns from the
+pin, against 3.21 ns). The same later clock explains the views' hold out of a
+partition being 0.068 ns short, and their setup into it 0.033 ns long. The
+worst setup path out of a partition ends at the output port ``scan_out[8]``,
+whose budget counts from a reference register at the mean clock arrival. Flat
+timing counts the partitions' flops in that mean and picks
+``u_part1/u_fir.total[0][15]``, the views' session picks ``u_mbist.state[5]``,
+0.07 ns later, so the port's required time differs by that much on top of
+the arc. Both causes leave flat timing the binding one for paths out of a
+partition, and flat timing passes with +0.111 ns setup at slow and +0.041 ns
+hold at fast.
 
 The tree builder left the tck root driving 16 leaf buffers (run top-17), over
 the kit's fanout limit of 8, which binds clocks too. The top's stage then
@@ -462,7 +506,12 @@ slew, run top-19, and down to 1.24 where the wire does: release-1.0 read
 ``bc_coef[38]`` at 204.4 ps slow and 163.6 ps typical, over the limit,
 while the stage then upsized only above 220 ps), puts
 a ``sg13g2_buf_4`` beside such pins where the driver is already a
-``sg13g2_buf_16`` and the wire sets the slew, mends
+``sg13g2_buf_16`` and the wire sets the slew (one buffer for the pins within
+100 um of each other), and repeats this up to three times until no clock pin
+is over 170 ps, since one upsizing can leave a net's farthest pins over the
+limit (release 1.3: ``g_window[3].u_selector.capture[2]`` at 152.89 ps
+typical after its driver went from ``sg13g2_buf_4`` to ``sg13g2_buf_8``). It
+then mends
 antennas left by detailed routing, and repairs design rules (with no
 long-wire limit, since the routed wires are timed by extraction), setup (0.1
 ns margin) and hold (keeping 0.1 ns of setup) inside an incremental global
@@ -623,9 +672,8 @@ With the partition abstract's figures, the router reads the top's net at
 top, built against those figures, the net into ``u_part2/scan_in[3]``
 (``net21713``) was routed up to Metal5 and reads a cumulative 12.20 up to
 Metal4 against 200, and 178.03 on Metal5, where its driver's diffusion joins
-it and the limit is 56,544 (``check_antennas -net net21713 -verbose`` on run
-top-23's ``6_final.odb``, which equals release 1.3's). No diode was needed on
-it.
+it and the limit is 56,544 (``check_antennas -net net21713 -verbose`` on
+release 1.3's ``6_final.odb``). No diode was needed on it.
 
 A diode protects a gate only where the router joins it below the layer that
 breaks the rule. In release 1.3's run the top's net ``net19103`` read 206.80

@@ -238,6 +238,10 @@ largest differences (model slack less block slack, in ns):
      - -0.0003 (``reg_rdata[28]``)
      - +0.0003 (``out_data[121]``)
 
+In release 1.3's ``make handoff`` the check passed at every corner, with
+every input within 0.0001 ns and every output within 0.0006 ns of the
+block's slack (``runs/release-1.3.rst``).
+
 The release-1.2 hand-off models, whose output pins keep their capacitance,
 fail the same check. Their clock-to-output arcs lie later than the block's
 paths by up to 0.040 ns at slow and 0.013 ns at fast (``out_data[126]``), which

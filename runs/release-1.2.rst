@@ -137,12 +137,13 @@ buffers), and the flow's final report read the same slack. The layouts
 themselves were not compared with release 1.1's, whose build was not kept on
 this machine; the manifest's checksums allow that for later runs.
 
-The trial release-1.3
----------------------
+The guard trial
+---------------
 
 Before this run, commit ef50072 added antenna guards to the flow
 (``doc/flow.rst``, "Antenna check") and was built from a clean clone as run
-release-1.3. Its partition passed the stricter deck and failed sign-off on
+guard-trial (named release-1.3 when it ran; the name now belongs to the
+release built from commit 6820a94). Its partition passed the stricter deck and failed sign-off on
 slew at four ``u_turn`` memory inputs (0.709 ns against 0.595 ns at slow);
 its top reached the final stage with setup +0.575 ns at slow and hold
 +0.031 ns at fast in the flow's own report, and its sign-off was not run to

@@ -41,7 +41,10 @@ release-1.0,zfb_part,clean rebuild and sign-off (FAIL: mutants on a stale pendin
 release-1.0,zfb_top,clean rebuild and sign-off (FAIL: one clock pin 163.6 ps at typical; resets run in gatesim; levels),0.10,0.00,0.04,0,0,7466902
 release-1.1,zfb_part,clean rebuild at 6c2e8b7 and sign-off (PASS),0.47,0.00,0.04,0,0,567818
 release-1.1,zfb_top,clean rebuild at 6c2e8b7 (FAIL: setup -0.614 ns after the ECO); ECO stage again at b1f6134 and sign-off (PASS),0.17,0.00,0.04,0,0,661654
-release-1.3,zfb_part,trial at ef50072 with antenna guards: clean build and sign-off (FAIL: slew 0.709 ns against 0.595 at four u_turn memory inputs); withdrawn,not recorded,not recorded,not recorded,not recorded,not recorded,not recorded
-release-1.3,zfb_top,trial at ef50072 with antenna guards: final after ECO (flow's extraction); sign-off not run to its end; withdrawn,0.58,0.00,0.03,0,not recorded,not recorded
+guard-trial,zfb_part,trial at ef50072 (first named release-1.3) with antenna guards: clean build and sign-off (FAIL: slew 0.709 ns against 0.595 at four u_turn memory inputs); withdrawn,not recorded,not recorded,not recorded,not recorded,not recorded,not recorded
+guard-trial,zfb_top,trial at ef50072 (first named release-1.3) with antenna guards: final after ECO (flow's extraction); sign-off not run to its end; withdrawn,0.58,0.00,0.03,0,not recorded,not recorded
 release-1.2,zfb_part,clean build at 5e44aa8 and sign-off in one make signoff (PASS),0.47,0.00,0.04,0,0,567818
 release-1.2,zfb_top,clean build at 5e44aa8 and sign-off in one make signoff (PASS; own antenna-strict step FAIL on three nets),0.17,0.00,0.04,0,0,661654
+top-23,zfb_top,release 1.3's top built ahead of its run: sign-off timing and antenna only (FAIL: clock slew 423.51 ps at u_tap.data_shift[14]),0.16,0.00,0.04,0,not run,not recorded
+release-1.3,zfb_part,clean build at 64831ea and sign-off in one make signoff (PASS),0.47,0.00,0.04,0,0,567818
+release-1.3,zfb_top,clean build at 6820a94 and sign-off in one make signoff (FAIL: clock slew 152.89 ps at two pins; every own check PASS),0.11,0.00,0.04,0,0,655490
