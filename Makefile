@@ -116,5 +116,9 @@ include checks/sta.mk
 # Hand-off views of both levels, after make signoff
 include flow/handoff.mk
 
+# ECO 1 on the released top: patched tree, patch plan and back end
+include flow/eco1.mk
+include flow/eco1_back_end.mk
+
 clean:
 	rm -rf $(PART) $(TOP)

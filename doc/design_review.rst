@@ -157,3 +157,124 @@ described in ``tb/README.rst``.
        ``BIST_EN``. The contents are lost, which a reset accepts.
      - ``resets``: ``rst_n`` 5000 cycles into the March, on the RTL and in
        both levels' gate-level runs.
+
+Revision 0x05: lock limit
+-------------------------
+
+The change that adds ``LOCK_LIMIT`` was reviewed in the same way, with only the
+requirements, the change request and the changed specification. The fixes
+below are in ``doc/interface.rst`` and ``doc/plan.rst``. The cases run in
+``framing`` on the patched design (``eco/eco1.patch``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - L1
+     - A stream that slips by whole frames keeps ``cin_sof`` in place. At a
+       limit of 3 a one-frame slip gives two bad frames and then a good one
+       in every block, so the lock never drops and every block is filtered
+       on the wrong branches. A slip of 2 to 30 frames is missed at every
+       limit from 2 up, the released limit included.
+     - high
+     - No change to the design. The change request keeps the released
+       behaviour at the reset value, and a rule that drops the lock on a
+       moved ``cin_sob`` would change it. "Lock limit" gives the limit that
+       catches each slip, and says to watch ``FRAME_ERRORS`` above 2.
+     - ``framing``: two-frame slip at limit 2 (lock kept, two error frames a
+       block) and at limit 1 (lock dropped); one-frame slip at limit 3.
+   * - L2
+     - Limit 2, count 1, a write of 5 on its way. The bad frame is judged
+       against 5, the next frame is good, and the lock never drops, while the
+       row said it drops once.
+     - high
+     - The row says the lock drops at most once, and ``REALIGNS`` counts it
+       only if it drops.
+     - ``framing``: limit raised from 2 to 6 in the frame that reaches 2 and
+       over three stray frames, at two request timings.
+   * - L3
+     - Limit 15, count 1, a write of 2 that spans two frame ends. Both frames
+       may be judged against 15, while the row said the second one drops the
+       lock.
+     - high
+     - The timing rule is given from the port: frames before ``reg_req``
+       take the old value, frames after ``reg_ack`` the new one, frames in
+       between either, the old one first. The rows follow it.
+     - ``framing``: limit lowered from 6 to 2 in a slip and over stray
+       frames, at two request timings.
+   * - L4
+     - Limit 15, count 10, a write of 5. A good frame clears the count
+       first, or the next bad frame is judged against 15, and the lock does
+       not drop, while the row said the next bad frame drops it.
+     - high
+     - The row names the first bad frame judged against the new value,
+       unless a good frame clears the count first.
+     - ``framing``: limit lowered from 15 to 6 and to 3 at a count of 6, and
+       to 3 at a count of 4 followed by good frames.
+   * - L5
+     - Whether the frame that starts on the block marker is one of the two
+       frames checked before lock was not given, so the first locked frame
+       was open by one.
+     - medium
+     - Frames 0 and 1 are checked, the lock is gained at the end of frame 1,
+       and frame 2 is the first locked frame.
+     - ``framing`` and ``errors``: the bench's framer locks at the end of
+       frame 1, and every case compares ``FRAME_ERRORS`` and ``REALIGNS``
+       with it.
+   * - L6
+     - A realignment while a window starts had no exit in the sequencer
+       table, so the window could go running while the framer hunts.
+     - medium
+     - The starting row needs the framer locked, and a realignment keeps the
+       partition starting until the framer locks again (the RTL already did).
+     - No directed case. A realignment meets only running, draining and off
+       windows in ``errors`` and ``framing``.
+   * - L7
+     - ``rst_n`` and ``mrst_n`` together over a ``LOCK_LIMIT`` write, and
+       whether ``reg_ack`` rises after ``mrst_n`` alone, were not given.
+     - medium
+     - Rows for ``mrst_n`` during a ``clk`` register write and for both
+       resets together, with ``reg_req`` held and lowered.
+     - ``framing``: both resets with the request held and withdrawn, and an
+       access in the first cycle after them.
+   * - L8
+     - After scan test the limit holds whatever was shifted in, while only
+       the coefficient and gain stores were said to be lost.
+     - medium
+     - "Scan test" says shifting overwrites every register, and that you
+       reset and load the registers again.
+     - Documentation only.
+   * - L9
+     - A read of an unlisted address of the ``clk`` range while ``rst_n`` is
+       low could wait for the reset or be answered at once.
+     - medium
+     - Unlisted addresses are answered by the ``mclk`` side within three
+       cycles.
+     - ``regs``: unmapped addresses, 0x014 among them. The run allows them
+       12 ``mclk`` cycles, not 3.
+   * - L10
+     - The range of the limit was given three ways (1 to 15, "reaches",
+       0 acts as 1), and bits above 15 of a write were not named.
+     - low
+     - Stated once in the register table (0 to 15, 0 acts as 1), and bits
+       ``[31:4]`` ignored.
+     - ``framing``: limit 0 and a write of 0xFFFFFFFF.
+   * - L11
+     - Rows for a write of 0 and for when a new value takes effect were
+       missing, and the rule on timing did not end at a later write or
+       ``rst_n``.
+     - low
+     - Rows added, and the rule holds until the next write or ``rst_n``.
+     - ``framing``: ``rst_n`` alone after a write of 9.
+   * - L12
+     - The first cycle in which a lane is masked after a realignment was
+       worded two ways.
+     - low
+     - Given as within six ``clk`` cycles of the end of the frame that drops
+       the lock, the bound that the testbench checks.
+     - ``errors``: slips while four windows run.

@@ -736,6 +736,118 @@ partition then failed its sign-off on slew at four memory inputs of
 ``u_turn``, the worst ``A_BIST_DIN[15]`` and ``B_BIST_DIN[15]`` at 0.709 ns
 against 0.595 ns at the slow corner.
 
+ECO 1 on the routed top
+-----------------------
+
+Revision 0x05 adds ``LOCK_LIMIT`` (``doc/interface.rst``, "Lock limit"). It is
+made as an ECO on release 1.3's routed top, so that ``make signoff`` still
+rebuilds release 1.3 and the partitions are not touched. The RTL, model and
+bench changes are ``eco/eco1.patch``. The stages are in ``flow/eco1.mk`` and
+``flow/eco1_back_end.mk``, and write to ``build/eco1``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - script
+     - what it does
+   * - ``eco1-tree``
+     - ``flow/eco1/tree.sh``
+     - copies ``rtl/``, ``model/``, ``tb/``, ``designs/`` and ``tests/cases``
+       and applies every ``eco/*.patch`` with no fuzz
+   * - ``eco1-synth``
+     - ``flow/synth.tcl``
+     - synthesizes the patched top with the top's own settings. With no
+       patch it gives the released ``1_synth.v`` byte for byte
+   * - ``eco1-plan``
+     - ``flow/eco1/plan.py``
+     - finds the registers whose next state changed and writes the patch
+       plan, ``plan.json``
+   * - ``eco1-apply``
+     - ``flow/eco1/apply.tcl``
+     - applies the plan to ``6_final.odb``, scans the new flops, legalizes
+       the new cells with every other cell locked and routes the changed
+       nets
+   * - ``eco1-eco``, ``eco1-eco2``
+     - ``flow/eco.tcl``
+     - the released top's two repair rounds on the extracted wires
+   * - ``eco1-antenna``, ``eco1-final``, ``eco1-gds``
+     - ``flow/antenna_fix.tcl``, ``flow/finish.tcl``, ``flow/gds.py``
+     - as on the released top
+
+No tool computes a functional patch, so ``plan.py`` does it from the two
+syntheses. With the registers, ports and partition pins as cut points, it
+proves each register's next-state function in the new netlist equal to the
+old one with Yosys (``equiv_make``, ``equiv_struct`` and ``equiv_simple``).
+``equiv_simple`` proves a point on the assumption that the other points of
+its cone are equal, so the script drops every unproven point and proves again
+until a round leaves none. A point that is not proven counts as changed,
+whether or not random simulation finds it different. The old fan-in cone of each
+changed register is traced back from its D pin in ``6_final.v`` through the
+combinational cells, repair buffers included, and only cells that feed
+nothing else are removed. The new cone comes from the new synthesis, and
+stops at any routed net that is proven equal to one of its nets, or to its
+inverse through one inverter. Before it writes the plan, the script applies
+it to the routed netlist and proves every changed point against the new
+synthesis again, and it checks that every pin is connected and that no
+removed cell drives a kept one. With no patch the plan is empty.
+
+``apply.tcl`` creates the new flops as ``sg13g2_sdfrbpq_1`` and puts each
+into the top chain ahead of the nearest chain flop of the same clock, so no
+segment end moves and no lockup latch is needed. A new load on an existing
+net goes to the nearest branch of that net's buffer tree with fewer than
+eight loads. The script stops when a name is unknown, a pin is left open, a
+chain differs from the release's record or lies more than 10% from the mean,
+or an unchanged cell moves in legalization.
+
+Trial run
+~~~~~~~~~
+
+Run eco1-trial-1 took the RTL change of ``eco/eco1.patch`` through every
+stage on a copy of release 1.3's first build (commit 6820a94), outside the
+repository's ``build/``. Sign-off was not run on it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - eco1-trial-1
+   * - registers changed, added, removed (proof)
+     - 48, 8, 1
+   * - cells in the plan: added, removed
+     - 340, 277
+   * - cells after apply: added (8 scan flops), removed
+     - 366, 311
+   * - longest chain's distance from the mean (chain 18, 719 flops)
+     - 8.11%
+   * - nets rerouted by apply, first round, second round
+     - 777, 722, 9
+   * - slow setup at the start of the first round
+     - -15.038 ns (``reg_addr[8]`` to ``reg_rdata[25]``)
+   * - after the second round, slow setup and fast hold
+     - +0.132 ns, +0.040 ns
+   * - routing markers, antenna nets
+     - 0, 0
+   * - stage times: plan, apply, eco, eco2, antenna, final
+     - 360, 2,096, 4,016, 963, 17, 127 s
+
+The 48 changed registers are ``answer_data``, 24 bits of ``reg_rdata``,
+``reg_ack``, ``request``, ``u_regs.state``, ``u_framer.state`` and the
+framer's ``locked`` and ``realign`` flops. Synthesis maps the read
+multiplexers of ``u_regs`` and ``u_core_regs`` afresh around the new
+address, so their cones are copied where no routed net is proven equal.
+
+Two results keep the trial from sign-off:
+
+* The plan removes the long-wire and fanout buffers of the old cones, so the
+  new cell ``eco1__39631_`` drives 39 loads and 0.40 pF, and the first round
+  starts at -15.038 ns. Only the second round, on extracted wires, closes
+  it. The apply stage should buffer long new nets itself.
+* The first repair round moved 198 unchanged cells, by 0.48 to 26.9 um
+  (median 3.78 um), which ``apply.tcl`` had not moved. The cause is not yet
+  known (the 32 diodes that ``repair_antennas`` inserts before the round's
+  legalization are the first suspect). A frozen placement allows none.
+
 Constraints
 -----------
 

@@ -102,14 +102,18 @@ normally high. In slot ``f`` of a frame lane ``L`` carries coarse channel
 ``16f + L``. ``cin_sof`` is high in slot 0 of each frame and ``cin_sob`` in slot
 0 of frame 0 of each 32-frame block.
 
-The framer locks after reset on the first cycle with ``cin_sof`` and ``cin_sob``
-both high, followed by two frames whose markers are in place. While locked, a
-frame with ``cin_valid`` low in any cycle or with a marker out of place is an
-error frame: its samples are replaced by zeros and it is counted. Two error
-frames in a row with markers out of place drop the lock, and the framer hunts
-for the next block marker. Running windows then restart with a full warm-up
-and draining windows are stopped. No bin taken before the realignment leaves
-after it.
+After ``rst_n`` the framer hunts for the first cycle with ``cin_sof`` and
+``cin_sob`` both high. That cycle is slot 0 of frame 0. When frames 0 and 1 both
+have their markers in place, the framer locks at the end of frame 1, and frame 2
+is the first frame judged as locked. A frame with a marker out of place while
+the framer checks sends it back to hunting. While locked, a frame with
+``cin_valid`` low in any cycle or with a marker out of place is an error frame.
+Its samples are replaced by zeros and it is counted. Error frames in a row with
+markers out of place drop the lock once their number reaches ``LOCK_LIMIT`` (two
+after ``rst_n``), and the framer hunts for the next block marker. Running and
+starting windows then start again with a full warm-up once the framer has locked
+again, and draining windows are stopped. No bin taken before the realignment
+leaves after it.
 
 Output lanes
 ------------
@@ -140,7 +144,8 @@ low.
 Registers of the ``mclk`` domain answer within three ``mclk`` cycles. Registers
 of the ``clk`` domain are reached through a synchronized handshake and answer
 within 12 ``mclk`` cycles while ``clk`` runs. Addresses count 32-bit words.
-Unlisted addresses read as zero and ignore writes, and are acknowledged.
+Unlisted addresses read as zero and ignore writes, and are acknowledged by the
+``mclk`` side within three ``mclk`` cycles.
 
 .. list-table::
    :header-rows: 1
@@ -154,7 +159,8 @@ Unlisted addresses read as zero and ignore writes, and are acknowledged.
      - ``ID``
      - ``mclk``
      - read
-     - ``0x5A460104``
+     - ``0x5A460105``: ``[31:16]`` block code ``0x5A46``, ``[15:8]`` version
+       ``0x01``, ``[7:0]`` revision ``0x05``
    * - ``0x001``
      - ``CTRL``
      - ``mclk``
@@ -187,6 +193,12 @@ Unlisted addresses read as zero and ignore writes, and are acknowledged.
      - ``clk``
      - read, write to clear
      - ``[15:0]`` realignments, saturating
+   * - ``0x013``
+     - ``LOCK_LIMIT``
+     - ``clk``
+     - read, write
+     - ``[3:0]`` error frames in a row with markers out of place that drop the
+       lock, 0 to 15 (0 acts as 1), 2 after ``rst_n``
    * - ``0x100`` + ``4n`` + ``k``
      - ``COEF``
      - ``clk``
@@ -200,6 +212,42 @@ Unlisted addresses read as zero and ignore writes, and are acknowledged.
 
 The ``running`` and ``locked`` bits pass through two-flop synchronizers, so
 they follow the core by up to three ``mclk`` cycles. Unused bits read as zero.
+
+The revision is raised with every change that is seen at the ports or
+registers. Revision ``0x04`` is release 1.3, which has no ``LOCK_LIMIT``: there
+``0x013`` reads zero, ignores writes and the limit is fixed at two.
+
+Lock limit
+~~~~~~~~~~
+
+While the framer is locked it counts the error frames in a row that have a
+marker out of place. A frame with its markers in place clears the count, even
+when ``cin_valid`` was low in it, and the count starts from zero each time the
+lock is gained. At the end of every frame with a marker out of place, the
+count with that frame included is compared with ``LOCK_LIMIT``, and the lock
+drops when the count is equal or greater. A value of 0 acts as 1, so the first
+such frame drops the lock. It reads back as 0. Write bits ``[31:4]`` are
+ignored, and ``[31:4]`` read as zero.
+
+A frame ends on the rising edge of ``clk`` that takes its slot 7 from
+``cin_data``. The ``clk`` side executes a write in one ``clk`` cycle, before
+``reg_ack`` rises, and the write leaves the count as it is. Every frame that
+ends before ``reg_req`` rises is judged against the old value, and every frame
+that ends after ``reg_ack`` has risen against the new one, until the next write
+or ``rst_n``. A frame that ends while the write is on its way is judged against
+either value, and once one frame has been judged against the new value, every
+later one is too. A write can be on its way for up to four frame ends. Writes
+are accepted in every framer state. While the framer hunts or checks, the limit
+judges nothing, and the value in the register when the lock is gained applies.
+
+Blanking removes markers from their slots but adds none elsewhere. A stream that
+slips by whole frames keeps ``cin_sof`` in place and moves ``cin_sob``. A slip
+of one or 31 frames gives two error frames in a row with a marker out of place
+in every block, and a slip of 2 to 30 frames gives two that are not in a row.
+The lock therefore drops on a slip of one or 31 frames only with a limit of 1 or
+2, and on a slip of 2 to 30 frames only with a limit of 1. At a higher limit a
+slipped stream stays locked and adds two error frames to ``FRAME_ERRORS`` in
+every block, so you watch that count while ``LOCK_LIMIT`` is above 2.
 
 Enables and starts
 ~~~~~~~~~~~~~~~~~~
@@ -279,9 +327,10 @@ is high, every clock gate is open and each reset reaches its flops without its
 synchronizer. The SRAM macros are then neither read nor written, by the
 datapath or by the BIST, so that scan shifting never disturbs them. A BIST run
 that tests a port of a macro while ``test_mode`` is high reads none of its
-patterns back and sets the fail flag of that macro. The coefficient and gain
-stores do not keep their contents in test mode, so you load them again
-afterwards.
+patterns back and sets the fail flag of that macro. Shifting overwrites every
+register, the coefficient and gain stores and ``LOCK_LIMIT`` among them. After
+test mode you assert ``rst_n``, ``mrst_n`` and ``trst_n``, and then load the
+coefficients, gains and ``LOCK_LIMIT`` again.
 
 Requests that meet
 ------------------
@@ -345,6 +394,48 @@ Requests that meet
    * - ``rst_n``, ``mrst_n`` and ``trst_n`` together
      - every domain is reset as each reset alone resets it; an access in the
        first cycle after the resets end is answered as the rows above say
+   * - a ``LOCK_LIMIT`` write of 0
+     - the limit acts as 1 and reads back as 0
+   * - a ``LOCK_LIMIT`` write while the framer is locked
+     - frames that end after ``reg_ack`` has risen are judged against the new
+       value, and frames that end while the write is on its way against either
+       value, the old one first. The count is kept
+   * - a ``LOCK_LIMIT`` write while the framer hunts or checks
+     - the register takes the value, and the value held when the lock is
+       gained judges the frames from then on
+   * - a ``LOCK_LIMIT`` write on its way in the frame in which the count
+       reaches the old limit, the new one being higher
+     - the frame is judged against either value. Either the lock drops at
+       the end of that frame, or the count goes on towards the new limit.
+       The lock drops at most once for the run of frames, and ``REALIGNS``
+       counts a realignment only if it drops
+   * - a ``LOCK_LIMIT`` write on its way in the frame in which the count
+       reaches the old limit, the new one being lower
+     - the lock drops at the end of that frame, against either value
+   * - a ``LOCK_LIMIT`` write on its way in the frame in which the count
+       reaches the new limit, the old one being higher
+     - the lock drops at the end of the first frame with a marker out of
+       place that is judged against the new value. Frames that end while the
+       write is on its way may still be judged against the old one. A frame
+       with its markers in place clears the count first, if one comes
+   * - a ``LOCK_LIMIT`` write of a value at or below the count
+     - the count is kept. The first frame with a marker out of place that is
+       judged against the new value drops the lock, unless a frame with its
+       markers in place clears the count first
+   * - ``rst_n`` during a ``LOCK_LIMIT`` write
+     - the limit returns to 2. The write is then served as the rows on
+       ``rst_n`` above say: one acknowledged before the reset was cleared by
+       it, and one served again after the reset takes effect
+   * - ``mrst_n`` during a ``clk`` register write, ``LOCK_LIMIT`` among them
+     - ``mrst_n`` does not reset ``LOCK_LIMIT``. The cut write takes full
+       effect or none. If ``reg_req`` is still high once ``mrst_n`` has been
+       released, the write is served again and ``reg_ack`` rises once. If you
+       lower ``reg_req`` during the reset, no ``reg_ack`` is given
+   * - ``rst_n`` and ``mrst_n`` together during a ``LOCK_LIMIT`` write
+     - the limit returns to 2. If ``reg_req`` is still high once both resets
+       have been released, the write is served again, ``reg_ack`` rises once
+       and the limit takes the written value. If you lower ``reg_req`` during
+       the resets, no ``reg_ack`` is given and the limit stays 2
    * - a write 1 to clear in the cycle a sticky bit is set
      - the bit stays set
    * - a counter clear in the cycle of a new count
@@ -353,4 +444,5 @@ Requests that meet
      - never issued: the history banks write two samples behind the read, and
        the corner-turn halves alternate by block
    * - realignment while a window drains
-     - the lane is masked at once and the window stops
+     - the lane is masked within six ``clk`` cycles of the end of the frame
+       that drops the lock, and the window stops

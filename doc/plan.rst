@@ -144,7 +144,8 @@ The framer has three states:
        a marker out of place: hunting
    * - locked
      - partitions may run
-     - two frames in a row with a marker out of place: realignment to hunting
+     - ``LOCK_LIMIT`` frames in a row with a marker out of place (two after
+       ``rst_n``): realignment to hunting
 
 A frame has its markers in place when ``cin_sof`` is high exactly in its slot 0,
 and ``cin_sob`` is high exactly in slot 0 of frame 0 and never elsewhere. The
@@ -155,8 +156,10 @@ place, is an error frame. It is counted in ``FRAME_ERRORS`` and in the sticky
 ``frame_error`` bit, and its samples enter every window as zeros. The schedule
 does not move, so the partitions stay in lockstep.
 
-Two error frames in a row that both have a marker out of place cause a
-realignment. It is counted in ``REALIGNS`` and the sticky ``realign`` bit. Every
+Error frames in a row that each have a marker out of place cause a
+realignment once their number reaches ``LOCK_LIMIT``, which is 2 after
+``rst_n`` and can be set from 0 to 15 through the register port (0 acts as 1).
+The realignment is counted in ``REALIGNS`` and the sticky ``realign`` bit. Every
 partition that is starting or running restarts with a full warm-up once the
 framer locks again. Every partition that is draining is flushed and stopped. In
 both cases the output lane is masked from the cycle after the realignment until
@@ -186,8 +189,9 @@ state, never the enable bits directly.
      - on from one frame before the first block
      - on
      - low
-     - the first block boundary at least 24 cycles after the selector opened:
-       running
+     - the first block boundary at least 24 cycles after the selector opened,
+       with the framer locked: running. A realignment keeps the partition
+       starting until the framer locks again
    * - running
      - on
      - on

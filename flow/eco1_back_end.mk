@@ -1,0 +1,38 @@
+# ECO 1 back end
+
+ECO1 ?= build/eco1
+ECO1_PLAN ?= $(ECO1)/plan.json
+DESIGN_ECO1 := $(SESSION) $(BACK_END) $(DESIGN_TOP)
+
+# Run every stage as the top, with its outputs in build/eco1
+# flow/config/back_end.tcl asks the router for 8 threads. The limit holds the
+# ECO's stages to the top's 4 on the shared machine.
+ECO1_RUN := env LEVEL=zfb_top OMP_THREAD_LIMIT=4
+
+.PHONY: eco1-apply eco1-eco eco1-eco2 eco1-antenna eco1-final eco1-gds
+
+# Patch, scan, place and route on the released top
+eco1-apply: eco1-plan
+	@$(STAGE) eco1 apply $(ECO1)/5_1_apply.odb -- flow/eco1/apply.tcl $(DESIGN_ECO1) $(ECO1_PLAN) $(TOP)/6_final.odb $(TOP)/scan_chains.txt $(PART)/scan_chains.txt -- \
+	  $(ECO1_RUN) ECO1_PLAN=$(ECO1_PLAN) $(OPENROAD) flow/eco1/apply.tcl
+
+# Two rounds of timing repair on the extracted wires, as on the released top
+eco1-eco: eco1-apply
+	@$(STAGE) eco1 eco $(ECO1)/5_2_eco.odb -- flow/eco.tcl flow/extract.tcl $(DESIGN_ECO1) $(ECO1)/5_1_apply.odb -- \
+	  $(ECO1_RUN) ECO_SOURCE=5_1_apply ECO_NAME=5_2_eco ECO_TAG=eco $(OPENROAD) flow/eco.tcl
+
+eco1-eco2: eco1-eco
+	@$(STAGE) eco1 eco2 $(ECO1)/5_3_eco.odb -- flow/eco.tcl flow/extract.tcl $(DESIGN_ECO1) $(ECO1)/5_2_eco.odb -- \
+	  $(ECO1_RUN) ECO_SOURCE=5_2_eco ECO_NAME=5_3_eco ECO_TAG=eco2 $(OPENROAD) flow/eco.tcl
+
+eco1-antenna: eco1-eco2
+	@$(STAGE) eco1 antenna $(ECO1)/5_4_antenna.odb -- flow/antenna_fix.tcl $(DESIGN_ECO1) $(ECO1)/5_3_eco.odb -- \
+	  $(ECO1_RUN) FIX_SOURCE=5_3_eco FIX_NAME=5_4_antenna $(OPENROAD) flow/antenna_fix.tcl
+
+eco1-final: eco1-antenna
+	@$(STAGE) eco1 final $(ECO1)/6_final.odb -- flow/finish.tcl $(DESIGN_ECO1) $(ECO1)/5_4_antenna.odb -- \
+	  $(ECO1_RUN) FINAL_SOURCE=5_4_antenna $(OPENROAD) flow/finish.tcl
+
+eco1-gds: eco1-final gds-part
+	@$(STAGE) eco1 gds $(ECO1)/6_final.gds -- flow/gds.py $(ECO1)/6_final.def $(ECO1)/6_final.odb $(ABSTRACT)/zfb_part.lef $(PART_HANDOFF) -- \
+	  env DESIGN=zfb_top BLOCK_LEFS=$(abspath $(ABSTRACT)/zfb_part.lef) BLOCK_GDS=$(abspath $(PART_HANDOFF)) KIT_TECH_LEF=$(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(PYTHON_EXE) flow/gds.py
