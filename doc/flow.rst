@@ -216,7 +216,7 @@ Top:
   of the die width. ``make taps-top`` (``flow/taps.tcl``) reads them off the
   final database into ``build/zfb_top/power_sources.toml``, in the form that
   sign-off's ``[power]`` table takes, and ``make signoff`` compares that file
-  with ``signoff/zfb_top.toml``. On runs top-20 and top-21 they are VDD at y = 15.78 and
+  with ``signoff/zfb_top.common.toml``. On runs top-20 and top-21 they are VDD at y = 15.78 and
   2575.30 um and VSS at y = 50.30 and 2600.30 um.
 
 Placement

@@ -46,7 +46,7 @@ part_run=$!
 step build-top make gds-top taps-top
 
 # hold the sign-off's supply taps to the ones that the power grid was built with
-step taps bash -c "diff <(grep '^sources' build/zfb_top/power_sources.toml) <(grep '^sources' signoff/zfb_top.toml)"
+step taps bash -c "diff <(grep '^sources' build/zfb_top/power_sources.toml) <(grep '^sources' signoff/zfb_top.common.toml)"
 step signoff-part finish $part_run build/signoff/zfb_part.log
 
 # judge the top while the project's own checks run on the final netlists

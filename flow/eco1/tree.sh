@@ -32,6 +32,29 @@ for patch in $(find eco -maxdepth 1 -name '*.patch' 2>/dev/null | LC_ALL=C sort)
   count=$((count + 1))
 done
 
+# Write the patched design's description with paths from the repository root
+# The bench's test data stay the repository's, since the bench opens them by
+# their path from the root and the patch leaves them as they are.
+python3 - "$staging/designs/zfb_top.json" "$tree" "$staging/design.json" <<'PYTHON'
+import json
+import sys
+
+source, tree, target = sys.argv[1:]
+design = json.load(open(source))
+
+
+def moved(paths):
+    return [f"{tree}/{path}" for path in paths]
+
+
+design["files"] = moved(design["files"])
+design["inc"] = moved(design["inc"])
+design["model"] = f"{tree}/{design['model']}"
+for key in ("files", "inc"):
+    design["bench"][key] = moved(design["bench"].get(key, []))
+json.dump(design, open(target, "w"), indent=2)
+PYTHON
+
 # Link the flow, so that synthesis runs the released scripts on the patched RTL
 ln -s "$(realpath --relative-to="$staging" flow)" "$staging/flow"
 
