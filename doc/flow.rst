@@ -509,9 +509,11 @@ a ``sg13g2_buf_4`` beside such pins where the driver is already a
 ``sg13g2_buf_16`` and the wire sets the slew (one buffer for the pins within
 100 um of each other), and repeats this up to three times until no clock pin
 is over 170 ps, since one upsizing can leave a net's farthest pins over the
-limit (release 1.3: ``g_window[3].u_selector.capture[2]`` at 152.89 ps
-typical after its driver went from ``sg13g2_buf_4`` to ``sg13g2_buf_8``). It
-then mends
+limit (release 1.3's first run: ``g_window[3].u_selector.capture[2]`` at
+152.89 ps typical after its driver went from ``sg13g2_buf_4`` to
+``sg13g2_buf_8``; in run release-1.3b the second pass took it to
+``sg13g2_buf_16``, and sign-off read 126.415 ps for the whole top). It then
+mends
 antennas left by detailed routing, and repairs design rules (with no
 long-wire limit, since the routed wires are timed by extraction), setup (0.1
 ns margin) and hold (keeping 0.1 ns of setup) inside an incremental global

@@ -1,6 +1,10 @@
 release-1.3: views at their corners, antenna figures, and the ECO timed as sign-off times it
 ===========================================================================================
 
+Run release-1.3b (``runs/release-1.3b.rst``) built release 1.3 again with
+the clock-slew fix and signed it off at both levels. This record keeps the
+first run as it was.
+
 Release 1.3 keeps release 1.2's RTL, bench and partition layout. It changes
 what the top is built against and how its last stages are timed:
 

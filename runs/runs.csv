@@ -48,3 +48,7 @@ release-1.2,zfb_top,clean build at 5e44aa8 and sign-off in one make signoff (PAS
 top-23,zfb_top,release 1.3's top built ahead of its run: sign-off timing and antenna only (FAIL: clock slew 423.51 ps at u_tap.data_shift[14]),0.16,0.00,0.04,0,not run,not recorded
 release-1.3,zfb_part,clean build at 64831ea and sign-off in one make signoff (PASS),0.47,0.00,0.04,0,0,567818
 release-1.3,zfb_top,clean build at 6820a94 and sign-off in one make signoff (FAIL: clock slew 152.89 ps at two pins; every own check PASS),0.11,0.00,0.04,0,0,655490
+early-1.3b,zfb_top,release 1.3's top from the ECO on at 3478cdf on the first run's route: sign-off clocks timing antenna only (clocks FAIL only on the stale pending row; slew 126.415 ps),0.11,0.00,0.04,0,not run,not recorded
+release-1.3b,zfb_part,clean build at e5279bb and sign-off in one make signoff (PASS),0.47,0.00,0.04,0,0,567818
+release-1.3b,zfb_top,clean build at e5279bb and sign-off in one make signoff (PASS; every own check PASS),0.11,0.00,0.04,0,0,655512
+eco1-trial-1,zfb_top,ECO 1 stages on a copy of release 1.3's first top through GDS outside build/ (no sign-off; 198 unchanged cells moved),0.13,0.00,0.04,0,0,not recorded

@@ -19,7 +19,7 @@ zfb_top,bench_bins_per_cycle,3
 zfb_top,bench_latency_cycles,44
 zfb_top,bench_load_from_ns,44536
 zfb_top,bench_load_to_ns,76750
-zfb_top,cell_area_um2,655490
+zfb_top,cell_area_um2,655512
 zfb_top,core_area_um2,8.5946e+06
 zfb_top,die_area_um2,8.63961e+06
 zfb_top,excepted_endpoints,658
@@ -27,7 +27,7 @@ zfb_top,exceptions,17
 zfb_top,hold_slack_ns,0.040846
 zfb_top,max_delays_ns,78.695
 zfb_top,period_ns,8.695
-zfb_top,power_mw,338.935
+zfb_top,power_mw,338.946
 zfb_top,setup_slack_ns,0.111161
 zfb_top,synth_cells,25562
 zfb_top,timed_endpoints,43920
