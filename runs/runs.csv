@@ -52,3 +52,4 @@ early-1.3b,zfb_top,release 1.3's top from the ECO on at 3478cdf on the first run
 release-1.3b,zfb_part,clean build at e5279bb and sign-off in one make signoff (PASS),0.47,0.00,0.04,0,0,567818
 release-1.3b,zfb_top,clean build at e5279bb and sign-off in one make signoff (PASS; every own check PASS),0.11,0.00,0.04,0,0,655512
 eco1-trial-1,zfb_top,ECO 1 stages on a copy of release 1.3's first top through GDS outside build/ (no sign-off; 198 unchanged cells moved),0.13,0.00,0.04,0,0,not recorded
+eco1-function-1,zfb_top,ECO 1 patched RTL: sign-off bench and coverage (PASS; mutants not ended at this commit) with signoff/zfb_top_eco1.toml,not run,not run,not run,not run,not run,not recorded
