@@ -765,17 +765,24 @@ bench changes are ``eco/eco1.patch``. The stages are in ``flow/eco1.mk`` and
      - ``flow/eco1/plan.py``
      - finds the registers whose next state changed and writes the patch
        plan, ``plan.json``
+   * - ``eco1-frozen``, ``eco1-frozen-check``
+     - ``flow/eco1/frozen.py``
+     - writes ``signoff/zfb_top_eco1.frozen.toml`` (the frozen table and
+       the goals) from the plan, or stops when the committed file differs
+       from what the plan gives
    * - ``eco1-apply``
      - ``flow/eco1/apply.tcl``
      - applies the plan to ``6_final.odb``, scans the new flops, legalizes
-       the new cells with every other cell locked and routes the changed
-       nets
+       the new cells with every released cell locked, routes the changed
+       nets and lists the released cells that remain in ``held.txt``
    * - ``eco1-eco``, ``eco1-eco2``
      - ``flow/eco.tcl``
-     - the released top's two repair rounds on the extracted wires
+     - the released top's two repair rounds on the extracted wires, with
+       the cells of ``held.txt`` held in master and place (``ECO_HOLD``)
    * - ``eco1-antenna``, ``eco1-final``, ``eco1-gds``
      - ``flow/antenna_fix.tcl``, ``flow/finish.tcl``, ``flow/gds.py``
-     - as on the released top
+     - as on the released top; the antenna stage stops rather than upsize a
+       held cell
 
 No tool computes a functional patch, so ``plan.py`` does it from the two
 syntheses. With the registers, ports and partition pins as cut points, it
@@ -792,7 +799,12 @@ stops at any routed net that is proven equal to one of its nets, or to its
 inverse through one inverter. Before it writes the plan, the script applies
 it to the routed netlist and proves every changed point against the new
 synthesis again, and it checks that every pin is connected and that no
-removed cell drives a kept one. With no patch the plan is empty.
+removed cell drives a kept one. With no patch the plan is empty. A new name
+avoids every cell and net name, routed or new, and the check stops on a name
+that is both, since a Verilog netlist cannot hold a cell and a net of one
+name: the first plan of run eco1-1 gave its inverters' cells and output nets
+the same names (``eco1_inv_0``), and sign-off's netlist reader refused the
+database that it made.
 
 ``apply.tcl`` creates the new flops as ``sg13g2_sdfrbpq_1`` and puts each
 into the top chain ahead of the nearest chain flop of the same clock, so no
@@ -801,6 +813,82 @@ net goes to the nearest branch of that net's buffer tree with fewer than
 eight loads. The script stops when a name is unknown, a pin is left open, a
 chain differs from the release's record or lies more than 10% from the mean,
 or an unchanged cell moves in legalization.
+
+Held cells
+~~~~~~~~~~
+
+``[frozen]`` keeps release 1.3's placement, so no released cell may move,
+and the ECO changes no released cell's master. In trial eco1-trial-1 the
+first repair round moved 198 unchanged cells. Its log shows the cause:
+``repair_antennas`` inserted 32 diodes and then ran detailed placement over
+all 35,951 cells (``Total cells: 35951``), before the round's own
+legalization, which held only the cells that were still in place. The trial's
+rounds also resized 56 released cells. The stages now hold the released
+cells as follows:
+
+* ``apply.tcl`` sets every released cell ``LOCKED`` once the fillers are out,
+  and keeps them so to the end of the stage, antenna rounds included. It
+  then stops if any of them moved or changed, sets their status back, and
+  writes their names to ``held.txt``.
+* With ``ECO_HOLD=build/eco1/held.txt``, each round of ``flow/eco.tcl``
+  locks those cells for the whole round and stops at its end if one has
+  changed. Sizing runs with them ``dont_touch`` (``repair_timing -sequence
+  sizeup``), so only the ECO's own cells are sized. ``dont_touch`` also keeps
+  repair from buffering a held cell's pins, so buffering, cloning and load
+  splitting run in a pass of their own with the held cells free and with
+  sizing and buffer removal left out. ``repair_design`` and hold repair run
+  with them free too. After each of these passes a held cell whose master
+  changed all the same gets its master back, and the round prints how many.
+* ``flow/antenna_fix.tcl`` stops rather than upsize a held buffer.
+
+Without ``ECO_HOLD`` the rounds run as for release 1.3.
+
+Frozen table and goals
+~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff/zfb_top_eco1.toml`` includes the top's limits and settings and
+``signoff/zfb_top_eco1.frozen.toml``, which ``flow/eco1/frozen.py`` writes
+from ``plan.json`` and ``plan_summary.txt``. Its start is
+``build/zfb_top/6_final.odb``, the routed top that release 1.3 signs off. It
+keeps ports, pins, pin order, outline, placement, the clock tree and the
+logic, and excepts only:
+
+* for placement, the cells that the plan removes;
+* for the clock tree, the new flops, which join it as sinks;
+* for the logic, the new registers and every register whose cone holds a
+  cell that the plan adds or rewires (``rewired_point`` in
+  ``plan_summary.txt``: the new cells' nets and the outputs of each kept
+  cell with a reconnected pin, followed through the combinational cells). A
+  register whose next state is unchanged counts too when its cone's cells
+  differ. Registers that only share a net with the patch, a decode net that
+  loses a load say, are left out: the plan's check proves all 904 points
+  that its nets reach, but only these differ in structure.
+
+Sign-off fails an excepted name that matches no change, so the list cannot
+hide more than the plan touches. The goals come from the plan's own counts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - bound
+     - derivation
+   * - ``cells_added``
+     - from A to A + R
+     - A, the cells that the plan adds (its flops included); R, a repair
+       allowance of 25% of A. Trial eco1-trial-1's two rounds added 67
+       cells to its plan's 366 (18%). Diodes and fillers do not count.
+   * - ``cells_removed``
+     - exactly D
+     - D, the cells that the plan removes. Repair removes no released cell.
+   * - ``cells_resized``, ``cells_moved``
+     - 0
+     - the held cells above
+   * - ``nets_rerouted``
+     - at most N + 2R
+     - N, the plan's new nets and the released nets whose pins it changes
+       (``nets_new`` and ``nets_changed`` in ``plan_summary.txt``); each
+       repair cell splits a net in two
 
 Trial run
 ~~~~~~~~~

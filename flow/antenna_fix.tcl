@@ -39,6 +39,19 @@ if {![dict size $gates]} {
   error "antenna_fix: no violated pin read from $reports/antenna_fix_start.txt"
 }
 
+# An ECO on a released database names the cells that must keep their master
+# in ECO_HOLD: stop rather than upsize one of them
+if {[info exists ::env(ECO_HOLD)]} {
+  set handle [open $::env(ECO_HOLD)]
+  set held [split [string trim [read $handle]] \n]
+  close $handle
+  dict for {instance master} $gates {
+    if {[lsearch -exact -sorted $held $instance] >= 0} {
+      error "antenna_fix: $instance ($master) breaks the antenna rule and is held by $::env(ECO_HOLD)"
+    }
+  }
+}
+
 # Upsize each buffer whose input breaks the rule
 remove_fillers
 global_route -start_incremental

@@ -93,6 +93,47 @@ foreach corner {slow fast} {
   read_spef -corner $corner $out/${tag}_start_$corner.spef
 }
 
+# Hold the cells of a signed-off database
+# An ECO on a released database names that database's surviving instances in
+# the file ECO_HOLD. They keep their master and place for the whole round:
+# dont_touch keeps repair from resizing or removing them, and LOCKED keeps
+# every legalization from moving them, the one too that repair_antennas runs
+# over the whole block when it inserts diodes. In trial eco1-trial-1, whose
+# rounds held cells only around their own legalization, that one moved 241
+# unchanged cells and a clock buffer. The round stops if a held cell has
+# changed, and writes them PLACED and free again.
+set held_insts {}
+if {[info exists ::env(ECO_HOLD)]} {
+  set handle [open $::env(ECO_HOLD)]
+  foreach name [split [string trim [read $handle]] \n] {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      error "eco: held instance $name is not in $eco_source"
+    }
+    lappend held_insts $inst [list {*}[$inst getLocation] [[$inst getMaster] getName] [$inst getOrient]] [$inst getPlacementStatus]
+    $inst setDoNotTouch 1
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  close $handle
+  puts "eco: [expr {[llength $held_insts] / 3}] instances of $::env(ECO_HOLD) held in master and place"
+}
+proc free_held {} {
+  global held_insts
+  set changed {}
+  foreach {inst state status} $held_insts {
+    if {$state ne [list {*}[$inst getLocation] [[$inst getMaster] getName] [$inst getOrient]]} {
+      lappend changed [$inst getName]
+    }
+    $inst setDoNotTouch 0
+    $inst setPlacementStatus $status
+  }
+  if {[llength $changed]} {
+    error "eco: [llength $changed] held instances changed: [join [lrange $changed 0 19] {, }]"
+  }
+}
+
 # Keep the port delays that carry a reference pin
 # OpenSTA holds one reference pin for a port's -min and -max delays, so the
 # ports are timed against one corner's pins at a time: setup against the slow
@@ -473,12 +514,56 @@ proc legalize_holding {insts} {
 # setup repair (a limit above the die's size).
 set eco_setup_margin 0.1
 set eco_wire_length 10000
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin -max_wire_length $eco_wire_length
-size_new_buffers
-repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap
-size_new_buffers
-use_reference_pins fast
-repair_timing -hold -hold_margin $hold_margin -setup_margin $eco_setup_margin
+#
+# With cells held, repair keeps their masters: resizing a held cell in place
+# would overlap its held neighbours. Sizing runs with the held cells
+# dont_touch, which also keeps repair from buffering their pins, so buffering
+# and cloning run in a pass of their own with the held cells free and sizing
+# and buffer removal left out. Any held master that a pass changed all the same
+# is set back, and the count printed.
+proc hold_dont_touch {on} {
+  global held_insts
+  foreach {inst state status} $held_insts {
+    $inst setDoNotTouch $on
+  }
+}
+proc restore_held_masters {step} {
+  global held_insts
+  set restored 0
+  foreach {inst state status} $held_insts {
+    set master [lindex $state 2]
+    if {[[$inst getMaster] getName] ne $master} {
+      if {![$inst swapMaster [[ord::get_db] findMaster $master]]} {
+        error "eco: [$inst getName] could not take back $master"
+      }
+      incr restored
+    }
+  }
+  puts "eco: $restored held instances given back their masters after $step"
+}
+if {[llength $held_insts]} {
+  hold_dont_touch 0
+  repair_design -slew_margin $slew_margin -cap_margin $cap_margin -max_wire_length $eco_wire_length
+  restore_held_masters repair_design
+  size_new_buffers
+  hold_dont_touch 1
+  repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap -sequence sizeup
+  hold_dont_touch 0
+  repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap -sequence buffer,clone,split -skip_buffer_removal -skip_last_gasp
+  restore_held_masters repair_timing
+  size_new_buffers
+  use_reference_pins fast
+  repair_timing -hold -hold_margin $hold_margin -setup_margin $eco_setup_margin -skip_buffer_removal
+  restore_held_masters "hold repair"
+  hold_dont_touch 1
+} else {
+  repair_design -slew_margin $slew_margin -cap_margin $cap_margin -max_wire_length $eco_wire_length
+  size_new_buffers
+  repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap
+  size_new_buffers
+  use_reference_pins fast
+  repair_timing -hold -hold_margin $hold_margin -setup_margin $eco_setup_margin
+}
 report_signoff_corners eco_repaired
 
 # Mend the antennas that detailed routing's rounds left
@@ -527,6 +612,7 @@ if {$changed == 0 && [dict size $nets] == 0} {
   global_connect
   check_placement -verbose
   puts "eco: no change, 0 violations left"
+  free_held
   write_db $out/$eco_name.odb
   exit
 }
@@ -568,4 +654,5 @@ if {[file exists $reports/${tag}_violations.rpt]} {
   close $handle
 }
 puts "eco: $markers violations left"
+free_held
 write_db $out/$eco_name.odb

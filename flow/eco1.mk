@@ -24,3 +24,16 @@ eco1-plan: eco1-synth final-top
 	  $(ABSTRACT)/zfb_part_slow.lib $(ECO1_LIBERTY) -- \
 	  python3 flow/eco1/plan.py --old $(TOP)/1_synth.v --new $(ECO1)/1_synth.v --routed $(TOP)/6_final.v \
 	  --partition $(ABSTRACT)/zfb_part_slow.lib --liberty $(ECO1_LIBERTY) --out $(ECO1)
+
+# The frozen table and goals that the plan gives
+# signoff/zfb_top_eco1.frozen.toml is committed: eco1-frozen writes it from the
+# plan, and eco1-frozen-check stops when the committed file differs from it.
+ECO1_FROZEN := signoff/zfb_top_eco1.frozen.toml
+
+.PHONY: eco1-frozen eco1-frozen-check
+
+eco1-frozen: eco1-plan
+	python3 flow/eco1/frozen.py --plan $(ECO1)/plan.json --out $(ECO1_FROZEN)
+
+eco1-frozen-check: eco1-plan
+	python3 flow/eco1/frozen.py --check --plan $(ECO1)/plan.json --out $(ECO1_FROZEN)

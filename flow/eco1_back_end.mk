@@ -5,9 +5,9 @@ ECO1_PLAN ?= $(ECO1)/plan.json
 DESIGN_ECO1 := $(SESSION) $(BACK_END) $(DESIGN_TOP)
 
 # Run every stage as the top, with its outputs in build/eco1
-# flow/config/back_end.tcl asks the router for 8 threads. The limit holds the
-# ECO's stages to the top's 4 on the shared machine.
-ECO1_RUN := env LEVEL=zfb_top OMP_THREAD_LIMIT=4
+# flow/config/back_end.tcl asks the router for 8 threads, and the limit pins
+# every stage's thread count at the same 8, so that a stage repeats exactly.
+ECO1_RUN := env LEVEL=zfb_top OMP_THREAD_LIMIT=8
 
 .PHONY: eco1-apply eco1-eco eco1-eco2 eco1-antenna eco1-final eco1-gds
 
@@ -18,16 +18,16 @@ eco1-apply: eco1-plan
 
 # Two rounds of timing repair on the extracted wires, as on the released top
 eco1-eco: eco1-apply
-	@$(STAGE) eco1 eco $(ECO1)/5_2_eco.odb -- flow/eco.tcl flow/extract.tcl $(DESIGN_ECO1) $(ECO1)/5_1_apply.odb -- \
-	  $(ECO1_RUN) ECO_SOURCE=5_1_apply ECO_NAME=5_2_eco ECO_TAG=eco $(OPENROAD) flow/eco.tcl
+	@$(STAGE) eco1 eco $(ECO1)/5_2_eco.odb -- flow/eco.tcl flow/extract.tcl $(DESIGN_ECO1) $(ECO1)/5_1_apply.odb $(ECO1)/held.txt -- \
+	  $(ECO1_RUN) ECO_HOLD=$(ECO1)/held.txt ECO_SOURCE=5_1_apply ECO_NAME=5_2_eco ECO_TAG=eco $(OPENROAD) flow/eco.tcl
 
 eco1-eco2: eco1-eco
-	@$(STAGE) eco1 eco2 $(ECO1)/5_3_eco.odb -- flow/eco.tcl flow/extract.tcl $(DESIGN_ECO1) $(ECO1)/5_2_eco.odb -- \
-	  $(ECO1_RUN) ECO_SOURCE=5_2_eco ECO_NAME=5_3_eco ECO_TAG=eco2 $(OPENROAD) flow/eco.tcl
+	@$(STAGE) eco1 eco2 $(ECO1)/5_3_eco.odb -- flow/eco.tcl flow/extract.tcl $(DESIGN_ECO1) $(ECO1)/5_2_eco.odb $(ECO1)/held.txt -- \
+	  $(ECO1_RUN) ECO_HOLD=$(ECO1)/held.txt ECO_SOURCE=5_2_eco ECO_NAME=5_3_eco ECO_TAG=eco2 $(OPENROAD) flow/eco.tcl
 
 eco1-antenna: eco1-eco2
-	@$(STAGE) eco1 antenna $(ECO1)/5_4_antenna.odb -- flow/antenna_fix.tcl $(DESIGN_ECO1) $(ECO1)/5_3_eco.odb -- \
-	  $(ECO1_RUN) FIX_SOURCE=5_3_eco FIX_NAME=5_4_antenna $(OPENROAD) flow/antenna_fix.tcl
+	@$(STAGE) eco1 antenna $(ECO1)/5_4_antenna.odb -- flow/antenna_fix.tcl $(DESIGN_ECO1) $(ECO1)/5_3_eco.odb $(ECO1)/held.txt -- \
+	  $(ECO1_RUN) ECO_HOLD=$(ECO1)/held.txt FIX_SOURCE=5_3_eco FIX_NAME=5_4_antenna $(OPENROAD) flow/antenna_fix.tcl
 
 eco1-final: eco1-antenna
 	@$(STAGE) eco1 final $(ECO1)/6_final.odb -- flow/finish.tcl $(DESIGN_ECO1) $(ECO1)/5_4_antenna.odb -- \

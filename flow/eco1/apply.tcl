@@ -291,6 +291,46 @@ foreach net [$block getNets] {
 remove_fillers
 global_route -start_incremental
 
+# Hold every released cell in place for the whole stage
+# LOCKED keeps each legalization from moving them, the one too that
+# repair_antennas runs over the whole block when it inserts diodes: in trial
+# eco1-trial-1, whose first repair round held cells only around its own
+# legalization, that one moved 241 unchanged cells and a clock buffer.
+# The fillers are out at this point, and new ones go in after routing.
+array set status_before {}
+foreach inst [$block getInsts] {
+  set status_before([$inst getName]) [$inst getPlacementStatus]
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+
+# Check that no released cell has moved or changed, set their status back and
+# write the names of those that remain, for the repair rounds to hold
+proc free_released {} {
+  global block before status_before out
+  set changed {}
+  set names {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![info exists status_before($name)]} {
+      continue
+    }
+    if {$before($name) ne [list {*}[$inst getLocation] [[$inst getMaster] getName] [$inst getOrient]]} {
+      lappend changed $name
+    }
+    $inst setPlacementStatus $status_before($name)
+    lappend names $name
+  }
+  if {[llength $changed]} {
+    error "apply: [llength $changed] released cells moved or changed: [join [lrange $changed 0 19] {, }]"
+  }
+  set handle [open $out/held.txt w]
+  puts $handle [join [lsort $names] \n]
+  close $handle
+  puts "apply: [llength $names] released cells unchanged, listed in $out/held.txt"
+}
+
 # Make the new nets
 set new_nets 0
 foreach name [dict get $plan nets] {
@@ -704,14 +744,8 @@ proc legalize_holding {insts} {
   puts "apply: legalized with [llength $held] cells held in place"
 }
 
-# Legalize the new cells with every unchanged cell held
-set unchanged {}
-foreach inst [$block getInsts] {
-  if {[info exists before([$inst getName])]} {
-    lappend unchanged $inst
-  }
-}
-legalize_holding $unchanged
+# Legalize the new cells, every released cell being held
+detailed_placement
 foreach inst $added {
   lassign [$inst getLocation] x y
   puts [format "apply: %s (%s) at (%.2f, %.2f)" [$inst getName] [[$inst getMaster] getName] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
@@ -756,6 +790,7 @@ if {[dict size $nets] == 0} {
   global_connect
   check_placement -verbose
   puts "apply: no change, 0 violations left"
+  free_released
   write_db $out/5_1_apply.odb
   exit
 }
@@ -796,4 +831,5 @@ if {[file exists $reports/apply_violations.rpt]} {
   close $handle
 }
 puts "apply: $markers violations left"
+free_released
 write_db $out/5_1_apply.odb

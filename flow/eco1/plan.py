@@ -731,16 +731,21 @@ def build_plan(old, new, routed, liberty, work):
     new_net_names = []
     added_cells = {}
 
+    # A Verilog netlist cannot hold a cell and a net of the same name, so a new
+    # name avoids every cell and net, routed or new
+    def taken(name):
+        return name in routed_nets or name in new_net_names or name in routed.cells or name in added_cells
+
     def fresh_net(name):
-        candidate = name if name not in routed_nets else PREFIX + name
-        while candidate in routed_nets or candidate in new_net_names:
+        candidate = name if not taken(name) else PREFIX + name
+        while taken(candidate):
             candidate = candidate + "_"
         new_net_names.append(candidate)
         return candidate
 
     def fresh_cell(name):
         candidate = PREFIX + name
-        while candidate in routed.cells or candidate in added_cells:
+        while taken(candidate):
             candidate = candidate + "_"
         return candidate
 
@@ -790,8 +795,8 @@ def build_plan(old, new, routed, liberty, work):
 
     def inverter(net):
         if net not in inverters:
-            output = fresh_net(f"{PREFIX}inv_{len(inverters)}")
             name = fresh_cell(f"inv_{len(inverters)}")
+            output = fresh_net(f"{name}_y")
             added_cells[name] = {"name": name, "master": "sg13g2_inv_1", "connections": {"A": net, "Y": output}}
             inverters[net] = output
         return inverters[net]
@@ -802,7 +807,7 @@ def build_plan(old, new, routed, liberty, work):
         if value not in ties:
             master, pin = ("sg13g2_tiehi", "L_HI") if value == "1'b1" else ("sg13g2_tielo", "L_LO")
             name = fresh_cell(f"tie_{pin.lower()}")
-            ties[value] = fresh_net(name)
+            ties[value] = fresh_net(f"{name}_y")
             added_cells[name] = {"name": name, "master": master, "connections": {pin: ties[value]}}
         return ties[value]
 
@@ -991,6 +996,9 @@ def check_plan(plan, routed, new, liberty, work):
     for name in plan["registers"]:
         if name not in names:
             problems.append(f"register {name} is not an added cell")
+    # A Verilog netlist cannot hold a cell and a net of the same name
+    for name in sorted((names & (routed_nets | new_nets)) | (new_nets & set(routed.cells))):
+        problems.append(f"{name} names both a cell and a net")
     if problems:
         fail(f"{len(problems)} problems: " + "; ".join(problems[:20]))
 
@@ -1052,6 +1060,33 @@ def check_plan(plan, routed, new, liberty, work):
     if unproven:
         fail(f"{len(unproven)} points differ from the new synthesis after the plan: {sorted(unproven)[:10]}")
 
+    # Find the points whose cones hold a cell that the plan adds or rewires
+    # These are the points whose logic differs in structure from the release's:
+    # the new cells' nets and the outputs of each kept cell with a reconnected
+    # pin, followed through the combinational cells, and each reconnected pin
+    # of a register or a partition.
+    rewired_nets = set(new_nets)
+    rewired_pins = set()
+    for entry in plan["reconnect"]:
+        cell = entry["inst"]
+        rewired_pins.add((cell, entry["pin"]))
+        if patched.kind(cell) in ("combinational", "tie"):
+            master, pins = patched.cells[cell]
+            rewired_nets.update(pins[out] for out in library[master]["outputs"] if pins.get(out))
+    stack = list(rewired_nets)
+    rewired_nets = set()
+    while stack:
+        net = stack.pop()
+        if net in rewired_nets:
+            continue
+        rewired_nets.add(net)
+        for cell, pin in patched.loads.get(net, []):
+            if cell and patched.kind(cell) in ("combinational", "tie"):
+                master, pins = patched.cells[cell]
+                stack.extend(pins[out] for out in library[master]["outputs"] if pins.get(out))
+    rewired = sorted(name for name, (cell, pin, net) in patched_points.items()
+                     if name in new_points and (net in rewired_nets or (cell, pin) in rewired_pins))
+
     # Count the changes
     rerouted = set()
     for net in set(routed.nets()) | set(patched.nets()):
@@ -1064,7 +1099,7 @@ def check_plan(plan, routed, new, liberty, work):
               "nets_new": len(new_nets), "nets_changed": len(rerouted - new_nets - emptied),
               "nets_emptied": len(emptied), "points_proven": len(points)}
     say("check: " + ", ".join(f"{key} {value}" for key, value in counts.items()))
-    return counts, sorted(rerouted - new_nets - emptied)
+    return counts, sorted(rerouted - new_nets - emptied), points, rewired
 
 
 def main():
@@ -1094,7 +1129,7 @@ def main():
     old = read_netlist("old", args.old, args.liberty, args.partition, library, work)
     plan, report = build_plan(old, new, routed, args.liberty, work)
     plan["source"] = args.routed
-    counts, rerouted = check_plan(plan, routed, new, args.liberty, work)
+    counts, rerouted, points, rewired = check_plan(plan, routed, new, args.liberty, work)
 
     # Write the plan and its summary
     path = os.path.join(args.out, "plan.json")
@@ -1119,6 +1154,12 @@ def main():
             handle.write(f"removed_register {name}\n")
         for net in rerouted:
             handle.write(f"changed_net {net}\n")
+        # Every point whose cone the plan's nets reach, proved against the new synthesis
+        for name in points:
+            handle.write(f"reached_point {name[2:]}\n")
+        # The points among them whose cones hold a new or rewired cell
+        for name in rewired:
+            handle.write(f"rewired_point {name[2:]}\n")
     say(f"plan: {len(plan['changed_registers'])} changed registers, {len(plan['registers'])} added registers, "
         f"{len(plan['add'])} cells added, {len(plan['remove'])} removed, {len(plan['nets'])} new nets, "
         f"{len(plan['reconnect'])} pins reconnected, written to {path}")
