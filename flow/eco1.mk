@@ -32,8 +32,8 @@ ECO1_FROZEN := signoff/zfb_top_eco1.frozen.toml
 
 .PHONY: eco1-frozen eco1-frozen-check
 
-eco1-frozen: eco1-plan
-	python3 flow/eco1/frozen.py --plan $(ECO1)/plan.json --out $(ECO1_FROZEN)
+eco1-frozen: eco1-apply
+	python3 flow/eco1/frozen.py --plan $(ECO1)/plan.json --apply-log $(ECO1)/apply.log --out $(ECO1_FROZEN)
 
-eco1-frozen-check: eco1-plan
-	python3 flow/eco1/frozen.py --check --plan $(ECO1)/plan.json --out $(ECO1_FROZEN)
+eco1-frozen-check: eco1-apply
+	python3 flow/eco1/frozen.py --check --plan $(ECO1)/plan.json --apply-log $(ECO1)/apply.log --out $(ECO1_FROZEN)

@@ -36,3 +36,9 @@ eco1-final: eco1-antenna
 eco1-gds: eco1-final gds-part
 	@$(STAGE) eco1 gds $(ECO1)/6_final.gds -- flow/gds.py $(ECO1)/6_final.def $(ECO1)/6_final.odb $(ABSTRACT)/zfb_part.lef $(PART_HANDOFF) -- \
 	  env DESIGN=zfb_top BLOCK_LEFS=$(abspath $(ABSTRACT)/zfb_part.lef) BLOCK_GDS=$(abspath $(PART_HANDOFF)) KIT_TECH_LEF=$(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(PYTHON_EXE) flow/gds.py
+
+# Pictures of the ECO'd top: its layout, and where the ECO added and removed cells
+.PHONY: eco1-pictures
+eco1-pictures: eco1-gds
+	$(PYTHON_EXE) flow/picture.py $(ECO1)/6_final.gds doc/images/zfb_top_eco1.png
+	$(PYTHON_EXE) flow/eco1/change_map.py $(TOP)/6_final.def $(ECO1)/6_final.def $(ABSTRACT)/zfb_part.lef doc/images/zfb_top_eco1_changes.png

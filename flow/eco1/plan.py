@@ -1086,6 +1086,10 @@ def check_plan(plan, routed, new, liberty, work):
                 stack.extend(pins[out] for out in library[master]["outputs"] if pins.get(out))
     rewired = sorted(name for name, (cell, pin, net) in patched_points.items()
                      if name in new_points and (net in rewired_nets or (cell, pin) in rewired_pins))
+    # A register with a reconnected scan pin counts too: the chain closes
+    # around a removed scan flop through the next flop's scan input
+    rewired += sorted(f"E:{register_key(cell)}:{pin}" for cell, pin in rewired_pins
+                      if pin in SCAN_PINS and patched.kind(cell) == "sequential")
 
     # Count the changes
     rerouted = set()
