@@ -106,6 +106,8 @@ ci:
 # Rebuilds both levels to GDS, and runs the sign-off command on each and the
 # project's own gate-level, power and flat timing checks. The partition is
 # judged while the top is built, and the own checks run beside the top's run.
+# Then ECO 1 is built on release 1.3's top and judged the same way, which
+# gives release 1.4 (flow/signoff.sh).
 signoff:
 	bash flow/signoff.sh
 

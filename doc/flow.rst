@@ -817,8 +817,7 @@ or an unchanged cell moves in legalization.
 Held cells
 ~~~~~~~~~~
 
-``[frozen]`` keeps release 1.3's placement, so no released cell may move,
-and the ECO changes no released cell's master. In trial eco1-trial-1 the
+``[frozen]`` keeps release 1.3's placement, so no released cell may move. In trial eco1-trial-1 the
 first repair round moved 198 unchanged cells. Its log shows the cause:
 ``repair_antennas`` inserted 32 diodes and then ran detailed placement over
 all 35,951 cells (``Total cells: 35951``), before the round's own
@@ -832,13 +831,24 @@ cells as follows:
   writes their names to ``held.txt``.
 * With ``ECO_HOLD=build/eco1/held.txt``, each round of ``flow/eco.tcl``
   locks those cells for the whole round and stops at its end if one has
-  changed. Sizing runs with them ``dont_touch`` (``repair_timing -sequence
-  sizeup``), so only the ECO's own cells are sized. ``dont_touch`` also keeps
-  repair from buffering a held cell's pins, so buffering, cloning and load
-  splitting run in a pass of their own with the held cells free and with
-  sizing and buffer removal left out. ``repair_design`` and hold repair run
-  with them free too. After each of these passes a held cell whose master
-  changed all the same gets its master back, and the round prints how many.
+  moved. Repair may upsize a held cell only where the larger cell fits in
+  its place: after ``repair_design``, setup repair and hold repair, a held
+  cell whose new size would overlap a cell that the round started with, a
+  block or the row's end gets its master back, and the round prints how many
+  it kept larger and how many it gave back. A last sizing pass with the held
+  cells ``dont_touch`` (``repair_timing -sequence sizeup``) lets the ECO's own
+  cells make up for the sizes given back.
+* Setup repair sizes, clones and splits loads only (``-sequence
+  sizeup,clone,split``) and removes no buffer. Rebuffering, which rebuilds a
+  net's tree from the incremental global routes, failed on every net of the
+  worst path in run eco1-1's first round (``RSZ-0075``) and stopped its
+  second (``RSZ-0074``).
+* The first form of these rounds kept every held master, sizing only the
+  ECO's cells. In run eco1-1 the second round then started at -3.173 ns,
+  on ``u_coef_store.word[4]`` to ``answer_data[15]``: the new read cone
+  reuses the released decode chain ``_20304_`` to ``_35980_`` (``inv_1``,
+  ``nor2_1``, ``nor4_1`` at fanouts of 5 to 8), which takes 7 ns at the
+  slow corner.
 * ``flow/antenna_fix.tcl`` stops rather than upsize a held buffer.
 
 Without ``ECO_HOLD`` the rounds run as for release 1.3.
@@ -848,7 +858,7 @@ Frozen table and goals
 
 ``signoff/zfb_top_eco1.toml`` includes the top's limits and settings and
 ``signoff/zfb_top_eco1.frozen.toml``, which ``flow/eco1/frozen.py`` writes
-from ``plan.json`` and ``plan_summary.txt``. Its start is
+from ``plan.json``, ``plan_summary.txt`` and the apply stage's log. Its start is
 ``build/zfb_top/6_final.odb``, the routed top that release 1.3 signs off. It
 keeps ports, pins, pin order, outline, placement, the clock tree and the
 logic, and excepts only:
@@ -863,6 +873,11 @@ logic, and excepts only:
   differ. Registers that only share a net with the patch, a decode net that
   loses a load say, are left out: the plan's check proves all 904 points
   that its nets reach, but only these differ in structure.
+* for the logic too, the chain flops that apply puts each new flop ahead of
+  (their scan inputs now come from the new flops; read from the lines
+  ``stitched into chain`` of ``apply.log``, which must name each new flop
+  once) and the flop whose scan input the plan reconnects to close the
+  chain around the removed ``u_framer.last_marker_bad``.
 
 Sign-off fails an excepted name that matches no change, so the list cannot
 hide more than the plan touches. The goals come from the plan's own counts:
@@ -881,14 +896,22 @@ hide more than the plan touches. The goals come from the plan's own counts:
    * - ``cells_removed``
      - exactly D
      - D, the cells that the plan removes. Repair removes no released cell.
-   * - ``cells_resized``, ``cells_moved``
+   * - ``cells_resized``
+     - at most R
+     - released cells that repair upsizes in their place
+   * - ``cells_moved``
      - 0
      - the held cells above
    * - ``nets_rerouted``
-     - at most N + 2R
+     - at most 2 (N + 3R)
      - N, the plan's new nets and the released nets whose pins it changes
-       (``nets_new`` and ``nets_changed`` in ``plan_summary.txt``); each
-       repair cell splits a net in two
+       (``nets_new`` and ``nets_changed`` in ``plan_summary.txt``). A
+       repair cell is routed with its input and output nets and the net it
+       was taken from (3R), and the detailed router reroutes about one
+       neighbour for each net that it routes: in run eco1-1 the apply stage
+       routed 721 nets and sign-off counted 1,398 rerouted against release
+       1.3. The first bound, N + 2R (880), did not allow for the
+       neighbours.
 
 Trial run
 ~~~~~~~~~

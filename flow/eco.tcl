@@ -95,13 +95,14 @@ foreach corner {slow fast} {
 
 # Hold the cells of a signed-off database
 # An ECO on a released database names that database's surviving instances in
-# the file ECO_HOLD. They keep their master and place for the whole round:
-# dont_touch keeps repair from resizing or removing them, and LOCKED keeps
+# the file ECO_HOLD. They keep their place for the whole round: LOCKED keeps
 # every legalization from moving them, the one too that repair_antennas runs
 # over the whole block when it inserts diodes. In trial eco1-trial-1, whose
 # rounds held cells only around their own legalization, that one moved 241
-# unchanged cells and a clock buffer. The round stops if a held cell has
-# changed, and writes them PLACED and free again.
+# unchanged cells and a clock buffer. Repair may upsize a held cell where it
+# fits in place (below), and dont_touch keeps the other steps from changing
+# them. The round stops if a held cell has moved, and writes them PLACED and
+# free again.
 set held_insts {}
 if {[info exists ::env(ECO_HOLD)]} {
   set handle [open $::env(ECO_HOLD)]
@@ -121,17 +122,21 @@ if {[info exists ::env(ECO_HOLD)]} {
 }
 proc free_held {} {
   global held_insts
-  set changed {}
+  set moved {}
+  set resized 0
   foreach {inst state status} $held_insts {
-    if {$state ne [list {*}[$inst getLocation] [[$inst getMaster] getName] [$inst getOrient]]} {
-      lappend changed [$inst getName]
+    if {[lreplace $state 2 2] ne [list {*}[$inst getLocation] [$inst getOrient]]} {
+      lappend moved [$inst getName]
+    } elseif {[lindex $state 2] ne [[$inst getMaster] getName]} {
+      incr resized
     }
     $inst setDoNotTouch 0
     $inst setPlacementStatus $status
   }
-  if {[llength $changed]} {
-    error "eco: [llength $changed] held instances changed: [join [lrange $changed 0 19] {, }]"
+  if {[llength $moved]} {
+    error "eco: [llength $moved] held instances moved: [join [lrange $moved 0 19] {, }]"
   }
+  puts "eco: every held instance in its place, $resized of them larger"
 }
 
 # Keep the port delays that carry a reference pin
@@ -515,46 +520,97 @@ proc legalize_holding {insts} {
 set eco_setup_margin 0.1
 set eco_wire_length 10000
 #
-# With cells held, repair keeps their masters: resizing a held cell in place
-# would overlap its held neighbours. Sizing runs with the held cells
-# dont_touch, which also keeps repair from buffering their pins, so buffering
-# and cloning run in a pass of their own with the held cells free and sizing
-# and buffer removal left out. Any held master that a pass changed all the same
-# is set back, and the count printed.
+# With cells held, repair may upsize a held cell only where the larger cell
+# fits in its place: after each pass, a held cell whose new size would overlap
+# another held cell, a block or the row's end gets its master back, and the
+# round prints how many it kept larger and how many it gave back. Any cell
+# that the round started with counts, since legalization holds those too.
+# Buffering
+# that rebuilds a net's tree from the incremental global routes fails here
+# (RSZ-0075 on every net of the worst path in run eco1-1's first round, and
+# RSZ-0074, which stopped its second), so setup repair sizes, clones and splits
+# loads only. A last sizing pass with the held cells dont_touch lets the
+# ECO's own cells make up for the sizes given back.
 proc hold_dont_touch {on} {
   global held_insts
   foreach {inst state status} $held_insts {
     $inst setDoNotTouch $on
   }
 }
-proc restore_held_masters {step} {
-  global held_insts
+proc fit_held_masters {step} {
+  global held_insts block before
+  # The held cells and blocks, by row, at their present size
+  set rows {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    dict set rows [$box yMin] [list [$box xMin] [$box xMax]]
+  }
+  # Every cell that the round started with stays where it is in legalization
+  set boxes {}
+  set blocks {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend blocks [$inst getBBox]
+    } elseif {[info exists before([$inst getName])]} {
+      set box [$inst getBBox]
+      dict lappend boxes [$box yMin] [list [$box xMin] [$box xMax] $inst]
+    }
+  }
+  set kept 0
   set restored 0
   foreach {inst state status} $held_insts {
     set master [lindex $state 2]
-    if {[[$inst getMaster] getName] ne $master} {
-      if {![$inst swapMaster [[ord::get_db] findMaster $master]]} {
-        error "eco: [$inst getName] could not take back $master"
-      }
-      incr restored
+    if {[[$inst getMaster] getName] eq $master} {
+      continue
     }
+    set box [$inst getBBox]
+    set fits [expr {[list {*}[$inst getLocation]] eq [lrange $state 0 1] && [dict exists $rows [$box yMin]]}]
+    if {$fits} {
+      lassign [dict get $rows [$box yMin]] row_min row_max
+      set fits [expr {[$box xMin] >= $row_min && [$box xMax] <= $row_max && [$box yMax] - [$box yMin] == [[[ord::get_db] findMaster $master] getHeight]}]
+    }
+    if {$fits && [dict exists $boxes [$box yMin]]} {
+      foreach other [dict get $boxes [$box yMin]] {
+        lassign $other x_min x_max other_inst
+        if {$other_inst ne $inst && $x_min < [$box xMax] && $x_max > [$box xMin]} {
+          set fits 0
+          break
+        }
+      }
+    }
+    if {$fits} {
+      foreach other $blocks {
+        if {[$other xMin] < [$box xMax] && [$other xMax] > [$box xMin] && [$other yMin] < [$box yMax] && [$other yMax] > [$box yMin]} {
+          set fits 0
+          break
+        }
+      }
+    }
+    if {$fits} {
+      incr kept
+      continue
+    }
+    if {![$inst swapMaster [[ord::get_db] findMaster $master]]} {
+      error "eco: [$inst getName] could not take back $master"
+    }
+    incr restored
   }
-  puts "eco: $restored held instances given back their masters after $step"
+  puts "eco: after $step, $kept held instances larger in their place, $restored given back their masters"
 }
 if {[llength $held_insts]} {
   hold_dont_touch 0
   repair_design -slew_margin $slew_margin -cap_margin $cap_margin -max_wire_length $eco_wire_length
-  restore_held_masters repair_design
+  fit_held_masters repair_design
   size_new_buffers
+  repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap -skip_buffer_removal -sequence sizeup,clone,split
+  fit_held_masters "setup repair"
   hold_dont_touch 1
   repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap -sequence sizeup
   hold_dont_touch 0
-  repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap -sequence buffer,clone,split -skip_buffer_removal -skip_last_gasp
-  restore_held_masters repair_timing
   size_new_buffers
   use_reference_pins fast
   repair_timing -hold -hold_margin $hold_margin -setup_margin $eco_setup_margin -skip_buffer_removal
-  restore_held_masters "hold repair"
+  fit_held_masters "hold repair"
   hold_dont_touch 1
 } else {
   repair_design -slew_margin $slew_margin -cap_margin $cap_margin -max_wire_length $eco_wire_length

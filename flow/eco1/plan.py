@@ -872,6 +872,35 @@ def build_plan(old, new, routed, liberty, work):
                 connections[pin] = map_net(net)
         plan["registers"].append(cell)
 
+    # Buffer the new loads of each released net that gains two or more
+    # A reused net keeps its released driver, sized for the released loads: in
+    # run eco1-1 the plan hung seven new loads on the sg13g2_nor4_1 _20307_,
+    # which had driven one, and one sg13g2_inv_1 took 32. The second repair
+    # round started at -3.173 ns on that path. A buffer among the new loads
+    # takes them, so that the released driver gains one load.
+    new_set = set(new_net_names)
+    gained = {}
+    for entry in added_cells.values():
+        inputs = library[entry["master"]]["inputs"]
+        for pin, net in entry["connections"].items():
+            if pin in ("CLK", "RESET_B", "SET_B") or pin not in inputs or net in new_set:
+                continue
+            gained.setdefault(net, []).append((entry["name"], pin))
+    buffered = 0
+    for net in sorted(gained):
+        loads = gained[net]
+        if len(loads) < 2:
+            continue
+        size = "sg13g2_buf_2" if len(loads) <= 4 else "sg13g2_buf_4" if len(loads) <= 8 else "sg13g2_buf_8"
+        name = fresh_cell(f"load_buf_{buffered}")
+        output = fresh_net(f"{name}_y")
+        added_cells[name] = {"name": name, "master": size, "connections": {"A": net, "X": output}}
+        for cell, pin in loads:
+            added_cells[cell]["connections"][pin] = output
+        buffered += 1
+    say(f"loads: {buffered} buffers take the new loads of released nets that gain two or more")
+    report["load_buffers"] = buffered
+
     # Sweep the old cones, keeping each cell that still drives a kept load
     patched = apply_plan(routed, {"add": list(added_cells.values()), "reconnect": reconnect, "remove": [],
                                   "nets": new_net_names})
@@ -1148,6 +1177,7 @@ def main():
         for key, value in counts.items():
             handle.write(f"{key} {value}\n")
         handle.write(f"nets_reused {report.get('reused', 0)}\n")
+        handle.write(f"load_buffers {report.get('load_buffers', 0)}\n")
         for name in report["changed_points"]:
             handle.write(f"changed_point {name[2:]}\n")
         for name in plan["changed_registers"]:
