@@ -799,7 +799,17 @@ stops at any routed net that is proven equal to one of its nets, or to its
 inverse through one inverter. Before it writes the plan, the script applies
 it to the routed netlist and proves every changed point against the new
 synthesis again, and it checks that every pin is connected and that no
-removed cell drives a kept one. With no patch the plan is empty. A new name
+removed cell drives a kept one. With no patch the plan is empty.
+
+A reused net keeps its released driver, which was sized for the released
+loads. Where the new cones hang two or more new loads on one released net,
+the plan adds a buffer (``sg13g2_buf_2`` up to 4 loads, ``sg13g2_buf_4`` up
+to 8, ``sg13g2_buf_8`` above) that takes them, so the released driver gains
+one load; clock and reset pins are left as they are. Without it, run eco1-1's
+first plan hung seven new loads on the ``sg13g2_nor4_1`` ``_20307_``, which
+had driven one, and 32 on one ``sg13g2_inv_1``, and its second repair round
+started at -3.173 ns on that path with the released cells held. The plan now
+adds 45 such buffers. A new name
 avoids every cell and net name, routed or new, and the check stops on a name
 that is both, since a Verilog netlist cannot hold a cell and a net of one
 name: the first plan of run eco1-1 gave its inverters' cells and output nets
@@ -950,16 +960,16 @@ framer's ``locked`` and ``realign`` flops. Synthesis maps the read
 multiplexers of ``u_regs`` and ``u_core_regs`` afresh around the new
 address, so their cones are copied where no routed net is proven equal.
 
-Two results keep the trial from sign-off:
+Two results kept the trial from sign-off, and both are addressed above:
 
-* The plan removes the long-wire and fanout buffers of the old cones, so the
-  new cell ``eco1__39631_`` drives 39 loads and 0.40 pF, and the first round
-  starts at -15.038 ns. Only the second round, on extracted wires, closes
-  it. The apply stage should buffer long new nets itself.
+* The plan removed the long-wire and fanout buffers of the old cones, so the
+  new cell ``eco1__39631_`` drove 39 loads and 0.40 pF, and the first round
+  started at -15.038 ns. Only the second round, on extracted wires, closed
+  it, partly by resizing and moving released cells. The plan now buffers the
+  new loads of released nets, and the rounds keep released cells in place.
 * The first repair round moved 198 unchanged cells, by 0.48 to 26.9 um
-  (median 3.78 um), which ``apply.tcl`` had not moved. The cause is not yet
-  known (the 32 diodes that ``repair_antennas`` inserts before the round's
-  legalization are the first suspect). A frozen placement allows none.
+  (median 3.78 um), which ``apply.tcl`` had not moved: ``repair_antennas``
+  legalizes the whole block after it inserts diodes ("Held cells").
 
 Constraints
 -----------
