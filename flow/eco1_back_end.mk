@@ -9,7 +9,7 @@ DESIGN_ECO1 := $(SESSION) $(BACK_END) $(DESIGN_TOP)
 # every stage's thread count at the same 8, so that a stage repeats exactly.
 ECO1_RUN := env LEVEL=zfb_top OMP_THREAD_LIMIT=8
 
-.PHONY: eco1-apply eco1-eco eco1-eco2 eco1-antenna eco1-final eco1-gds
+.PHONY: eco1-apply eco1-eco eco1-eco2 eco1-fix eco1-antenna eco1-final eco1-gds
 
 # Patch, scan, place and route on the released top
 eco1-apply: eco1-plan
@@ -25,9 +25,14 @@ eco1-eco2: eco1-eco
 	@$(STAGE) eco1 eco2 $(ECO1)/5_3_eco.odb -- flow/eco.tcl flow/extract.tcl $(DESIGN_ECO1) $(ECO1)/5_2_eco.odb $(ECO1)/held.txt -- \
 	  $(ECO1_RUN) ECO_HOLD=$(ECO1)/held.txt ECO_SOURCE=5_2_eco ECO_NAME=5_3_eco ECO_TAG=eco2 $(OPENROAD) flow/eco.tcl
 
-eco1-antenna: eco1-eco2
-	@$(STAGE) eco1 antenna $(ECO1)/5_4_antenna.odb -- flow/antenna_fix.tcl $(DESIGN_ECO1) $(ECO1)/5_3_eco.odb $(ECO1)/held.txt -- \
-	  $(ECO1_RUN) ECO_HOLD=$(ECO1)/held.txt FIX_SOURCE=5_3_eco FIX_NAME=5_4_antenna $(OPENROAD) flow/antenna_fix.tcl
+# Buffer the long wires from held drivers to the ECO's cells on paths that miss setup
+eco1-fix: eco1-eco2
+	@$(STAGE) eco1 fix $(ECO1)/5_3_fix.odb -- flow/eco1/fix.tcl flow/extract.tcl $(DESIGN_ECO1) $(ECO1)/5_3_eco.odb $(ECO1)/held.txt -- \
+	  $(ECO1_RUN) ECO_HOLD=$(ECO1)/held.txt FIX_SOURCE=5_3_eco FIX_NAME=5_3_fix $(OPENROAD) flow/eco1/fix.tcl
+
+eco1-antenna: eco1-fix
+	@$(STAGE) eco1 antenna $(ECO1)/5_4_antenna.odb -- flow/antenna_fix.tcl $(DESIGN_ECO1) $(ECO1)/5_3_fix.odb $(ECO1)/held.txt -- \
+	  $(ECO1_RUN) ECO_HOLD=$(ECO1)/held.txt FIX_SOURCE=5_3_fix FIX_NAME=5_4_antenna $(OPENROAD) flow/antenna_fix.tcl
 
 eco1-final: eco1-antenna
 	@$(STAGE) eco1 final $(ECO1)/6_final.odb -- flow/finish.tcl $(DESIGN_ECO1) $(ECO1)/5_4_antenna.odb -- \
