@@ -779,10 +779,21 @@ bench changes are ``eco/eco1.patch``. The stages are in ``flow/eco1.mk`` and
      - ``flow/eco.tcl``
      - the released top's two repair rounds on the extracted wires, with
        the cells of ``held.txt`` held in master and place (``ECO_HOLD``)
+   * - ``eco1-fix``
+     - ``flow/eco1/fix.tcl``
+     - times the slow corner as sign-off does and puts a buffer beside each
+       held driver with a wire of over 60 um to the ECO's cells on the paths
+       within 0.05 ns of setup; only the new buffers move and only their
+       nets are routed again
    * - ``eco1-antenna``, ``eco1-final``, ``eco1-gds``
      - ``flow/antenna_fix.tcl``, ``flow/finish.tcl``, ``flow/gds.py``
      - as on the released top; the antenna stage stops rather than upsize a
        held cell
+   * - ``eco1-pictures``
+     - ``flow/picture.py``, ``flow/eco1/change_map.py``
+     - ``doc/images/zfb_top_eco1.png`` and the change map
+       ``doc/images/zfb_top_eco1_changes.png``: cells added in red, removed
+       in blue (fill, decap and diodes left out)
 
 No tool computes a functional patch, so ``plan.py`` does it from the two
 syntheses. With the registers, ports and partition pins as cut points, it
@@ -860,6 +871,13 @@ cells as follows:
   ``nor2_1``, ``nor4_1`` at fanouts of 5 to 8), which takes 7 ns at the
   slow corner.
 * ``flow/antenna_fix.tcl`` stops rather than upsize a held buffer.
+* The fix stage ends what the rounds leave. In run eco1-1 the second round
+  ended at -0.020 ns (-0.069 ns timed as sign-off times the slow corner) on
+  ``u_coef_store.word[2]`` to ``answer_data[3]``: the held
+  ``sg13g2_nand3b_1`` ``_38021_`` drove 0.09 pF of wire to the new
+  ``eco1__38078_`` at a 1.20 ns slew, and did not fit in its place at a
+  larger size. The stage put six ``sg13g2_buf_4`` beside such drivers and
+  routed their 12 nets with no violation.
 
 Without ``ECO_HOLD`` the rounds run as for release 1.3.
 
@@ -918,7 +936,7 @@ hide more than the plan touches. The goals come from the plan's own counts:
        (``nets_new`` and ``nets_changed`` in ``plan_summary.txt``). A
        repair cell is routed with its input and output nets and the net it
        was taken from (3R), and the detailed router reroutes about one
-       neighbour for each net that it routes: in run eco1-1 the apply stage
+       neighbour for each net that it routes: in run eco1-1's third attempt the apply stage
        routed 721 nets and sign-off counted 1,398 rerouted against release
        1.3. The first bound, N + 2R (880), did not allow for the
        neighbours.

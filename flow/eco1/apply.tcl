@@ -622,6 +622,31 @@ proc nearest_net {iterm candidates clock} {
   }
   return [list $best $best_distance]
 }
+# The nets that a buffer drives, directly or through more buffers
+# A new buffer on a released net is itself part of that net's tree, so its
+# own nets are never a branch for its input: run eco1-1's fourth attempt hung
+# each of the plan's 45 load buffers on its own output, and the gate-level
+# four-state check read reg_ack as unknown throughout.
+proc nets_below {inst} {
+  if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+    return {}
+  }
+  set output [[$inst findITerm X] getNet]
+  if {$output eq "NULL"} {
+    return {}
+  }
+  return [tree_nets $output]
+}
+proc branches {inst nets} {
+  set below [nets_below $inst]
+  set kept {}
+  foreach net $nets {
+    if {[lsearch -exact $below $net] < 0} {
+      lappend kept $net
+    }
+  }
+  return $kept
+}
 proc nearest_branch {iterm} {
   set inst [$iterm getInst]
   set net [$iterm getNet]
@@ -629,14 +654,14 @@ proc nearest_branch {iterm} {
   set clock [expr {[$net getSigType] eq "CLOCK" || ([[$inst getMaster] isSequential] && $pin in {CLK GATE GATE_N})}]
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   if {!$clock} {
-    lassign [nearest_net $iterm [tree_nets [tree_root $net]] 0] best gap
+    lassign [nearest_net $iterm [branches $inst [tree_nets [tree_root $net]]] 0] best gap
     if {$best eq ""} {
       return [list $net ""]
     }
     return [list $best [expr {$gap / double($dbu)}]]
   }
   for {set top $net} {$top ne "NULL"} {set top [tree_parent $top]} {
-    lassign [nearest_net $iterm [tree_nets $top] 1] best gap
+    lassign [nearest_net $iterm [branches $inst [tree_nets $top]] 1] best gap
     if {$best ne ""} {
       return [list $best [expr {$gap / double($dbu)}]]
     }
@@ -664,6 +689,16 @@ foreach inst $added {
   }
 }
 puts "apply: $moved_loads new loads moved down their nets' buffer trees"
+
+# Stop on a new buffer that reads a net below itself
+foreach inst $added {
+  if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+    set input [[$inst findITerm A] getNet]
+    if {[lsearch -exact [nets_below $inst] $input] >= 0} {
+      error "apply: [$inst getName] reads [$input getName], which it drives"
+    }
+  }
+}
 
 # Stitch each new flop into the nearest top chain of its clock
 # The new flop goes ahead of the nearest chain flop of the same clock and edge.

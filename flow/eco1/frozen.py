@@ -29,7 +29,8 @@ KEEP = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree", "log
 # Trial eco1-trial-1 added 67 cells in its two repair rounds to the 366 that
 # its plan added (18%). A repair cell is routed with its input and output nets
 # and the net it was taken from, and the detailed router reroutes about one
-# neighbour for each net that it routes (run eco1-1's apply stage routed 721
+# neighbour for each net that it routes (the apply stage of run eco1-1's third
+# attempt routed 721
 # nets, and sign-off counted 1,398 rerouted against release 1.3).
 REPAIR_CELLS = 0.25
 
