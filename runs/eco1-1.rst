@@ -22,9 +22,11 @@ release stages were not run again. Sign-off and the own checks then ran as
 Attempts
 --------
 
-The run took four attempts at the ECO's stages, each stopped on a cause
-found in its logs and fixed before the next. The figures of each are from
-its own logs.
+The run took five attempts at the ECO's stages, each stopped on a cause
+found in its logs or checks and fixed before the next. The figures of each
+are from its own logs. Stage times are at 8 threads, with a sign-off run of
+``--only design,bench,coverage,mutants`` sharing the machine for most of
+them.
 
 1. The apply stage failed in detailed placement (``DPL-0036``): it had
    locked the released cells before it took the fillers out, so no room was
@@ -35,15 +37,60 @@ its own logs.
    hold. New names now avoid every cell and net name, and the plan's check
    stops on such a name; run on the first plan, it fails with ``23 problems:
    eco1_inv_0 names both a cell and a net; ...``.
-3. Apply (2,334 s) and the first round (851 s) kept every released cell
-   where it was (sign-off's frozen check on the apply database: placement,
-   clock tree and logic within the except list, 0 moved and 0 resized). The
-   second round started at -3.173 ns slow setup, on ``u_coef_store.word[4]``
-   to ``answer_data[15]``, and then stopped in repair on ``RSZ-0074``. The
-   new read cone had hung seven new loads on the released ``sg13g2_nor4_1``
-   ``_20307_``, which had driven one, and the rounds could neither resize
-   held cells nor rebuffer (``RSZ-0075`` on every net of the path). The
-   plan now buffers the new loads of such nets, and repair may upsize a held
-   cell where it fits in place.
-4. The plan adds 385 cells (45 of them load buffers) and removes 277; the
-   stages then ran to GDS as below.
+3. Apply (2,334 s, 721 nets routed) kept every released cell where it was:
+   sign-off's frozen check on its database passed placement and the clock
+   tree, counted 340 cells added, 277 removed, 0 resized, 0 moved and 1,398
+   nets rerouted, and listed 5 logic changes outside the except list, the
+   chain flops that the new flops feed and the flop whose scan input closes
+   the chain around the removed one (now excepted). With every held master
+   kept, the first round (851 s) started at -11.565 ns slow setup and the
+   second at -3.173 ns, on ``u_coef_store.word[4]`` to ``answer_data[15]``,
+   and then stopped in repair on ``RSZ-0074``. The new read cone had hung
+   seven new loads on the released ``sg13g2_nor4_1`` ``_20307_``, which had
+   driven one, and rebuffering failed on every net of the path
+   (``RSZ-0075``). A first round that let held cells grow where they fit
+   (22 kept larger, 23 given back) was stopped once the loads were found.
+   The plan now buffers the new loads of such nets (45 buffers), and repair
+   may upsize a held cell where it fits in place.
+4. Plan (344 s: 385 cells added, 277 removed), apply (1,851 s, 751 nets),
+   first round (2,160 s, from -10.373 ns; 18 held cells kept larger), second
+   round (844 s, from -0.020 ns, ending at -0.020 ns), the fix stage (620 s:
+   -0.069 ns timed as sign-off times the slow corner, six buffers, 12 nets
+   routed, 0 violations), antenna (18 s, nothing to mend), final (132 s) and
+   GDS (12 s). Sign-off's frozen check passed on the apply database again.
+   Sign-off of the result was stopped after its first checks: ``structure``
+   failed on 14 combinational loops, ``eco1_load_buf_1`` and 13 more load
+   buffers, and the ECO's own four-state check read ``reg_ack`` and
+   ``reg_rdata`` unknown throughout (``XPROP FAIL: 33 errors``; the patched
+   RTL passed the same check). When the apply stage moved the new loads down
+   their nets' buffer trees, it counted each new load buffer as a branch of
+   the tree it sits in, and hung 14 of them on their own outputs. The checks
+   that had passed by then, ``design``, ``size``, ``placement``, ``grid``,
+   ``antenna``, ``crossings``, ``parasitics``, ``electrical``, ``corners``,
+   ``slack`` and ``frozen``, judged that looped netlist and are not
+   counted. The apply stage now leaves a buffer's own nets out of its
+   branches and stops on a buffer that reads a net it drives.
+5. The fifth attempt starts again from apply with that fix (commit
+   1a0a054).
+
+Function of the patched design
+------------------------------
+
+``signoff run signoff/zfb_top_eco1.toml --only design,bench,coverage,mutants
+-j 6`` on the patched tree (run eco1-function-2, beside the attempts above):
+``design`` 14 of 14, ``bench`` 17 of 17 (3,444 s), ``coverage`` 3 of 3
+(lines 100%, branches 99.73%), ``mutants`` 2 of 2 (7,032 s): 86.667% of all
+(26 of 30 caught, at least 85) and 80% of control (16 of 20, at least 70),
+the rates of release 1.3. The draw put 10 mutants into the three changed
+modules, ``top_framer``, ``top_core_regs`` and ``top_regs``, and the bench
+caught all 10, among them ``u_framer.lock_lost stuck at 1`` in the new
+logic. The eight survivors lie in ``top_sequencer``, ``zfb_clock_gate``,
+``top_broadcast``, ``top_clock_ctrl``, ``part_bist_collar`` and
+``top_mbist``, which the patch leaves as they are.
+
+Where the sign-off ran
+----------------------
+
+The checkout sat in a folder with no ``../shared``, so the ``lock`` check
+of the stopped sign-off read N/A; a sign-off of release 1.4 runs where the
+lock can be compared.

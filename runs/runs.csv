@@ -53,3 +53,5 @@ release-1.3b,zfb_part,clean build at e5279bb and sign-off in one make signoff (P
 release-1.3b,zfb_top,clean build at e5279bb and sign-off in one make signoff (PASS; every own check PASS),0.11,0.00,0.04,0,0,655512
 eco1-trial-1,zfb_top,ECO 1 stages on a copy of release 1.3's first top through GDS outside build/ (no sign-off; 198 unchanged cells moved),0.13,0.00,0.04,0,0,not recorded
 eco1-function-1,zfb_top,ECO 1 patched RTL: sign-off bench and coverage (PASS; mutants not ended at this commit) with signoff/zfb_top_eco1.toml,not run,not run,not run,not run,not run,not recorded
+eco1-function-2,zfb_top,ECO 1 patched RTL: sign-off design bench coverage mutants (PASS; mutants 86.7% and 80%),not run,not run,not run,not run,not run,not recorded
+eco1-1,zfb_top,ECO 1 stages on release-1.3b's databases; fourth attempt to GDS with every released cell in place (frozen PASS) but 14 load buffers looped (structure FAIL; xprop FAIL); sign-off stopped,-0.02,not recorded,0.04,not recorded,not run,not recorded
