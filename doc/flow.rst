@@ -831,7 +831,12 @@ database that it made.
 into the top chain ahead of the nearest chain flop of the same clock, so no
 segment end moves and no lockup latch is needed. A new load on an existing
 net goes to the nearest branch of that net's buffer tree with fewer than
-eight loads. The script stops when a name is unknown, a pin is left open, a
+eight loads. A new buffer sits in the tree of the net it reads, so its own
+nets are never a branch for its input: run eco1-1's fourth attempt hung 14
+of the plan's load buffers on their own outputs, which sign-off's
+``structure`` check found as combinational loops and the ECO's four-state
+check as ``reg_ack`` unknown throughout. The stage now stops on a buffer
+that reads a net it drives. The script stops when a name is unknown, a pin is left open, a
 chain differs from the release's record or lies more than 10% from the mean,
 or an unchanged cell moves in legalization.
 
