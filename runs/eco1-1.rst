@@ -71,7 +71,13 @@ them.
    counted. The apply stage now leaves a buffer's own nets out of its
    branches and stops on a buffer that reads a net it drives.
 5. The fifth attempt starts again from apply with that fix (commit
-   1a0a054).
+   1a0a054), from the same plan. Apply (2,083 s) hung every load buffer on
+   a released branch (29 new loads moved down their trees, none onto a
+   buffer's own net). On its database, sign-off's ``structure`` check
+   passes (no loop) and ``frozen`` passes, ``make eco1-frozen-check`` finds
+   the committed frozen table as the plan and the apply log give it, and the
+   ECO's four-state check, run on that database's netlist, passes (``XPROP
+   PASS``, ``reg_ack`` and ``reg_rdata`` known in all 901 samples).
 
 Function of the patched design
 ------------------------------
