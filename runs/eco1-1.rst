@@ -79,6 +79,21 @@ them.
    ECO's four-state check, run on that database's netlist, passes (``XPROP
    PASS``, ``reg_ack`` and ``reg_rdata`` known in all 901 samples).
 
+Checks seen to fail
+-------------------
+
+* ``flow/eco1/frozen.py --check`` on a copy of the committed frozen table
+  with the ``cells_added`` bound raised from 482 to 483: ``frozen: FAIL:
+  ... differs from what build/eco1/plan.json gives``, exit 1, with the diff.
+  Given a log without the apply stage's stitch lines: ``frozen: FAIL: ...
+  stitches 0 flops, not the plan's 8 new registers``, exit 1.
+* ``flow/eco1/plan.py --check`` on attempt 2's plan: ``23 problems:
+  eco1_inv_0 names both a cell and a net; ...``, exit 1.
+* Not yet seen to fail: the rounds' stop on a moved held cell
+  (``free_held`` in ``flow/eco.tcl``), the fix stage's stop on a moved cell,
+  and the apply stage's stop on a buffer that reads a net it drives (added
+  after attempt 4, whose apply stage had no such check).
+
 Function of the patched design
 ------------------------------
 
