@@ -112,6 +112,6 @@ logic. The eight survivors lie in ``top_sequencer``, ``zfb_clock_gate``,
 Where the sign-off ran
 ----------------------
 
-The checkout sat in a folder with no ``../shared``, so the ``lock`` check
-of the stopped sign-off read N/A; a sign-off of release 1.4 runs where the
-lock can be compared.
+The checkout's folder had no copy of the specification's locked limits
+beside it, so the ``lock`` check of the stopped sign-off read N/A. A
+``--only lock`` run of ``signoff/zfb_top_eco1.toml`` passes where they are.
