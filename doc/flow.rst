@@ -781,10 +781,11 @@ bench changes are ``eco/eco1.patch``. The stages are in ``flow/eco1.mk`` and
        the cells of ``held.txt`` held in master and place (``ECO_HOLD``)
    * - ``eco1-fix``
      - ``flow/eco1/fix.tcl``
-     - times the slow corner as sign-off does and puts a buffer beside each
-       held driver with a wire of over 60 um to the ECO's cells on the paths
-       within 0.05 ns of setup; only the new buffers move and only their
-       nets are routed again
+     - times the slow corner as sign-off does and, on the paths within
+       0.05 ns of setup, puts a buffer beside each driver other than a buffer
+       with a wire of over 60 um to a far load (for a held driver, only the
+       ECO's cells among its loads); only the new buffers move and only
+       their nets are routed again
    * - ``eco1-antenna``, ``eco1-final``, ``eco1-gds``
      - ``flow/antenna_fix.tcl``, ``flow/finish.tcl``, ``flow/gds.py``
      - as on the released top; the antenna stage stops rather than upsize a

@@ -1,5 +1,5 @@
-# ECO 1: buffer the long wires from held drivers to the ECO's cells on paths
-# that miss setup, on the routed database after the repair rounds
+# ECO 1: buffer the long wires on paths that miss setup, on the routed
+# database after the repair rounds
 #
 # Run eco1-1's second round ended at -0.020 ns slow setup, on
 # u_coef_store.word[2] to answer_data[3]: the held sg13g2_nand3b_1 _38021_
@@ -8,10 +8,13 @@
 # rebuffering fails on the incremental global routes (RSZ-0075). This stage
 # times the slow corner as sign-off does (the extraction in a session of its
 # own, scaled by 1.12, and the constraints with test_mode and scan_en held),
-# and for every path within the margin it puts a buffer beside each held
-# driver whose wire to the ECO's cells is long. Only the new buffers move in
+# and for every path within the margin it puts a buffer beside each driver,
+# other than a buffer, whose wire to a far load is long: for a held driver only
+# the ECO's cells among its loads move to the buffer. In the fifth attempt the
+# second round started at -0.380 ns on the new sg13g2_a221oi_1 eco1__39928_,
+# which drove 0.09 pF at a 1.86 ns slew. Only the new buffers move in
 # legalization, and only their nets are routed again. The stage stops if a
-# held cell has moved or changed.
+# cell that it started with has moved or changed.
 
 source flow/session.tcl
 source flow/config/back_end.tcl
@@ -73,7 +76,8 @@ foreach path $paths {
       continue
     }
     set driver [$iterm getInst]
-    if {![info exists held([$driver getName])]} {
+    set driver_held [info exists held([$driver getName])]
+    if {[string match sg13g2_buf_* [[$driver getMaster] getName]]} {
       continue
     }
     set net [$iterm getNet]
@@ -83,7 +87,7 @@ foreach path $paths {
     lassign [$iterm getAvgXY] found x y
     set far {}
     foreach load [$net getITerms] {
-      if {![$load isInputSignal] || [info exists held([[$load getInst] getName])]} {
+      if {![$load isInputSignal] || ($driver_held && [info exists held([[$load getInst] getName])])} {
         continue
       }
       lassign [$load getAvgXY] found load_x load_y
@@ -96,7 +100,7 @@ foreach path $paths {
     }
   }
 }
-puts "fix: [dict size $candidates] held drivers with a wire of over $reach_um um to the ECO's cells"
+puts "fix: [dict size $candidates] drivers with a wire of over $reach_um um to the loads they may lose"
 
 if {[dict size $candidates] == 0} {
   write_db $out/$name.odb
