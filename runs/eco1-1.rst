@@ -79,6 +79,34 @@ them.
    ECO's four-state check, run on that database's netlist, passes (``XPROP
    PASS``, ``reg_ack`` and ``reg_rdata`` known in all 901 samples).
 
+   The first round (1,110 s) started at -10.825 ns slow setup and kept 21
+   held cells larger in their place (24 given back). The second round
+   (543 s) started at -0.380 ns, on ``u_coef_store.word[3]`` to
+   ``answer_data[15]`` through the new ``sg13g2_a221oi_1``
+   ``eco1__39928_``, which drove 0.09 pF at a 1.86 ns slew, and ended at
+   -0.167 ns. The fix stage, now also buffering the ECO's own drivers
+   (commit a6499dc), started at -0.196 ns timed as sign-off times the slow
+   corner, found 4 paths within 0.05 ns and 12 drivers with a far load, and
+   added 12 ``sg13g2_buf_4``, routing 24 nets with no violation. Antenna
+   (nothing to mend), final (106 s) and GDS (10 s) followed.
+
+   On the final database:
+
+   * ``signoff --only frozen,structure,goals``: ``frozen`` and
+     ``structure`` PASS; every ECO goal within its bounds: ``cells_added``
+     442 (385 to 482), ``cells_removed`` 277 (277), ``cells_resized`` 22
+     (at most 97), ``cells_moved`` 0 (0), ``nets_rerouted`` 1,675 (at most
+     2,092). The goals item fails only because such a partial run measures
+     none of the limits file's own goals (bins per cycle, latency, die
+     area).
+   * Timing in a session of the project's own, as sign-off sets it up
+     (extraction scaled by 1.12 and 0.88, constraints with test_mode and
+     scan_en held): slow setup +0.0205 ns, fast hold +0.0393 ns.
+   * ``make xprop-gate`` on its netlist: ``XPROP PASS``.
+
+   The sign-off of the final database was started at the end of this
+   record's session and had not ended; the ECO is not signed off.
+
 Checks seen to fail
 -------------------
 
