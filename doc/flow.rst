@@ -883,7 +883,12 @@ cells as follows:
   ``sg13g2_nand3b_1`` ``_38021_`` drove 0.09 pF of wire to the new
   ``eco1__38078_`` at a 1.20 ns slew, and did not fit in its place at a
   larger size. The stage put six ``sg13g2_buf_4`` beside such drivers and
-  routed their 12 nets with no violation.
+  routed their 12 nets with no violation. In the fifth attempt the second
+  round started at -0.380 ns on the new ``sg13g2_a221oi_1``
+  ``eco1__39928_`` (0.09 pF at a 1.86 ns slew), so the stage now buffers
+  the ECO's own drivers too; it added 12 buffers, and the project's own
+  timing session then read slow setup +0.0205 ns and fast hold +0.0393 ns
+  (``runs/eco1-1.rst``).
 
 Without ``ECO_HOLD`` the rounds run as for release 1.3.
 
