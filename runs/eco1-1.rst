@@ -104,8 +104,18 @@ them.
      scan_en held): slow setup +0.0205 ns, fast hold +0.0393 ns.
    * ``make xprop-gate`` on its netlist: ``XPROP PASS``.
 
-   The sign-off of the final database was started at the end of this
-   record's session and had not ended; the ECO is not signed off.
+   The sign-off of the final database (``signoff run
+   signoff/zfb_top_eco1.toml -j 12``, with the lock compared) was started at
+   the end of this record's session and had not ended; the ECO is not
+   signed off. Its first checks had passed: ``lock``, ``design``, ``size``,
+   ``placement``, ``structure``, ``grid``, ``antenna``, ``crossings``,
+   ``parasitics``, ``electrical`` (28 of 28), ``slack`` (57 of 57),
+   ``corners`` and ``frozen``. Its func mode read slow setup +0.020516 ns,
+   slow hold +0.177726 ns, fast setup +3.459647 ns and fast hold +0.039341
+   ns. ``bench``, ``coverage``, ``mutants``, ``gatesim``, ``equiv``,
+   ``rtl``, ``macros``, ``routing``, ``power``, ``ir``, ``drc``, ``lvs``,
+   ``clocks``, ``sdc``, ``constrained``, ``exceptions``, ``levels``,
+   ``goals``, ``faults`` and ``record`` had not reported.
 
 Checks seen to fail
 -------------------

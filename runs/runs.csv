@@ -55,4 +55,4 @@ eco1-trial-1,zfb_top,ECO 1 stages on a copy of release 1.3's first top through G
 eco1-function-1,zfb_top,ECO 1 patched RTL: sign-off bench and coverage (PASS; mutants not ended at this commit) with signoff/zfb_top_eco1.toml,not run,not run,not run,not run,not run,not recorded
 eco1-function-2,zfb_top,ECO 1 patched RTL: sign-off design bench coverage mutants (PASS; mutants 86.7% and 80%),not run,not run,not run,not run,not run,not recorded
 eco1-1,zfb_top,ECO 1 stages on release-1.3b's databases; fourth attempt to GDS with every released cell in place (frozen PASS) but 14 load buffers looped (structure FAIL; xprop FAIL); sign-off stopped,-0.02,not recorded,0.04,not recorded,not run,not recorded
-eco1-1-5,zfb_top,ECO 1 fifth attempt to GDS on release-1.3b's databases: frozen and structure PASS and every ECO goal met (442 added 277 removed 22 resized 0 moved 1675 rerouted); own timing session and xprop PASS; sign-off not ended,0.02,0.00,0.04,not recorded,not run,not recorded
+eco1-1-5,zfb_top,ECO 1 fifth attempt to GDS on release-1.3b's databases: frozen and structure PASS and every ECO goal met (442 added 277 removed 22 resized 0 moved 1675 rerouted); xprop PASS; sign-off not ended (its first 13 checks PASS incl. slack),0.02,0.00,0.04,not recorded,not run,not recorded
