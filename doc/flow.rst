@@ -790,6 +790,12 @@ bench changes are ``eco/eco1.patch``. The stages are in ``flow/eco1.mk`` and
      - ``flow/antenna_fix.tcl``, ``flow/finish.tcl``, ``flow/gds.py``
      - as on the released top; the antenna stage stops rather than upsize a
        held cell
+   * - ``eco1-stops``
+     - ``flow/eco1/stops_test.tcl``
+     - runs the stages' three stops (a held cell moved in a repair round,
+       a cell moved in the fix stage, a new buffer reading a net it drives),
+       read out of their own scripts, on the released top, once on a good and
+       once on a bad input, within 900 s; part of ``make signoff``
    * - ``eco1-pictures``
      - ``flow/picture.py``, ``flow/eco1/change_map.py``
      - ``doc/images/zfb_top_eco1.png`` and the change map
@@ -837,7 +843,10 @@ nets are never a branch for its input: run eco1-1's fourth attempt hung 14
 of the plan's load buffers on their own outputs, which sign-off's
 ``structure`` check found as combinational loops and the ECO's four-state
 check as ``reg_ack`` unknown throughout. The stage now stops on a buffer
-that reads a net it drives. The script stops when a name is unknown, a pin is left open, a
+that reads a net it drives. That stop, first run on a bad input by ``make
+eco1-stops``, did not fire but hung: the walk down a buffer tree went round
+the loop without end, so the stop was never reached. The walk now lists each
+net once, which changes nothing on a tree without a loop. The script stops when a name is unknown, a pin is left open, a
 chain differs from the release's record or lies more than 10% from the mean,
 or an unchanged cell moves in legalization.
 

@@ -47,3 +47,10 @@ eco1-gds: eco1-final gds-part
 eco1-pictures: eco1-gds
 	$(PYTHON_EXE) flow/picture.py $(ECO1)/6_final.gds doc/images/zfb_top_eco1.png
 	$(PYTHON_EXE) flow/eco1/change_map.py $(TOP)/6_final.def $(ECO1)/6_final.def $(ABSTRACT)/zfb_part.lef doc/images/zfb_top_eco1_changes.png
+
+# The ECO stages' stops, each run once on a good and once on a bad input, on
+# the released top (flow/eco1/stops_test.tcl). The time limit fails a stop
+# that hangs, as apply's loop stop did before its tree walk listed each net once.
+.PHONY: eco1-stops
+eco1-stops: final-top
+	STOPS_DB=$(TOP)/6_final.odb timeout 900 $(OPENROAD) flow/eco1/stops_test.tcl

@@ -68,6 +68,7 @@ fi
 eco=build/eco1
 step build-eco1 make eco1-gds
 step eco1-frozen make eco1-frozen-check
+step eco1-stops make eco1-stops
 eco_files=$(python3 -c "import json; print(' '.join(json.load(open('$eco/tree/design.json'))['files']))" 2>/dev/null)
 eco_checks=(
   SIM=$eco/sim SIM_TOP_NETLIST=$eco/6_final.v SIM_TOP_CHAINS=$eco/scan_chains.txt

@@ -562,6 +562,9 @@ proc tree_parent {net} {
   }
   return [[[$driver getInst] findITerm A] getNet]
 }
+# Each net is listed once: where a buffer reads a net below itself the walk
+# would otherwise go round that loop for ever, and the stop on such a buffer
+# below could never fire (its test hung there, see flow/eco1/stops_test.tcl).
 proc tree_nets {root} {
   set nets [list $root]
   for {set index 0} {$index < [llength $nets]} {incr index} {
@@ -569,7 +572,7 @@ proc tree_nets {root} {
       set inst [$iterm getInst]
       if {[$iterm isInputSignal] && [string match sg13g2_buf_* [[$inst getMaster] getName]]} {
         set next [[$inst findITerm X] getNet]
-        if {$next ne "NULL"} {
+        if {$next ne "NULL" && [lsearch -exact $nets $next] < 0} {
           lappend nets $next
         }
       }
