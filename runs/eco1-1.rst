@@ -127,10 +127,26 @@ Checks seen to fail
   stitches 0 flops, not the plan's 8 new registers``, exit 1.
 * ``flow/eco1/plan.py --check`` on attempt 2's plan: ``23 problems:
   eco1_inv_0 names both a cell and a net; ...``, exit 1.
-* Not yet seen to fail: the rounds' stop on a moved held cell
-  (``free_held`` in ``flow/eco.tcl``), the fix stage's stop on a moved cell,
-  and the apply stage's stop on a buffer that reads a net it drives (added
-  after attempt 4, whose apply stage had no such check).
+* ``make eco1-stops`` (``flow/eco1/stops_test.tcl``) runs the stages' three
+  stops, read out of their scripts, on release 1.3's routed top. At commit
+  1a0a054's ``apply.tcl`` the rounds' stop on a moved held cell
+  (``free_held``) and the fix stage's stop on a moved cell both passed their
+  good inputs and stopped on a cell moved by one site (``eco: 1 held
+  instances moved: place15720``, ``fix: 1 cells moved or changed:
+  place15720``), but the apply stage's stop on a buffer that reads a net it
+  drives did not stop: with ``place15720``'s input put on the output of the
+  buffer that it drives, the test ran until its 600 s limit (exit 124). The
+  walk down a buffer tree went round the loop for ever, so the stop was never
+  reached. That is the test failing on a bad input, and a fault of the stop.
+  The walk now lists each net once (commit 52dd720), and ``make
+  eco1-stops`` passes in 9 s with all three stops firing on their bad inputs
+  (``apply: place15720 reads net15719, which it drives``).
+* The changed ``apply.tcl`` was run again from the same plan at 8 threads,
+  in a copy of this run's build (1,875 s): its ``5_1_apply.odb`` and
+  ``held.txt`` are byte for byte the fifth attempt's (sha256 56058b22...
+  and 700494c0...), so the later stages and the sign-off below stand for
+  that commit's script too. The apply stage's hash in this run's build was
+  then set to the new script's.
 
 Function of the patched design
 ------------------------------
