@@ -319,7 +319,12 @@ two blocks of a pair can start on different blocks. You pair the lanes from
 the first cycle in which ``out_valid`` is high on both. A realignment in one
 block, after two error frames in a row with markers out of place, masks its
 lanes and restarts its running windows with a full warm-up. This is why both
-blocks must see the same ``cin_valid`` and markers.
+blocks must see the same ``cin_valid`` and markers. In release 1.4 the number
+of such frames is ``LOCK_LIMIT`` (2 after ``rst_n``; :doc:`interface`, "Lock
+limit"), so you write the same value to both blocks of a pair. A frame that
+ends while either write is on its way (up to four frame ends a write) may be
+judged against different values in the two blocks, so where the lanes must
+stay paired you write the limit before the windows are enabled.
 
 Resets
 ------
@@ -541,6 +546,34 @@ The maps show the drop over the block.
 .. image:: images/ir_zfb_top_vss.png
    :width: 480
    :alt: static drop on VSS over zfb_top
+
+Release 1.4
+-----------
+
+Release 1.4 is release 1.3 with ECO 1 (``LOCK_LIMIT`` at ``0x013``, ``ID``
+revision 0x05), made on release 1.3's routed top; the partition is release
+1.3's, its views byte for byte. For the chip, the figures of this page hold
+for release 1.4 except the following, all from run eco1-1 (sign-off of
+``signoff/zfb_top_eco1.toml``, the own checks on the ECO's netlists and
+``make handoff HANDOFF_RUN=eco1-1``):
+
+* Outline, pins, pin order, supply taps and placement are release 1.3's
+  (sign-off ``frozen``: 0 changes). The top's LEF differs only in the
+  antenna figures of ``reg_addr[3]``, ``reg_addr[4]``, ``reg_addr[6]``,
+  ``reg_addr[7]``, ``reg_rdata[2]`` and ``scan_in[7]``, whose nets the ECO
+  changed; the chip's antenna check is run again with the new LEF.
+* Timing: setup +0.021 ns at slow (release 1.3: +0.111 ns), hold +0.039 ns
+  at fast, in every mode. The clock arrivals at the ``clk`` port registers
+  spread 0.358 ns at slow (at most 0.5), and the largest clock slew at
+  typical is 140.4 ps (at most 150). The hand-off Liberty views are new,
+  and their model check passed at slow, typical and fast, within 0.002 ns
+  of the block's own slack.
+* Power: 339.1 mW at full load in sign-off (338.5 mW in the own check);
+  static drop VDD 0.52%, VSS 0.57%.
+* Scan: the top's chains 17 and 18 now hold 710 and 719 flops (711 before);
+  the other chains, the partitions' among them, are unchanged. All 23 shift
+  bit-exact, and every clock change inside a chain meets setup and hold at
+  slow and fast (least hold +0.124 ns).
 
 Hand-off views
 --------------

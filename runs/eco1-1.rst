@@ -4,7 +4,9 @@ eco1-1: ECO 1 on release 1.3's top, to sign-off
 Run eco1-1 takes ECO 1 (``LOCK_LIMIT``, ``eco/eco1.patch``) through every
 ECO stage on the databases of run release-1.3b, signs the ECO'd top off with
 ``signoff/zfb_top_eco1.toml`` and runs the project's own checks on its
-netlists. With release 1.3's partition, this is release 1.4.
+netlists. With release 1.3's partition, this is release 1.4. The fifth
+attempt's top is signed off: **SIGNOFF PASS** for ``zfb_top_eco1``, every
+ECO goal met and every own check passing ("Sign-off of release 1.4").
 
 Where it ran
 ------------
@@ -104,18 +106,125 @@ them.
      scan_en held): slow setup +0.0205 ns, fast hold +0.0393 ns.
    * ``make xprop-gate`` on its netlist: ``XPROP PASS``.
 
-   The sign-off of the final database (``signoff run
-   signoff/zfb_top_eco1.toml -j 12``, with the lock compared) was started at
-   the end of this record's session and had not ended; the ECO is not
-   signed off. Its first checks had passed: ``lock``, ``design``, ``size``,
-   ``placement``, ``structure``, ``grid``, ``antenna``, ``crossings``,
-   ``parasitics``, ``electrical`` (28 of 28), ``slack`` (57 of 57),
-   ``corners`` and ``frozen``. Its func mode read slow setup +0.020516 ns,
-   slow hold +0.177726 ns, fast setup +3.459647 ns and fast hold +0.039341
-   ns. ``bench``, ``coverage``, ``mutants``, ``gatesim``, ``equiv``,
-   ``rtl``, ``macros``, ``routing``, ``power``, ``ir``, ``drc``, ``lvs``,
-   ``clocks``, ``sdc``, ``constrained``, ``exceptions``, ``levels``,
-   ``goals``, ``faults`` and ``record`` had not reported.
+   The fifth attempt's final database is release 1.4's top. Its sign-off
+   is below ("Sign-off of release 1.4"). A first sign-off of it (``signoff
+   run signoff/zfb_top_eco1.toml -j 12``, with the lock compared) was
+   stopped with the previous session, after its first 13 checks had
+   passed.
+
+Sign-off of release 1.4
+-----------------------
+
+Both levels are signed off: the partition by run release-1.3b (it is
+release 1.3's, not rebuilt), the ECO'd top by this run.
+
+==================  ========================================================
+level               verdict
+==================  ========================================================
+``zfb_part``        SIGNOFF PASS in run release-1.3b (``runs/release-1.3b.rst``)
+``zfb_top_eco1``    **SIGNOFF PASS**: 31 passed; not applicable: rebuilt,
+                    faults, record
+==================  ========================================================
+
+Steps
+~~~~~
+
+In the checkout described above ("Where it ran"), at commit 978e56f, from
+23:59 UTC::
+
+   SIGNOFF_FROM=eco1 SIGNOFF_JOBS=11 SIGNOFF_ARGS=--record make signoff
+   make handoff HANDOFF_RUN=eco1-1
+
+``make signoff`` found every stage up to date, from the partition to
+``eco1 gds``, and passed all 10 of its steps (``10 passed, 0 failed``):
+``build-eco1`` (10 s), ``eco1-frozen`` (7 s), the six own checks on the ECO's
+netlists, the sign-off of ``signoff/zfb_top_eco1.toml`` (9,220 s in all, at
+11 jobs) and ``eco1-shift-crossings`` (83 s); 155 minutes in all, exit 0.
+``flow/signoff.sh`` runs through ``make`` and does not pass ``-o``, so the
+release stages' hash stamps in this copy (``eco``, ``eco2``, ``antenna``)
+had been set to the hashes of the present ``flow/eco.tcl`` and
+``flow/antenna_fix.tcl``, which differ from release 1.3's only behind
+``ECO_HOLD``, which the release stages do not set. The checkout moved to
+commits 52dd720 and 9f7d814 during the sign-off (``make eco1-stops``, the
+apply stage's tree walk and this record; see "Checks seen to fail"); no
+running step reads those files. ``make handoff`` ran at 9f7d814.
+
+The sign-off's checks and their times: ``lock`` (compared), ``design``,
+``size``, ``placement``, ``structure``, ``antenna``, ``grid``,
+``crossings``, ``parasitics``, ``electrical`` 28 of 28, ``slack`` 57 of 57,
+``corners``, ``macros``, ``equiv`` 6 of 6, ``frozen`` 8 of 8, ``clocks`` 33
+of 33, ``constrained``, ``exceptions``, ``sdc``, ``bench`` 17 of 17 (3,902
+s), ``routing`` (4,885 s), ``lvs`` 10 of 10 (5,200 s), ``coverage`` (6,714
+s), ``gatesim`` 24 of 24, ``rtl``, ``drc`` (7,154 s), ``mutants`` (7,356 s),
+``power`` (9,132 s), ``ir`` (9,220 s), ``levels`` and ``goals`` 10 of 10.
+
+Figures
+~~~~~~~
+
+From the sign-off's report (``build/signoff/zfb_top_eco1/report.json``),
+against release 1.3's top in run release-1.3b:
+
+======================================  ==========================  ==========================
+figure                                  release-1.3b                eco1-1 (release 1.4)
+======================================  ==========================  ==========================
+setup, slow, func                       +0.111161 ns                +0.020516 ns
+hold, least of all modes and corners    +0.040846 ns                +0.039334 ns (shift, fast)
+clock slew at typical                   126.415 ps                  140.4 ps (at most 150)
+power, sign-off                         338.946 mW                  339.055 mW
+IR drop, sign-off                       VDD 0.517%, VSS 0.565%      VDD 0.518%, VSS 0.566%
+cell area                               655,512 um2                 658,025 um2
+wire length                             3,506,390 um                3,561,930 um
+cells after synthesis                   25,562                      25,592
+timed endpoints                         43,920                      43,976
+coverage, lines and branches            100%, 99.73%                100%, 99.73%
+mutants, all and control                86.7%, 80%                  86.667%, 80%
+DRC, LVS                                0, 0                        0, 0
+ECO goals                               --                          442 added, 277 removed, 22 resized, 0 moved, 1,675 rerouted
+======================================  ==========================  ==========================
+
+The slow setup path is now ``g_window[0].u_selector.lane_slot[0]`` to
+``g_window[3].u_selector.win_data[11]``, a released path; the fast hold
+path is ``bc_bin[2]`` to the scan input of ``u_framer.checked`` (+0.039341 ns
+in func mode). The
+largest slew, 1.781 ns at slow against a limit of 2.507 ns, is at pin C of
+the ECO's ``eco1__38249_``. ``--record`` wrote the 17 figures under the
+name ``zfb_top_eco1`` to ``runs/signoff.csv``.
+
+Own checks on the ECO's netlists
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run by ``make signoff`` with the ECO's netlist, chain record, patched RTL and
+bench, in ``build/eco1/sim`` and ``build/eco1/sta``:
+
+* ``scan-shift`` (129 s): the 4 partition chains and 23 top chains shift
+  bit-exact. Top chain 17 is one flop shorter (710) and chain 18 eight
+  longer (719) than in release 1.3.
+* ``xprop`` (121 s): ``XPROP PASS`` on the patched RTL and on the netlist.
+* ``bist-netlist`` (202 s): ``BIST PASS`` on all 16 macros through the TAP.
+* ``gate-vectors`` and ``power-workloads`` (737 and 662 s): 338.492 mW at
+  full load (255.156 mW cells, 83.336 mW memories); idle 4.246% and one
+  window 33.464% of the full load's standard-cell power, idle memories
+  0.003% of theirs, each ratio ``PASS``.
+* ``flat-timing`` (306 s): ``compare: PASS, no flat violator in any mode or
+  corner``; 15 rows through the partitions' pins differ from the views by
+  more than 0.020 ns, as many as in release 1.3.
+* ``shift-crossings`` (83 s): every clock change of the chains meets setup
+  and hold at slow and fast; the least hold is +0.124 ns into
+  ``scan_lockup_17_2``, as in release 1.3.
+
+Hand-off
+~~~~~~~~
+
+``make handoff HANDOFF_RUN=eco1-1`` wrote and read back 24 views in 642 s;
+its manifest, ``build/handoff/MANIFEST.csv``, is copied to ``runs/eco1-1.manifest.csv`` (commit 9f7d814, a tree with
+one changed path, ``runs/signoff.csv``, which ``--record`` rewrote). The
+partition's GDS, LEF, netlist, Liberty and SPEF views are byte for byte
+release-1.3b's; its SDC views differ only in the run named in their header.
+The top's model check passed at slow, typical and fast, every input and
+output within 0.002 ns of the block's own slack. The top's LEF differs from
+release 1.3's only in the antenna figures of six pins whose nets the ECO
+changed: ``reg_addr[3]``, ``reg_addr[4]``, ``reg_addr[6]``,
+``reg_addr[7]``, ``reg_rdata[2]`` and ``scan_in[7]``.
 
 Checks seen to fail
 -------------------

@@ -56,3 +56,4 @@ eco1-function-1,zfb_top,ECO 1 patched RTL: sign-off bench and coverage (PASS; mu
 eco1-function-2,zfb_top,ECO 1 patched RTL: sign-off design bench coverage mutants (PASS; mutants 86.7% and 80%),not run,not run,not run,not run,not run,not recorded
 eco1-1,zfb_top,ECO 1 stages on release-1.3b's databases; fourth attempt to GDS with every released cell in place (frozen PASS) but 14 load buffers looped (structure FAIL; xprop FAIL); sign-off stopped,-0.02,not recorded,0.04,not recorded,not run,not recorded
 eco1-1-5,zfb_top,ECO 1 fifth attempt to GDS on release-1.3b's databases: frozen and structure PASS and every ECO goal met (442 added 277 removed 22 resized 0 moved 1675 rerouted); xprop PASS; sign-off not ended (its first 13 checks PASS incl. slack),0.02,0.00,0.04,not recorded,not run,not recorded
+eco1-1-5s,zfb_top,release 1.4: sign-off of the fifth attempt's top at 978e56f with SIGNOFF_FROM=eco1 make signoff (SIGNOFF PASS zfb_top_eco1; every ECO goal met; every own check PASS),0.02,0.00,0.04,not recorded,0,658025

@@ -32,3 +32,20 @@ zfb_top,setup_slack_ns,0.111161
 zfb_top,synth_cells,25562
 zfb_top,timed_endpoints,43920
 zfb_top,wire_length_um,3.50639e+06
+zfb_top_eco1,bench_bins_per_cycle,3
+zfb_top_eco1,bench_latency_cycles,44
+zfb_top_eco1,bench_load_from_ns,44536
+zfb_top_eco1,bench_load_to_ns,76750
+zfb_top_eco1,cell_area_um2,658025
+zfb_top_eco1,core_area_um2,8.5946e+06
+zfb_top_eco1,die_area_um2,8.63961e+06
+zfb_top_eco1,excepted_endpoints,658
+zfb_top_eco1,exceptions,17
+zfb_top_eco1,hold_slack_ns,0.039334
+zfb_top_eco1,max_delays_ns,78.695
+zfb_top_eco1,period_ns,8.695
+zfb_top_eco1,power_mw,339.055
+zfb_top_eco1,setup_slack_ns,0.020516
+zfb_top_eco1,synth_cells,25592
+zfb_top_eco1,timed_endpoints,43976
+zfb_top_eco1,wire_length_um,3.56193e+06
