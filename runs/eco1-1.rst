@@ -226,6 +226,28 @@ release 1.3's only in the antenna figures of six pins whose nets the ECO
 changed: ``reg_addr[3]``, ``reg_addr[4]``, ``reg_addr[6]``,
 ``reg_addr[7]``, ``reg_rdata[2]`` and ``scan_in[7]``.
 
+The ECO's stages again from a fresh clone
+-----------------------------------------
+
+A fresh clone of commit 7e3a712, whose ``build/`` held copies of run
+release-1.3b's ``zfb_part`` and ``zfb_top`` folders and no ``build/eco1``,
+ran ``make eco1-gds`` from 02:52 UTC at the pinned thread counts (132 min,
+exit 0). Since ``flow/eco.tcl`` and ``flow/antenna_fix.tcl`` changed after
+commit e5279bb, the content hashes ran the released top's ``eco`` (2,279 s),
+``eco2`` (1,073 s) and ``antenna`` (14 s) stages again. Their
+``5_3_eco.odb``, ``5_4_eco.odb`` and ``5_5_antenna.odb`` came out byte for
+byte release-1.3b's, and ``final`` was up to date: without ``ECO_HOLD`` the
+changed scripts round the released top as before. Every ECO stage then ran:
+``synth`` (41 s), ``plan`` (315 s), ``apply`` (2,188 s), ``eco`` (846 s),
+``eco2`` (550 s), ``fix`` (466 s), ``antenna`` (10 s), ``final`` (113 s)
+and ``gds`` (17 s). ``1_synth.v``, ``plan.json``, ``held.txt``, every
+stage's ``.odb`` from ``5_1_apply.odb`` to ``6_final.odb``, ``6_final.v``
+and ``6_final.def`` are byte for byte those of the database signed off
+above; ``6_final.spef`` differs only in its ``*DATE`` line, and
+``6_final.gds`` only in its time stamps (KLayout's ``LayoutDiff`` finds the
+two layouts the same, 483 cells each). The sign-off and the own checks were
+not run again on this clone.
+
 Checks seen to fail
 -------------------
 
