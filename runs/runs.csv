@@ -57,4 +57,4 @@ eco1-function-2,zfb_top,ECO 1 patched RTL: sign-off design bench coverage mutant
 eco1-1,zfb_top,ECO 1 stages on release-1.3b's databases; fourth attempt to GDS with every released cell in place (frozen PASS) but 14 load buffers looped (structure FAIL; xprop FAIL); sign-off stopped,-0.02,not recorded,0.04,not recorded,not run,not recorded
 eco1-1-5,zfb_top,ECO 1 fifth attempt to GDS on release-1.3b's databases: frozen and structure PASS and every ECO goal met (442 added 277 removed 22 resized 0 moved 1675 rerouted); xprop PASS; sign-off not ended (its first 13 checks PASS incl. slack),0.02,0.00,0.04,not recorded,not run,not recorded
 eco1-1-5s,zfb_top,release 1.4: sign-off of the fifth attempt's top at 978e56f with SIGNOFF_FROM=eco1 make signoff (SIGNOFF PASS zfb_top_eco1; every ECO goal met; every own check PASS),0.02,0.00,0.04,not recorded,0,658025
-eco1-repro,zfb_top,make eco1-gds in a fresh clone of 7e3a712 on release-1.3b's partition and top folders: released top's ECO rounds and every ECO stage byte for byte as signed off in eco1-1 (GDS but for time stamps); no sign-off,0.02,0.00,0.04,not recorded,not run,658025
+eco1-repro,zfb_top,make eco1-gds in a fresh clone of 7e3a712 on release-1.3b's partition and top folders: released top's ECO rounds and every ECO stage byte for byte as signed off in eco1-1 (GDS but for time stamps); no sign-off,not run,not run,not run,not recorded,not run,not recorded
