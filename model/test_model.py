@@ -136,6 +136,180 @@ def test_cycle_packing():
     assert zfb.frames_to_cycles(single)[2] == (0x05FF << 48)
 
 
+# framer and LOCK_LIMIT
+SLIP_FRAME = 2
+
+
+def locked_framer(limit=None):
+    framer = zfb.Framer()
+    if limit is not None:
+        framer.write_limit(limit)
+    events = zfb.run_framer(framer, zfb.marker_cycles(zfb.BRANCHES))
+    assert events == [(15, "lock")], f"lock events {events}"
+    return framer
+
+
+def frame_end(frame):
+    return zfb.SLOTS * frame + zfb.SLOTS - 1
+
+
+def slip_end(count):
+    """Last cycle of the count-th frame after a slip before SLIP_FRAME."""
+    return frame_end(SLIP_FRAME + count - 1)
+
+
+def slipped_blocks(blocks=2):
+    return zfb.marker_cycles(blocks * zfb.BRANCHES, slips={SLIP_FRAME: 3})
+
+
+def realign_events(events):
+    return [cycle for cycle, event in events if event == "realign"]
+
+
+def test_framer_limits():
+    for limit in (0, 1, 2, 15):
+        framer = locked_framer(limit)
+        assert framer.read_limit() == limit
+        acting = max(limit, 1)
+
+        # one bad frame short of the limit, then a good one
+        if acting > 1:
+            strays = {4 + i: "stray" for i in range(acting - 1)}
+            events = zfb.run_framer(framer, zfb.marker_cycles(zfb.BRANCHES, faults=strays))
+            assert realign_events(events) == [], f"limit {limit}: realigned after {acting - 1} bad frames"
+            assert framer.frame_errors == acting - 1 and framer.state == zfb.LOCKED
+
+        framer.frame_errors = 0
+        events = zfb.run_framer(framer, slipped_blocks())
+        assert realign_events(events) == [slip_end(acting)], f"limit {limit}: realigned at {realign_events(events)}"
+        assert framer.frame_errors == acting and framer.realigns == 1
+        assert events[-1][1] == "lock" and framer.state == zfb.LOCKED
+    print("  limits 0, 1, 2 and 15 drop the lock after 1, 1, 2 and 15 frames")
+
+
+def test_framer_register():
+    framer = zfb.Framer()
+    assert framer.read_limit() == 2
+    framer.write_limit(0xFFF5)
+    assert framer.read_limit() == 5
+    framer.write_limit(0xFFF0)
+    assert framer.read_limit() == 0
+    framer.write_limit(9)
+    framer.reset()
+    assert framer.read_limit() == 2 and framer.state == zfb.HUNTING
+
+
+def test_framer_count_clears():
+    # a frame with its markers in place clears the count, cin_valid low or not
+    framer = locked_framer()
+    faults = {4: "stray", 5: "invalid", 6: "stray", 8: "stray", 10: "stray"}
+    events = zfb.run_framer(framer, zfb.marker_cycles(zfb.BRANCHES, faults=faults))
+    assert realign_events(events) == [], f"realigned at {realign_events(events)}"
+    assert framer.frame_errors == 5, f"{framer.frame_errors} error frames, expected 5"
+
+    # the count starts from zero at every lock
+    framer = locked_framer(3)
+    events = zfb.run_framer(framer, slipped_blocks())
+    assert realign_events(events) == [slip_end(3)], f"realigned at {realign_events(events)}"
+    events = zfb.run_framer(framer, zfb.marker_cycles(zfb.BRANCHES, faults={8: "stray", 9: "stray"}))
+    assert realign_events(events) == [], f"realigned at {realign_events(events)} after the lock"
+
+
+def test_framer_write_while_hunting():
+    for state in (zfb.HUNTING, zfb.CHECKING):
+        framer = locked_framer()
+        cycles = slipped_blocks()
+        events = []
+        for cycle, (sof, sob, valid) in enumerate(cycles):
+            if framer.state == state and framer.realigns == 1 and framer.read_limit() == 2:
+                framer.write_limit(5)
+            event = framer.step(sof, sob, valid)
+            if event:
+                events.append((cycle, event))
+        assert realign_events(events) == [slip_end(2)], f"write while {state}: {events}"
+        assert framer.read_limit() == 5 and framer.state == zfb.LOCKED
+
+        strays = {4 + i: "stray" for i in range(4)}
+        events = zfb.run_framer(framer, zfb.marker_cycles(zfb.BRANCHES, faults=strays))
+        assert realign_events(events) == []
+        events = zfb.run_framer(framer, slipped_blocks())
+        assert realign_events(events) == [slip_end(5)], f"write while {state}: {events}"
+
+
+def test_framer_limit_raised_on_its_way():
+    # the write is on its way when the second bad frame ends, and not when the third does
+    framer = locked_framer()
+    outcomes = zfb.write_on_its_way(framer, slipped_blocks(), 6, slip_end(2) - 5, slip_end(2) + 4)
+    assert outcomes == {((slip_end(2),), 2, 1), ((slip_end(6),), 6, 1)}, outcomes
+
+
+def test_framer_limit_lowered_on_its_way():
+    framer = locked_framer(6)
+    outcomes = zfb.write_on_its_way(framer, slipped_blocks(), 2, slip_end(2) - 5, slip_end(2) + 4)
+    assert outcomes == {((slip_end(2),), 2, 1), ((slip_end(3),), 3, 1)}, outcomes
+
+    # a good frame after the second bad one clears the count
+    stray = zfb.marker_cycles(2 * zfb.BRANCHES, faults={2: "stray", 3: "stray"})
+    outcomes = zfb.write_on_its_way(framer, stray, 2, frame_end(3) - 5, frame_end(3) + 4)
+    assert outcomes == {((frame_end(3),), 2, 1), ((), 2, 0)}, outcomes
+
+    # a write still on its way when the next bad frame ends may let that frame pass too
+    outcomes = zfb.write_on_its_way(framer, slipped_blocks(), 2, slip_end(2) - 5, slip_end(3) + 4)
+    drops = sorted(realigned[0] for realigned, _, _ in outcomes)
+    assert drops == [slip_end(2), slip_end(3), slip_end(4)], drops
+    print("  a lowered limit whose write spans two bad frames drops the lock after 2, 3 or 4 frames")
+
+
+def test_framer_limit_below_count():
+    framer = locked_framer(15)
+    events = zfb.run_framer(framer, slipped_blocks(), {slip_end(6) + 1: 3})
+    assert realign_events(events) == [slip_end(7)] and framer.frame_errors == 7
+
+    framer = locked_framer(15)
+    outcomes = zfb.write_on_its_way(framer, slipped_blocks(), 3, slip_end(6) + 2, slip_end(7) + 3)
+    assert outcomes == {((slip_end(7),), 7, 1), ((slip_end(8),), 8, 1)}, outcomes
+
+
+def test_framer_limit_lowered_at_old_limit():
+    # the request rises after the second bad frame, so either value drops the lock at the third
+    framer = locked_framer(3)
+    outcomes = zfb.write_on_its_way(framer, slipped_blocks(), 2, slip_end(2) + 2, slip_end(3) + 20)
+    assert outcomes == {((slip_end(3),), 3, 1)}, outcomes
+
+
+def test_framer_limit_raised_over_strays():
+    # REALIGNS counts the drop only if the old limit judges the second stray frame
+    framer = locked_framer()
+    strays = zfb.marker_cycles(2 * zfb.BRANCHES, faults={1: "stray", 2: "stray", 3: "stray"})
+    outcomes = zfb.write_on_its_way(framer, strays, 6, frame_end(2) - 5, frame_end(2) + 4)
+    assert outcomes == {((frame_end(2),), 2, 1), ((), 3, 0)}, outcomes
+
+
+def test_framer_limit_below_count_then_good():
+    framer = locked_framer(15)
+    strays = zfb.marker_cycles(2 * zfb.BRANCHES, faults={i: "stray" for i in range(1, 5)})
+    outcomes = zfb.write_on_its_way(framer, strays, 3, frame_end(4) + 2, frame_end(7) + 3)
+    assert outcomes == {((), 4, 0)}, outcomes
+    framer = locked_framer(15)
+    zfb.run_framer(framer, strays, {frame_end(4) + 2: 3})
+    events = zfb.run_framer(framer, slipped_blocks())
+    assert realign_events(events) == [slip_end(3)], f"realigned at {realign_events(events)}"
+
+
+def test_framer_frame_slips():
+    # a slip of whole frames at frame 4 moves cin_sob alone
+    for frames, limit, realigns in ((2, 2, []), (2, 1, [frame_end(zfb.BRANCHES)]),
+                                    (1, 3, []), (1, 2, [frame_end(zfb.BRANCHES + 1)])):
+        framer = locked_framer(limit)
+        cycles = zfb.marker_cycles(4 * zfb.BRANCHES - 2, frame_slips={4: frames})
+        events = zfb.run_framer(framer, cycles)
+        assert realign_events(events) == realigns, f"slip of {frames} at limit {limit}: {events}"
+        if not realigns:
+            errors = [cycle for cycle, event in events if event == "error"]
+            assert len(errors) == 6 and framer.realigns == 0 and framer.state == zfb.LOCKED, events
+    print("  slips of 2 and 1 frames keep the lock at limits 2 and 3, two error frames a block")
+
+
 def main():
     tests = [(name, function) for name, function in globals().items() if name.startswith("test_")]
     failed = 0

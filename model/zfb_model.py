@@ -1,5 +1,7 @@
 """Cassowary-ZFB bit-exact reference model"""
 
+import copy
+
 import numpy as np
 
 CHANNELS = 128
@@ -205,3 +207,154 @@ def last_slot(start):
 def latency(output_cycle, block_cycle, start):
     """Cycles from the block's last window sample to its first bin."""
     return output_cycle - (block_cycle + SLOTS * (BRANCHES - 1) + last_slot(start))
+
+
+# framer
+HUNTING = "hunting"
+CHECKING = "checking"
+LOCKED = "locked"
+LOCK_LIMIT_RESET = 2
+COUNTER_MAX = 0xFFFF
+
+
+class Framer:
+    """Cycle-level framer with the LOCK_LIMIT register.
+
+    step() takes one clk cycle of cin_sof, cin_sob and cin_valid and returns
+    "lock", "hunt", "error" or "realign" on the last cycle of a frame, else
+    None. A frame is judged on its last cycle, so a LOCK_LIMIT write made
+    after the step of that cycle leaves it to the old value. The frame that
+    starts on the block marker is the first of the two that checking needs.
+    """
+
+    def __init__(self):
+        self.reset()
+
+    def reset(self):
+        self.state = HUNTING
+        self.limit = LOCK_LIMIT_RESET
+        self.slot = 0
+        self.frame = 0
+        self.good_frames = 0
+        self.count = 0
+        self.marker_bad = False
+        self.invalid = False
+        self.frame_errors = 0
+        self.realigns = 0
+
+    def write_limit(self, value):
+        self.limit = value & 0xF
+
+    def read_limit(self):
+        return self.limit
+
+    def step(self, sof, sob, valid=True):
+        if self.state == HUNTING:
+            if not (sof and sob):
+                return None
+            self.state = CHECKING
+            self.good_frames = 0
+            self.slot = 0
+            self.frame = 0
+        else:
+            self.slot += 1
+            if self.slot == SLOTS:
+                self.slot = 0
+                self.frame = (self.frame + 1) % BRANCHES
+
+        if self.slot == 0:
+            self.marker_bad = False
+            self.invalid = False
+        if bool(sof) != (self.slot == 0) or bool(sob) != (self.slot == 0 and self.frame == 0):
+            self.marker_bad = True
+        if not valid:
+            self.invalid = True
+        return self.end_frame() if self.slot == SLOTS - 1 else None
+
+    def end_frame(self):
+        if self.state == CHECKING:
+            if self.marker_bad:
+                self.state = HUNTING
+                return "hunt"
+            self.good_frames += 1
+            if self.good_frames < 2:
+                return None
+            self.state = LOCKED
+            self.count = 0
+            return "lock"
+
+        if not (self.marker_bad or self.invalid):
+            self.count = 0
+            return None
+        self.frame_errors = min(self.frame_errors + 1, COUNTER_MAX)
+        if not self.marker_bad:
+            self.count = 0
+            return "error"
+
+        # a limit of 0 acts as 1
+        self.count += 1
+        if self.count < max(self.limit, 1):
+            return "error"
+        self.realigns = min(self.realigns + 1, COUNTER_MAX)
+        self.state = HUNTING
+        self.count = 0
+        return "realign"
+
+
+def marker_cycles(frames, faults=None, slips=None, frame_slips=None):
+    """cin_sof, cin_sob and cin_valid of a stream that starts on a block.
+
+    faults maps a frame to "stray" (a second cin_sof in slot 3, so the
+    markers are out of place) or "invalid" (cin_valid low in slot 3). slips
+    maps a frame to the number of cycles without markers inserted before it,
+    which moves every later marker. frame_slips maps a frame to the number
+    of whole frames inserted before it, each with cin_sof in its slot 0 and
+    no cin_sob, which moves only cin_sob.
+    """
+    faults = faults or {}
+    slips = slips or {}
+    frame_slips = frame_slips or {}
+    cycles = []
+    for frame in range(frames):
+        cycles.extend([(0, 0, 1)] * slips.get(frame, 0))
+        for _ in range(frame_slips.get(frame, 0)):
+            cycles.extend([(1, 0, 1)] + [(0, 0, 1)] * (SLOTS - 1))
+        for slot in range(SLOTS):
+            sof = int(slot == 0 or (slot == 3 and faults.get(frame) == "stray"))
+            sob = int(slot == 0 and frame % BRANCHES == 0)
+            valid = int(not (slot == 3 and faults.get(frame) == "invalid"))
+            cycles.append((sof, sob, valid))
+    return cycles
+
+
+def run_framer(framer, cycles, writes=None):
+    """Step the framer over the cycles, with LOCK_LIMIT writes executed in
+    the given cycles. A frame that ends in the cycle of a write is judged
+    against the old value. Returns the (cycle, event) list."""
+    writes = writes or {}
+    events = []
+    for cycle, (sof, sob, valid) in enumerate(cycles):
+        event = framer.step(sof, sob, valid)
+        if event:
+            events.append((cycle, event))
+        if cycle in writes:
+            framer.write_limit(writes[cycle])
+    return events
+
+
+def write_on_its_way(framer, cycles, value, request, acknowledge):
+    """Every outcome of a LOCK_LIMIT write whose request rises in cycle
+    request and whose acknowledge rises in cycle acknowledge.
+
+    The write is executed in one cycle between the two, which the port does
+    not show, so a frame that ends in between is judged against the old or
+    the new value. Returns the set of (realignment cycles, frame errors,
+    realignments) over every such cycle.
+    """
+    outcomes = set()
+    for executed in range(request, acknowledge):
+        trial = copy.deepcopy(framer)
+        events = run_framer(trial, cycles, {executed: value})
+        realigned = tuple(cycle for cycle, event in events if event == "realign")
+        outcomes.add((realigned, trial.frame_errors, trial.realigns))
+    return outcomes

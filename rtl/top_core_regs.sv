@@ -12,6 +12,7 @@ module top_core_regs (
   input  logic        all_off,
   input  logic        frame_error,
   input  logic        realign,
+  output logic [3:0]  lock_limit,
   output logic        coef_write,
   output logic        gain_write,
   output logic [6:0]  word,
@@ -39,6 +40,7 @@ module top_core_regs (
   logic        clear_sticky;
   logic        clear_frame_errors;
   logic        clear_realigns;
+  logic        set_lock_limit;
   logic        is_coef;
   logic        is_gain;
   logic [15:0] read_data;
@@ -60,6 +62,7 @@ module top_core_regs (
   assign clear_sticky = state == EXECUTE && access_write && access_addr == 9'h010;
   assign clear_frame_errors = state == EXECUTE && access_write && access_addr == 9'h011;
   assign clear_realigns = state == EXECUTE && access_write && access_addr == 9'h012;
+  assign set_lock_limit = state == EXECUTE && access_write && access_addr == 9'h013;
   assign word = access_addr[6:0];
 
   always_comb begin
@@ -71,6 +74,8 @@ module top_core_regs (
       read_data = {13'd0, sticky};
     end else if (access_addr == 9'h011) begin
       read_data = frame_errors;
+    end else if (access_addr == 9'h013) begin
+      read_data = {12'd0, lock_limit};
     end else begin
       read_data = realigns;
     end
@@ -144,6 +149,15 @@ module top_core_regs (
       end else if (realign && realigns != 16'hffff) begin
         realigns <= realigns + 16'd1;
       end
+    end
+  end
+
+  // Hold the lock limit
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lock_limit <= 4'd2;
+    end else if (set_lock_limit) begin
+      lock_limit <= write_data[3:0];
     end
   end
 

@@ -7,6 +7,7 @@ module top_framer (
   input  logic       cin_sof,
   input  logic       cin_sob,
   input  logic [7:0] position,
+  input  logic [3:0] lock_limit,
   output logic       load,
   output logic       locked,
   output logic       error_frame,
@@ -20,18 +21,20 @@ module top_framer (
     LOCKED
   } state_t;
 
-  state_t state;
-  logic   valid_q;
-  logic   sof_q;
-  logic   sob_q;
-  logic   marker_bad;
-  logic   invalid;
-  logic   frame_marker_bad;
-  logic   frame_invalid;
-  logic   last_marker_bad;
-  logic   checked;
-  logic   frame_end;
-  logic   misplaced;
+  state_t     state;
+  logic       valid_q;
+  logic       sof_q;
+  logic       sob_q;
+  logic       marker_bad;
+  logic       invalid;
+  logic       frame_marker_bad;
+  logic       frame_invalid;
+  logic [3:0] bad_frames;
+  logic [3:0] bad_frames_next;
+  logic       lock_lost;
+  logic       checked;
+  logic       frame_end;
+  logic       misplaced;
 
   // Capture the markers in ungated flops
   always_ff @(posedge clk or negedge rst_n) begin
@@ -53,13 +56,17 @@ module top_framer (
   assign frame_invalid = invalid || !valid_q;
   assign load = state == HUNTING && sof_q && sob_q;
 
+  // Judge the run of bad frames against the limit
+  assign bad_frames_next = bad_frames + 4'd1;
+  assign lock_lost = frame_marker_bad && bad_frames_next >= lock_limit;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= HUNTING;
       locked <= 1'b0;
       marker_bad <= 1'b0;
       invalid <= 1'b0;
-      last_marker_bad <= 1'b0;
+      bad_frames <= '0;
       checked <= 1'b0;
       error_frame <= 1'b0;
       frame_error <= 1'b0;
@@ -93,7 +100,7 @@ module top_framer (
             end else if (checked) begin
               state <= LOCKED;
               locked <= 1'b1;
-              last_marker_bad <= 1'b0;
+              bad_frames <= '0;
             end else begin
               checked <= 1'b1;
             end
@@ -104,8 +111,12 @@ module top_framer (
           if (frame_end) begin
             error_frame <= frame_marker_bad || frame_invalid;
             frame_error <= frame_marker_bad || frame_invalid;
-            last_marker_bad <= frame_marker_bad;
-            if (frame_marker_bad && last_marker_bad) begin
+            if (frame_marker_bad) begin
+              bad_frames <= bad_frames_next;
+            end else begin
+              bad_frames <= '0;
+            end
+            if (lock_lost) begin
               state <= HUNTING;
               locked <= 1'b0;
               realign <= 1'b1;

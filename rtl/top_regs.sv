@@ -22,7 +22,7 @@ module top_regs (
   input  logic [15:0] answer_data
 );
 
-  localparam logic [31:0] IDENTITY = 32'h5A46_0104;
+  localparam logic [31:0] IDENTITY = 32'h5A46_0105;
 
   typedef enum logic [1:0] {
     IDLE,
@@ -78,7 +78,7 @@ module top_regs (
 
   // Decode the address
   assign core_register = reg_addr[11:9] == 3'd0
-                         && ((reg_addr[8:2] == 7'h04 && reg_addr[1:0] != 2'd3)
+                         && (reg_addr[8:2] == 7'h04
                          || reg_addr[8:7] == 2'b10
                          || (reg_addr[8:7] == 2'b11 && reg_addr[6:0] < 7'd24));
   assign start_register = reg_addr[11:2] == 10'h001;

@@ -107,6 +107,7 @@ module zfb_top
   logic [15:0] write_data;
   logic [15:0] coef_data;
   logic [15:0] gain_data;
+  logic [3:0]  lock_limit;
 
   // Memory BIST
   logic                  bist_request;
@@ -152,6 +153,7 @@ module zfb_top
     .cin_sof    (cin_sof),
     .cin_sob    (cin_sob),
     .position   (position),
+    .lock_limit (lock_limit),
     .load       (load),
     .locked     (locked),
     .error_frame(error_frame),
@@ -327,6 +329,7 @@ module zfb_top
     .all_off    (&is_off),
     .frame_error(frame_error),
     .realign    (realign),
+    .lock_limit (lock_limit),
     .coef_write (coef_write),
     .gain_write (gain_write),
     .word       (word),

@@ -33,9 +33,10 @@ module zfb_tb;
   localparam logic [11:0] ADDR_CSTATUS = 12'h010;
   localparam logic [11:0] ADDR_FRAME_ERRORS = 12'h011;
   localparam logic [11:0] ADDR_REALIGNS = 12'h012;
+  localparam logic [11:0] ADDR_LOCK_LIMIT = 12'h013;
   localparam logic [11:0] ADDR_COEF = 12'h100;
   localparam logic [11:0] ADDR_GAIN = 12'h180;
-  localparam logic [31:0] ID_VALUE = 32'h5A46_0104;
+  localparam logic [31:0] ID_VALUE = 32'h5A46_0105;
   localparam int MCLK_LIMIT = 3;
   localparam int CLK_LIMIT = 12;
 
@@ -192,10 +193,13 @@ module zfb_tb;
   bit use_tone = 0;
   int source_position = 0;
   int slip_request = 0;
+  int frame_slip_request = 0;
   int slip_cycles = 0;
+  bit slip_keeps_sof = 0;
   bit invalid_request = 0;
   int invalid_slot = 3;
   bit sof_drop_request = 0;
+  int stray_request = 0;
   bit checking_fault = 0;
   int checking_slip = 0;
 
@@ -223,6 +227,8 @@ module zfb_tb;
 
   // Extra cycles are slipped in at a frame boundary. They carry no marker, so every
   // later frame has its markers out of place until the framer hunts again.
+  // A slip of whole frames keeps cin_sof in slot 0 of each inserted frame and moves only
+  // cin_sob, so the framer can stay locked on it.
   task automatic drive_stream();
     logic [255:0] data;
     bit valid = 1;
@@ -230,14 +236,21 @@ module zfb_tb;
     bit sob;
     int loop_block = -1;
 
-    if (slip_cycles == 0 && slip_request > 0 && source_position % FRAME_CYCLES == 0) begin
-      slip_cycles = slip_request;
-      slip_request = 0;
+    if (slip_cycles == 0 && source_position % FRAME_CYCLES == 0) begin
+      if (slip_request > 0) begin
+        slip_cycles = slip_request;
+        slip_keeps_sof = 0;
+        slip_request = 0;
+      end else if (frame_slip_request > 0) begin
+        slip_cycles = FRAME_CYCLES * frame_slip_request;
+        slip_keeps_sof = 1;
+        frame_slip_request = 0;
+      end
     end
 
     if (slip_cycles > 0) begin
       data = random_word();
-      sof = 0;
+      sof = slip_keeps_sof && slip_cycles % FRAME_CYCLES == 0;
       sob = 0;
       slip_cycles--;
     end else begin
@@ -251,6 +264,12 @@ module zfb_tb;
       if (sof_drop_request && sof && !sob) begin
         sof = 0;
         sof_drop_request = 0;
+      end
+
+      // a second frame marker in slot 3 puts the markers of that frame out of place
+      if (stray_request > 0 && source_position % FRAME_CYCLES == 3) begin
+        sof = 1;
+        stray_request--;
       end
 
       // put a stray frame marker in slot 3 of frame 1 while the framer checks its first frames
@@ -269,6 +288,7 @@ module zfb_tb;
     cin_sof = sof;
     cin_sob = sob;
     framer_step(data, valid, sof, sob, loop_block);
+    log_step(valid, sof, sob);
   endtask
 
   // ------------------------------------------------------------------
@@ -291,6 +311,7 @@ module zfb_tb;
 
   int frame_errors_model = 0;
   int realigns_model = 0;
+  int lock_limit_model = 2;
   bit frame_error_seen = 0;
   bit realign_seen = 0;
   bit protect_last_frame = 1;
@@ -345,6 +366,10 @@ module zfb_tb;
     return framer == CHECKING;
   endfunction
 
+  function automatic int limit_acting(int limit);
+    return limit == 0 ? 1 : limit;
+  endfunction
+
   function automatic void end_frame();
     int slot = ring(last_block);
     if (framer == CHECKING) begin
@@ -368,7 +393,7 @@ module zfb_tb;
           store[slot][frame_number][channel] = '0;
       end
       marker_run = frame_marker_bad ? marker_run + 1 : 0;
-      if (marker_run == 2) begin
+      if (frame_marker_bad && marker_run >= limit_acting(lock_limit_model)) begin
         if (realigns_model < 16'hffff)
           realigns_model++;
         realign_seen = 1;
@@ -421,6 +446,88 @@ module zfb_tb;
       store[slot][frame_number][16 * frame_slot + lane] = data[16 * lane +: 16];
     if (frame_slot == FRAME_CYCLES - 1)
       end_frame();
+  endfunction
+
+  // ------------------------------------------------------------------
+  // Frame log for LOCK_LIMIT writes on their way
+  // ------------------------------------------------------------------
+
+  // The log keeps the alignment on which it starts and judges every frame on it, whatever the
+  // framer does, so that the outcome of a write can be worked out for either limit afterwards.
+  localparam int LOG_FRAMES = 40;
+
+  bit log_request = 0;
+  bit log_on = 0;
+  longint log_start = 0;
+  int log_count = 0;
+  int log_slot = 0;
+  int log_frame = 0;
+  bit log_marker_bad = 0;
+  bit log_invalid = 0;
+  realtime log_end [LOG_FRAMES];
+  bit log_bad [LOG_FRAMES];
+  bit log_error [LOG_FRAMES];
+
+  function automatic void log_step(bit valid, bit sof, bit sob);
+    if (!rst_n)
+      return;
+    if (!log_on && log_request && framer == LOCKED && frame_slot == 0) begin
+      log_request = 0;
+      log_on = 1;
+      log_start = cycle;
+      log_count = 0;
+      log_slot = 0;
+      log_frame = frame_number;
+    end else if (log_on) begin
+      log_slot++;
+      if (log_slot == FRAME_CYCLES) begin
+        log_slot = 0;
+        log_frame = (log_frame + 1) % BRANCHES;
+      end
+    end else begin
+      return;
+    end
+
+    if (log_slot == 0) begin
+      log_marker_bad = 0;
+      log_invalid = 0;
+    end
+    if (sof != (log_slot == 0) || sob != (log_slot == 0 && log_frame == 0))
+      log_marker_bad = 1;
+    if (!valid)
+      log_invalid = 1;
+
+    // the frame ends on the rising edge that takes its last cycle
+    if (log_slot == FRAME_CYCLES - 1) begin
+      log_end[log_count] = $realtime + (clk_period - clk_high);
+      log_bad[log_count] = log_marker_bad;
+      log_error[log_count] = log_marker_bad || log_invalid;
+      log_count++;
+      if (log_count == LOG_FRAMES)
+        log_on = 0;
+    end
+  endfunction
+
+  // Frames that end before the write is executed are judged against the old limit, and the
+  // others against the new one. Gives the error frames counted up to the drop, if any.
+  function automatic void limit_outcome(input int old_limit, input int new_limit, input realtime executed,
+                                        output int counted, output bit dropped);
+    int count = 0;
+    counted = 0;
+    dropped = 0;
+    for (int j = 0; j < log_count; j++) begin
+      if (log_error[j])
+        counted++;
+      if (!log_bad[j]) begin
+        count = 0;
+        continue;
+      end
+      count++;
+      if (count >= limit_acting(log_end[j] < executed ? old_limit : new_limit)) begin
+        dropped = 1;
+        return;
+      end
+    end
   endfunction
 
   // ------------------------------------------------------------------
@@ -883,6 +990,8 @@ module zfb_tb;
     realigns_model = 0;
     frame_error_seen = 0;
     realign_seen = 0;
+    lock_limit_model = 2;
+    limit_pending = 0;
     foreach (coef_model[i]) coef_model[i] = '0;
     foreach (gain_model[i]) gain_model[i] = '0;
   endtask
@@ -984,6 +1093,21 @@ module zfb_tb;
     ack_rises++;
     ack_rise_time = $realtime;
   end
+
+  realtime request_rise_time = 0;
+
+  always @(posedge reg_req)
+    request_rise_time = $realtime;
+
+  // The model takes a LOCK_LIMIT write when reg_ack rises, the latest cycle that the port allows.
+  bit limit_pending = 0;
+  int limit_next = 0;
+
+  always @(posedge reg_ack)
+    if (limit_pending) begin
+      lock_limit_model = limit_next;
+      limit_pending = 0;
+    end
 
   always @(negedge mclk) begin
     if (outputs_judged && mrst_n && !reg_ack && reg_rdata !== '0)
@@ -1186,6 +1310,15 @@ module zfb_tb;
     reg_read(address, value);
     if ((value & mask) !== (want & mask))
       fail($sformatf("register %03h reads %08h, expected %08h (mask %08h)", address, value, want, mask));
+  endtask
+
+  task automatic write_limit(input logic [31:0] value);
+    limit_next = int'(value[3:0]);
+    limit_pending = 1;
+    reg_write_word(ADDR_LOCK_LIMIT, value);
+    if (limit_pending)
+      fail($sformatf("LOCK_LIMIT write of %08h was not acknowledged", value));
+    limit_pending = 0;
   endtask
 
   task automatic set_ctrl(input bit [3:0] value);
@@ -1676,7 +1809,7 @@ module zfb_tb;
 
   task automatic test_regs();
     logic [31:0] value;
-    logic [11:0] unmapped [10] = '{12'h003, 12'h008, 12'h00f, 12'h013, 12'h0ff, 12'h198, 12'h1ff, 12'h200, 12'h800, 12'hfff};
+    logic [11:0] unmapped [10] = '{12'h003, 12'h008, 12'h00f, 12'h014, 12'h0ff, 12'h198, 12'h1ff, 12'h200, 12'h800, 12'hfff};
 
     power_on();
 
@@ -2522,6 +2655,8 @@ module zfb_tb;
       fail($sformatf("window 2 sent %0d blocks after it was disabled while waiting for the lock", blocks_done[2] - sent));
     expect_read(ADDR_STATUS, 32'h10);
     check_counters();
+
+    lock_limit_cases();
   endtask
 
   // each window alone from all off through starting, running and draining
@@ -3308,6 +3443,663 @@ module zfb_tb;
       fail($sformatf("no BIST run after rst_n with the request at 1, MBIST_STATUS %05h", status));
     wait_cycles(int'(requested + 5000 - cycle));
     cut_bist_run();
+  endtask
+
+  // ------------------------------------------------------------------
+  // LOCK_LIMIT
+  // ------------------------------------------------------------------
+
+  task automatic clear_framer_counters();
+    reg_write_word(ADDR_FRAME_ERRORS, 32'h0);
+    frame_errors_model = 0;
+    reg_write_word(ADDR_REALIGNS, 32'h0);
+    realigns_model = 0;
+    reg_write_word(ADDR_CSTATUS, 32'h6);
+    frame_error_seen = 0;
+    realign_seen = 0;
+  endtask
+
+  // A 3-cycle slip at frame 1 puts the markers of every later frame out of place until the
+  // lock drops, so the count of error frames is the limit.
+  task automatic slip_drops_after(input int frames);
+    clear_framer_counters();
+    wait_frame(1);
+    slip_request = 3;
+    wait_realign(1);
+    if (frame_errors_model != frames)
+      fail($sformatf("bench framer dropped the lock after %0d error frames at LOCK_LIMIT %0d, expected %0d",
+                     frame_errors_model, lock_limit_model, frames));
+    wait_lock();
+    wait_cycles(64);
+    check_counters();
+    expect_read(ADDR_STATUS, status_model());
+    $display("%s: LOCK_LIMIT %0d, a slip drops the lock after %0d error frames", test_name, lock_limit_model, frames);
+  endtask
+
+  // frames with a stray marker, one short of the limit, and then good frames
+  task automatic strays_keep_lock(input int frames);
+    clear_framer_counters();
+    wait_frame(1);
+    stray_request = frames;
+    wait_frame(frames + 3);
+    if (realigns_model != 0 || frame_errors_model != frames)
+      fail($sformatf("bench framer: %0d stray frames at LOCK_LIMIT %0d gave %0d error frames and %0d realignments",
+                     frames, lock_limit_model, frame_errors_model, realigns_model));
+    check_counters();
+    expect_read(ADDR_STATUS, status_model());
+    $display("%s: LOCK_LIMIT %0d, %0d frames with a stray marker keep the lock", test_name, lock_limit_model, frames);
+  endtask
+
+  // Put a LOCK_LIMIT write on the port and raise its request lead cycles before the given
+  // frame of the log ends (frames counted from 1).
+  realtime aimed_request = 0;
+  realtime aimed_ack = 0;
+  int aimed_frame = 0;
+
+  task automatic write_limit_aimed(input int value, input int frame, input int lead);
+    logic [31:0] ignored;
+    @(negedge mclk);
+    while (reg_ack)
+      @(negedge mclk);
+    reg_write = 1;
+    reg_addr = ADDR_LOCK_LIMIT;
+    reg_wdata = value;
+    while (!log_on)
+      @(negedge clk);
+    while (cycle < log_start + FRAME_CYCLES * frame - 1 - lead)
+      @(negedge clk);
+    @(negedge mclk);
+    limit_next = value;
+    limit_pending = 1;
+    reg_access(1, ADDR_LOCK_LIMIT, value, ignored, CLK_LIMIT, 1);
+    aimed_request = request_rise_time;
+    aimed_ack = ack_rise_time;
+    aimed_frame = frame;
+  endtask
+
+  // Every instant of execution between the request and reg_ack gives one allowed outcome. The
+  // counters show the one taken, which the model then follows. A case whose row gives a single
+  // outcome passes it as want_errors and want_realigns, and its request must rise after the
+  // previous frame has ended.
+  task automatic judge_limit_write(input string name, input int old_limit, input int new_limit,
+                                   input int want_errors = -1, input int want_realigns = -1);
+    logic [31:0] errors;
+    logic [31:0] realigns;
+    realtime executed [$];
+    string allowed = "";
+    bit matched = 0;
+    int counted;
+    bit dropped;
+
+    while (log_on || log_request)
+      @(negedge clk);
+    wait_lock();
+    wait_cycles(2 * BLOCK_CYCLES);
+    reg_read(ADDR_FRAME_ERRORS, errors);
+    reg_read(ADDR_REALIGNS, realigns);
+
+    if (log_end[aimed_frame - 1] < aimed_request || log_end[aimed_frame - 1] > aimed_ack)
+      fail($sformatf("bench timing: frame %0d of the %s ended at %0t, outside the write from %0t to %0t",
+                     aimed_frame, name, log_end[aimed_frame - 1], aimed_request, aimed_ack));
+    if (want_errors >= 0 && aimed_frame > 1 && log_end[aimed_frame - 2] >= aimed_request)
+      fail($sformatf("bench timing: frame %0d of the %s ended at %0t, after the request at %0t",
+                     aimed_frame - 1, name, log_end[aimed_frame - 2], aimed_request));
+
+    executed.push_back(aimed_request);
+    for (int j = 0; j < log_count; j++)
+      if (log_end[j] >= aimed_request && log_end[j] <= aimed_ack)
+        executed.push_back(log_end[j] + 0.001);
+    executed.push_back(aimed_ack + 0.001);
+    foreach (executed[i]) begin
+      limit_outcome(old_limit, new_limit, executed[i], counted, dropped);
+      allowed = {allowed, $sformatf(" %0d error frames %s,", counted, dropped ? "and a realignment" : "and no realignment")};
+      if (errors == counted && realigns == 32'(dropped))
+        matched = 1;
+    end
+    if (!matched)
+      fail($sformatf("%s: FRAME_ERRORS %0d and REALIGNS %0d, expected one of:%s", name, errors, realigns, allowed));
+    if (want_errors >= 0 && (errors != want_errors || realigns != want_realigns))
+      fail($sformatf("%s: FRAME_ERRORS %0d and REALIGNS %0d, expected %0d and %0d",
+                     name, errors, realigns, want_errors, want_realigns));
+    $display("%s: %s, frame %0d ended %0d cycles after the request and %0d before reg_ack: %0d error frames, %0d realignments",
+             test_name, name, aimed_frame, int'((log_end[aimed_frame - 1] - aimed_request) / clk_period),
+             int'((aimed_ack - log_end[aimed_frame - 1]) / clk_period), errors, realigns);
+
+    frame_errors_model = int'(errors);
+    realigns_model = int'(realigns);
+    frame_error_seen = errors != 0;
+    realign_seen = realigns != 0;
+    check_counters();
+    expect_read(ADDR_STATUS, status_model());
+  endtask
+
+  // rst_n in each clk cycle of a LOCK_LIMIT write. A write acknowledged before rst_n is released
+  // was cleared by it, and any other is served again after it.
+  task automatic sweep_limit_core_reset();
+    string when [3] = '{"before rst_n fell", "while rst_n was low", "after rst_n was released"};
+    int outcomes [3] = '{0, 0, 0};
+    logic [31:0] value;
+    logic [31:0] check;
+    int word;
+    int want;
+    bit access_done;
+    bit preset;
+    longint requested;
+    int span;
+    int rises;
+    realtime rise_time;
+    int outcome;
+
+    // time one write without a reset
+    access_done = 0;
+    fork
+      begin
+        reg_access(1, ADDR_LOCK_LIMIT, 32'd7, value, 0);
+        access_done = 1;
+      end
+    join_none
+    wait (reg_req);
+    requested = cycle;
+    wait (access_done);
+    span = int'(cycle - requested);
+    lock_limit_model = 7;
+
+    for (int delay = 0; delay <= span + 2; delay++) begin
+      word = 3 + delay % 12;
+      ack_rises = 0;
+      access_done = 0;
+      fork
+        begin
+          reg_access(1, ADDR_LOCK_LIMIT, 32'hffff_fff0 | word, value, 0);
+          rises = ack_rises;
+          rise_time = ack_rise_time;
+          access_done = 1;
+        end
+      join_none
+      wait (reg_req);
+      repeat (delay) @(negedge clk);
+
+      // rst_n for 16 cycles, and a read in the first mclk cycle after it if the port is free
+      assert_core_reset();
+      repeat (15) @(negedge clk);
+      preset = access_done;
+      if (preset) begin
+        reg_write = 0;
+        reg_addr = ADDR_LOCK_LIMIT;
+      end
+      release_core_reset();
+      if (preset) begin
+        @(negedge mclk);
+        reg_access(0, ADDR_LOCK_LIMIT, 0, check, 0, 1);
+      end
+      wait (access_done);
+      if (!preset)
+        reg_access(0, ADDR_LOCK_LIMIT, 0, check, 0);
+
+      if (rise_time < core_reset_fall)
+        outcome = 0;
+      else if (rise_time < core_reset_rise)
+        outcome = 1;
+      else
+        outcome = 2;
+      outcomes[outcome]++;
+      want = outcome < 2 ? 2 : word;
+      if (rises != 1)
+        fail($sformatf("reg_ack rose %0d times for one LOCK_LIMIT write with rst_n in clk cycle %0d", rises, delay));
+      if (check !== want)
+        fail($sformatf("LOCK_LIMIT reads %08h after a write of %0d acknowledged %s (rst_n in clk cycle %0d of the access), expected %0d",
+                       check, word, when[outcome], delay, want));
+      lock_limit_model = want;
+    end
+    $display("%s: rst_n in clk cycles 0 to %0d of a LOCK_LIMIT write (%0d cycles to reg_ack low): %0d acknowledged before rst_n, %0d while it was low, %0d served again after it",
+             test_name, span + 2, span, outcomes[0], outcomes[1], outcomes[2]);
+    foreach (outcomes[i])
+      if (outcomes[i] == 0)
+        fail($sformatf("bench timing: no LOCK_LIMIT write was acknowledged %s", when[i]));
+  endtask
+
+  // wait for slot 0 of the given frame of the bench framer, at least one cycle ahead
+  task automatic wait_framer_frame(int frame);
+    longint limit = cycle + 2 * BLOCK_CYCLES;
+    do
+      @(negedge clk);
+    while (!(frame_number == frame && frame_slot == 0) && cycle < limit);
+    if (framer != LOCKED || frame_number != frame || frame_slot != 0)
+      fail($sformatf("bench framer did not reach frame %0d while locked", frame));
+  endtask
+
+  // A slip of whole frames at frame 4 moves cin_sob alone. Every later block then has two error
+  // frames with a marker out of place, frame 0 and the frame that now carries cin_sob, which
+  // are in a row only for a slip of one frame. The counts are read at frame 8 of each block.
+  task automatic frame_slip_keeps_lock(input int frames, input int blocks);
+    clear_framer_counters();
+    wait_frame(4);
+    frame_slip_request = frames;
+    wait_framer_frame(8);
+    for (int block = 1; block <= blocks; block++) begin
+      wait_framer_frame(8);
+      if (realigns_model != 0 || frame_errors_model != 2 * block)
+        fail($sformatf("bench framer: a slip of %0d frames at LOCK_LIMIT %0d gave %0d error frames and %0d realignments in %0d blocks",
+                       frames, lock_limit_model, frame_errors_model, realigns_model, block));
+      check_counters();
+      expect_read(ADDR_STATUS, status_model());
+    end
+    $display("%s: LOCK_LIMIT %0d, a slip of %0d frames keeps the lock with 2 error frames in each of %0d blocks",
+             test_name, lock_limit_model, frames, blocks);
+  endtask
+
+  // Write the limit between the error frames of a slipped stream. The next block drops the lock
+  // after the given count, and the framer locks again on the moved cin_sob.
+  task automatic slipped_stream_drops_after(input int limit, input int frames);
+    wait_framer_frame(8);
+    write_limit(limit);
+    clear_framer_counters();
+    wait_realign(1);
+    if (frame_errors_model != frames)
+      fail($sformatf("bench framer dropped the slipped stream's lock after %0d error frames at LOCK_LIMIT %0d, expected %0d",
+                     frame_errors_model, lock_limit_model, frames));
+    wait_lock();
+    wait_cycles(64);
+    check_counters();
+    expect_read(ADDR_STATUS, status_model());
+    $display("%s: LOCK_LIMIT %0d written on a slipped stream drops the lock after %0d error frames",
+             test_name, lock_limit_model, frames);
+  endtask
+
+  // Raise a LOCK_LIMIT write and assert mrst_n delay mclk cycles later for 16 mclk cycles, with
+  // rst_n for core_cycles clk cycles if that is nonzero. reg_req stays high through the resets,
+  // so it is the access in the first cycle after them, and the write must be served once.
+  task automatic limit_write_held(input int value, input int delay, input int core_cycles);
+    int rises;
+    int waited = 0;
+
+    @(negedge mclk);
+    while (reg_ack)
+      @(negedge mclk);
+    reg_write = 1;
+    reg_addr = ADDR_LOCK_LIMIT;
+    reg_wdata = value;
+    @(negedge mclk);
+    reg_req = 1;
+    repeat (delay) @(negedge mclk);
+    rises = ack_rises;
+    fork
+      pulse_register_reset(16, 1);
+      if (core_cycles > 0)
+        pulse_core_reset(core_cycles);
+    join
+    if (ack_rises != rises)
+      fail($sformatf("reg_ack rose for a LOCK_LIMIT write while a reset was low (cycle %0d of the write)", delay));
+
+    // wait for the answer with the request still high
+    do begin
+      @(negedge mclk);
+      waited++;
+    end while (!reg_ack && waited < 64);
+    if (!reg_ack) begin
+      fail($sformatf("LOCK_LIMIT write held through the resets from cycle %0d was never answered", delay));
+      reg_req = 0;
+      return;
+    end
+    reg_req = 0;
+    repeat (2 * CLK_LIMIT) @(negedge mclk);
+    if (reg_ack || ack_rises != rises + 1)
+      fail($sformatf("reg_ack rose %0d times for a LOCK_LIMIT write held through the resets from cycle %0d, expected once",
+                     ack_rises - rises, delay));
+    lock_limit_model = value;
+  endtask
+
+  // Run from the framing run, with every window off and the framer locked.
+  task automatic lock_limit_cases();
+    logic [31:0] value;
+    logic [31:0] check;
+    bit access_done;
+    bit cut;
+    int cuts;
+    int rises;
+    int old_limit;
+    int new_limit;
+    int took_new = 0;
+    int leads [2] = '{4, 8};
+
+    phase("LOCK_LIMIT reads 2 after rst_n, and the lock drops after two frames");
+    expect_read(ADDR_LOCK_LIMIT, 2);
+    strays_keep_lock(1);
+
+    // a frame with its markers in place clears the count, even with cin_valid low in it
+    clear_framer_counters();
+    invalid_slot = 3;
+    wait_frame(1);
+    stray_request = 1;
+    wait_frame(2);
+    invalid_request = 1;
+    wait_frame(3);
+    stray_request = 1;
+    wait_frame(6);
+    if (realigns_model != 0 || frame_errors_model != 3)
+      fail("bench framer: a stray, an invalid and a stray frame did not give three error frames and no realignment");
+    check_counters();
+    slip_drops_after(2);
+
+    phase("every value reads back, write bits [31:4] ignored");
+    for (int limit = 0; limit < 16; limit++) begin
+      write_limit(32'hffff_fff0 | limit);
+      expect_read(ADDR_LOCK_LIMIT, limit);
+    end
+    write_limit(32'h0000_5a31);
+    expect_read(ADDR_LOCK_LIMIT, 1);
+
+    phase("limit 1");
+    slip_drops_after(1);
+
+    phase("limit 0 acts as 1 and reads 0");
+    write_limit(32'h0);
+    expect_read(ADDR_LOCK_LIMIT, 0);
+    slip_drops_after(1);
+
+    phase("limit 15");
+    write_limit(32'd15);
+    strays_keep_lock(14);
+    slip_drops_after(15);
+
+    phase("limit 3 with window 0 running");
+    write_limit(32'd3);
+    load_short_set();
+    set_start(0, $urandom_range(0, 127));
+    set_ctrl(4'h1);
+    wait_blocks(0, 1);
+    strays_keep_lock(2);
+    wait_blocks(0, 2);
+    slip_drops_after(3);
+    wait_blocks(0, 1);
+    set_ctrl(4'h0);
+    wait_all_off();
+
+    phase("a write while the framer hunts applies from the next lock");
+    write_limit(32'd2);
+    clear_framer_counters();
+    wait_frame(1);
+    slip_request = 3;
+    wait_realign(1);
+    write_limit(32'd5);
+    if (framer != HUNTING)
+      fail("bench timing: the LOCK_LIMIT write was not acknowledged while the framer hunted");
+    if (frame_errors_model != 2)
+      fail($sformatf("bench framer dropped the lock after %0d error frames, expected 2", frame_errors_model));
+    wait_lock();
+    wait_cycles(64);
+    check_counters();
+    strays_keep_lock(4);
+    slip_drops_after(5);
+
+    phase("a write while the framer checks applies from the next lock");
+    clear_framer_counters();
+    wait_frame(1);
+    slip_request = 3;
+    wait_realign(1);
+    while (framer != CHECKING)
+      @(negedge clk);
+    write_limit(32'd4);
+    wait_lock();
+    wait_cycles(64);
+    check_counters();
+    strays_keep_lock(3);
+    slip_drops_after(4);
+
+    // a request 4 cycles ahead of the frame end lets the old limit judge it, 8 cycles the new one
+    foreach (leads[i]) begin
+      phase($sformatf("limit raised from 2 to 6 on its way in the frame that reaches 2, request %0d cycles ahead", leads[i]));
+      write_limit(32'd2);
+      clear_framer_counters();
+      wait_frame(1);
+      log_request = 1;
+      slip_request = 3;
+      write_limit_aimed(6, 2, leads[i]);
+      judge_limit_write("limit raised from 2 to 6", 2, 6);
+
+      phase($sformatf("limit lowered from 6 to 2 on its way in the frame that reaches 2, request %0d cycles ahead", leads[i]));
+      write_limit(32'd6);
+      clear_framer_counters();
+      wait_frame(1);
+      log_request = 1;
+      slip_request = 3;
+      write_limit_aimed(2, 2, leads[i]);
+      judge_limit_write("limit lowered from 6 to 2 in a slip", 6, 2);
+
+      phase($sformatf("limit lowered from 6 to 2 on its way, then a good frame, request %0d cycles ahead", leads[i]));
+      write_limit(32'd6);
+      clear_framer_counters();
+      wait_frame(1);
+      log_request = 1;
+      stray_request = 2;
+      write_limit_aimed(2, 2, leads[i]);
+      judge_limit_write("limit lowered from 6 to 2 over two stray frames", 6, 2);
+
+      // REALIGNS must count the drop only if the old limit judged the second frame
+      phase($sformatf("limit raised from 2 to 6 on its way over three stray frames, request %0d cycles ahead", leads[i]));
+      write_limit(32'd2);
+      clear_framer_counters();
+      wait_frame(1);
+      log_request = 1;
+      stray_request = 3;
+      write_limit_aimed(6, 2, leads[i]);
+      judge_limit_write("limit raised from 2 to 6 over three stray frames", 2, 6);
+    end
+
+    // the request rises after the second frame has ended, so either value drops the lock at the third
+    phase("limit lowered from 3 to 2 on its way in the frame that reaches 3");
+    write_limit(32'd3);
+    clear_framer_counters();
+    wait_frame(1);
+    log_request = 1;
+    slip_request = 3;
+    write_limit_aimed(2, 3, 4);
+    judge_limit_write("limit lowered from 3 to 2 in the frame that reaches 3", 3, 2, 3, 1);
+
+    phase("limit lowered from 15 to 6 at a count of 6");
+    write_limit(32'd15);
+    clear_framer_counters();
+    wait_frame(1);
+    log_request = 1;
+    slip_request = 3;
+    write_limit_aimed(6, 7, 4);
+    judge_limit_write("limit lowered from 15 to 6 at a count of 6", 15, 6);
+
+    phase("limit lowered from 15 to 3 below a count of 6");
+    write_limit(32'd15);
+    clear_framer_counters();
+    wait_frame(1);
+    log_request = 1;
+    slip_request = 3;
+    write_limit_aimed(3, 7, 6);
+    judge_limit_write("limit lowered from 15 to 3 at a count of 6", 15, 3);
+
+    // only good frames end while the write is on its way, so the count is cleared before any is judged
+    phase("limit lowered from 15 to 3 at a count of 4, then good frames");
+    write_limit(32'd15);
+    clear_framer_counters();
+    wait_frame(1);
+    log_request = 1;
+    stray_request = 4;
+    write_limit_aimed(3, 5, 4);
+    judge_limit_write("limit lowered from 15 to 3 at a count of 4 before a good frame", 15, 3, 4, 0);
+    strays_keep_lock(2);
+    slip_drops_after(3);
+
+    phase("a slip of two frames at limit 2 keeps the lock");
+    write_limit(32'd2);
+    frame_slip_keeps_lock(2, 3);
+    slipped_stream_drops_after(1, 1);
+
+    phase("a slip of two frames at limit 1 drops the lock at the first frame with a marker out of place");
+    clear_framer_counters();
+    wait_frame(4);
+    frame_slip_request = 2;
+    wait_realign(1);
+    if (frame_errors_model != 1 || frame_number != 0)
+      fail($sformatf("bench framer dropped the lock at frame %0d after %0d error frames, expected frame 0 after 1",
+                     frame_number, frame_errors_model));
+    wait_lock();
+    wait_cycles(64);
+    check_counters();
+    expect_read(ADDR_STATUS, status_model());
+
+    phase("a slip of one frame at limit 3 keeps the lock");
+    write_limit(32'd3);
+    frame_slip_keeps_lock(1, 2);
+    slipped_stream_drops_after(2, 2);
+
+    phase("rst_n alone returns the limit to 2, a read in the first mclk cycle after it");
+    write_limit(32'd9);
+    core_reset_then_read(ADDR_LOCK_LIMIT, value);
+    if (value !== 2)
+      fail($sformatf("LOCK_LIMIT reads %08h in the first mclk cycle after rst_n, expected 2", value));
+    wait_lock();
+    slip_drops_after(2);
+
+    phase("rst_n in each clk cycle of a LOCK_LIMIT write");
+    sweep_limit_core_reset();
+    wait_lock();
+    slip_drops_after(limit_acting(lock_limit_model));
+
+    phase("mrst_n alone keeps the limit, a read in the first mclk cycle after it");
+    write_limit(32'd9);
+    register_reset_then_read(0, ADDR_LOCK_LIMIT, value);
+    if (value !== 9)
+      fail($sformatf("LOCK_LIMIT reads %08h in the first mclk cycle after mrst_n, expected 9", value));
+
+    phase("mrst_n in each mclk cycle of a LOCK_LIMIT write");
+    for (int delay = 0; delay < 15; delay++) begin
+      old_limit = lock_limit_model;
+      new_limit = (old_limit + 5 + delay) % 16;
+      if (new_limit == old_limit)
+        new_limit = (new_limit + 1) % 16;
+      access_done = 0;
+      fork
+        begin
+          reg_access(1, ADDR_LOCK_LIMIT, new_limit, value, 0);
+          access_done = 1;
+        end
+      join_none
+      wait (reg_req);
+      repeat (delay) @(negedge mclk);
+      rises = ack_rises;
+      pulse_register_reset(16, 1);
+      wait (access_done);
+      cut = reg_aborted;
+      repeat (2 * CLK_LIMIT) @(negedge mclk);
+      if (cut && ack_rises != rises)
+        fail($sformatf("reg_ack rose after mrst_n for a LOCK_LIMIT write whose request fell with it (cycle %0d)", delay));
+      reg_read(ADDR_LOCK_LIMIT, value);
+      if (value !== old_limit && value !== new_limit)
+        fail($sformatf("LOCK_LIMIT reads %08h after mrst_n in cycle %0d of its write, old %0d, new %0d",
+                       value, delay, old_limit, new_limit));
+      lock_limit_model = int'(value[3:0]);
+      took_new += value == new_limit;
+    end
+    $display("%s: %0d of 15 LOCK_LIMIT writes hit by mrst_n took the new value, the rest kept the old one", test_name, took_new);
+
+    phase("a LOCK_LIMIT write held through mrst_n, in each mclk cycle of the write");
+    for (int delay = 0; delay < 15; delay++) begin
+      new_limit = 1 + (lock_limit_model + 4 + delay) % 15;
+      limit_write_held(new_limit, delay, 0);
+      expect_read(ADDR_LOCK_LIMIT, new_limit);
+    end
+    limit_write_held(6, 2, 0);
+    expect_read(ADDR_LOCK_LIMIT, 6);
+    slip_drops_after(6);
+
+    // reg_req falls with mrst_n, so no reg_ack may follow and rst_n leaves the limit at 2
+    phase("rst_n and mrst_n together over a LOCK_LIMIT write, reg_req lowered, mrst_n released last");
+    cuts = 0;
+    for (int delay = 0; delay < 4; delay++) begin
+      write_limit(32'd9);
+      access_done = 0;
+      fork
+        begin
+          reg_access(1, ADDR_LOCK_LIMIT, 32'd11, value, 0);
+          cut = reg_aborted;
+          access_done = 1;
+        end
+      join_none
+      wait (reg_req);
+      repeat (2 * delay) @(negedge mclk);
+      rises = ack_rises;
+      fork
+        pulse_core_reset(16);
+        register_reset_then_read(1, ADDR_LOCK_LIMIT, check);
+      join
+      wait (access_done);
+      if (check !== 2)
+        fail($sformatf("LOCK_LIMIT reads %08h in the first mclk cycle after rst_n and mrst_n in mclk cycle %0d of its write, expected 2",
+                       check, 2 * delay));
+      if (cut && ack_rises != rises + 1)
+        fail($sformatf("reg_ack rose %0d times over a LOCK_LIMIT write cut by both resets and the read after them, expected once",
+                       ack_rises - rises));
+      cuts += cut;
+      lock_limit_model = 2;
+      expect_read(ADDR_LOCK_LIMIT, 2);
+    end
+    if (cuts == 0)
+      fail("bench timing: both resets came after reg_ack in every LOCK_LIMIT write");
+
+    phase("rst_n and mrst_n together over a LOCK_LIMIT write, reg_req lowered, rst_n released last");
+    write_limit(32'd9);
+    access_done = 0;
+    fork
+      begin
+        reg_access(1, ADDR_LOCK_LIMIT, 32'd11, value, 0);
+        cut = reg_aborted;
+        access_done = 1;
+      end
+    join_none
+    wait (reg_req);
+    repeat (3) @(negedge mclk);
+    rises = ack_rises;
+    fork
+      begin
+        assert_core_reset();
+        repeat (47) @(negedge clk);
+      end
+      pulse_register_reset(16, 1);
+    join
+    wait (access_done);
+    if (!cut)
+      fail("bench timing: the LOCK_LIMIT write was answered before both resets");
+    if (ack_rises != rises)
+      fail($sformatf("reg_ack rose %0d times for a LOCK_LIMIT write whose request fell with mrst_n", ack_rises - rises));
+    reg_write = 0;
+    reg_addr = ADDR_LOCK_LIMIT;
+    release_core_reset();
+    @(negedge mclk);
+    reg_access(0, ADDR_LOCK_LIMIT, 0, check, 0, 1);
+    if (check !== 2)
+      fail($sformatf("LOCK_LIMIT reads %08h in the first mclk cycle after rst_n released last, expected 2", check));
+    lock_limit_model = 2;
+    wait_lock();
+    slip_drops_after(2);
+
+    // reg_req held through both resets is the access in the first cycle after them
+    phase("rst_n and mrst_n together over a LOCK_LIMIT write, reg_req held, mrst_n released last");
+    for (int delay = 0; delay < 4; delay++) begin
+      write_limit(32'd9);
+      limit_write_held(10 + delay, delay, 16);
+      expect_read(ADDR_LOCK_LIMIT, 10 + delay);
+    end
+
+    phase("rst_n and mrst_n together over a LOCK_LIMIT write, reg_req held, rst_n released last");
+    for (int delay = 0; delay < 4; delay++) begin
+      write_limit(32'd9);
+      limit_write_held(3 + delay, delay, 48);
+      expect_read(ADDR_LOCK_LIMIT, 3 + delay);
+    end
+    wait_lock();
+    slip_drops_after(6);
+    write_limit(32'd2);
+
+    phase("final state");
+    expect_read(ADDR_CTRL, 0);
+    expect_read(ADDR_STATUS, 32'h10);
   endtask
 
   initial begin
