@@ -22,7 +22,7 @@ module top_regs (
   input  logic [15:0] answer_data
 );
 
-  localparam logic [31:0] IDENTITY = 32'h5A46_0105;
+  localparam logic [31:0] IDENTITY = 32'h5A46_0106;
 
   typedef enum logic [1:0] {
     IDLE,

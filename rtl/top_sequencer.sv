@@ -24,14 +24,20 @@ module top_sequencer
 );
 
   // Clock the partition until its last bin has left the east register.
-  // The state changes one cycle ahead of the bus boundary.
+  // From running the state changes one cycle ahead of the bus boundary that
+  // ends the last block taken. From starting it changes wherever in the block
+  // the enable falls or the BIST is requested; after a realignment a block
+  // taken before it may still be ending then, its corner-turn read started and
+  // its last bin DRAIN_CYCLES after the next boundary, so that drain lasts one
+  // block longer.
   localparam int LANE_STAGES = 2;
   localparam int FLUSH = OUT_BASE + LANE_STAGES;
+  localparam int BLOCK_CYCLES = SLOTS * BRANCHES;
   localparam int DRAIN_LENGTH = (DRAIN_CYCLES > FLUSH ? DRAIN_CYCLES : FLUSH) + 1;
-  localparam int DRAIN_W = $clog2(DRAIN_LENGTH);
+  localparam int LONG_DRAIN_LENGTH = DRAIN_LENGTH + BLOCK_CYCLES;
+  localparam int DRAIN_W = $clog2(LONG_DRAIN_LENGTH);
 
   // Mask the lane until every block on the bus before a realignment has left
-  localparam int BLOCK_CYCLES = SLOTS * BRANCHES;
   localparam int MASK_LENGTH = OUT_BASE + BLOCK_CYCLES + LANE_STAGES + 2;
   localparam int MASK_W = $clog2(MASK_LENGTH + 1);
 
@@ -56,6 +62,7 @@ module top_sequencer
   logic [DRAIN_W-1:0]  drain_count;
   logic [MASK_W-1:0]   mask_count;
   logic                stop;
+  logic                long_drain;
   logic                flushed;
   logic                live;
 
@@ -67,7 +74,7 @@ module top_sequencer
   );
 
   assign stop = !enable || bist_hold;
-  assign flushed = drain_count == DRAIN_W'(DRAIN_LENGTH - 1);
+  assign flushed = drain_count == (long_drain ? DRAIN_W'(LONG_DRAIN_LENGTH - 1) : DRAIN_W'(DRAIN_LENGTH - 1));
   assign live = state == STARTING || state == RUNNING || state == DRAINING;
 
   // Choose the next state
@@ -124,6 +131,7 @@ module top_sequencer
       armed <= 1'b0;
       open_count <= '0;
       drain_count <= '0;
+      long_drain <= 1'b0;
       mask_count <= '0;
     end else begin
       state <= state_next;
@@ -160,6 +168,11 @@ module top_sequencer
         drain_count <= drain_count + DRAIN_W'(1);
       end else begin
         drain_count <= '0;
+      end
+
+      // Choose the drain's length on the way in
+      if (state != DRAINING) begin
+        long_drain <= state == STARTING;
       end
 
       if (realign && live) begin

@@ -218,18 +218,10 @@ module top_tap (
   always_ff @(posedge tck or negedge trst_n) begin
     if (!trst_n) begin
       state <= TEST_LOGIC_RESET;
-      instruction <= IDCODE;
       instruction_shift <= '0;
       data_shift <= '0;
-      request <= 1'b0;
     end else begin
       state <= state_next;
-
-      if (state == TEST_LOGIC_RESET) begin
-        instruction <= IDCODE;
-      end else if (state == UPDATE_IR) begin
-        instruction <= instruction_shift;
-      end
 
       if (state == CAPTURE_IR) begin
         instruction_shift <= 4'b0101;
@@ -241,6 +233,21 @@ module top_tap (
         data_shift <= data_capture;
       end else if (state == SHIFT_DR) begin
         data_shift <= data_shifted;
+      end
+    end
+  end
+
+  // Latch the instruction and the request on the falling edge of tck in
+  // Test-Logic-Reset, Update-IR and Update-DR, as IEEE 1149.1 asks
+  always_ff @(negedge tck or negedge trst_n) begin
+    if (!trst_n) begin
+      instruction <= IDCODE;
+      request <= 1'b0;
+    end else begin
+      if (state == TEST_LOGIC_RESET) begin
+        instruction <= IDCODE;
+      end else if (state == UPDATE_IR) begin
+        instruction <= instruction_shift;
       end
 
       if (state == UPDATE_DR && instruction == MBIST_START) begin

@@ -36,7 +36,7 @@ module zfb_tb;
   localparam logic [11:0] ADDR_LOCK_LIMIT = 12'h013;
   localparam logic [11:0] ADDR_COEF = 12'h100;
   localparam logic [11:0] ADDR_GAIN = 12'h180;
-  localparam logic [31:0] ID_VALUE = 32'h5A46_0105;
+  localparam logic [31:0] ID_VALUE = 32'h5A46_0106;
   localparam int MCLK_LIMIT = 3;
   localparam int CLK_LIMIT = 12;
 
