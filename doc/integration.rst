@@ -275,27 +275,29 @@ through a synchronizer in its own domain. ``test_mode`` and ``scan_en`` are
 static in each mode, low in func and mbist and high in shift.
 
 The block meets its side of every budget in every mode and corner at the
-sign-off of the release run (release-1.1). Inside the block, flat timing at the fast corner binds:
-the partition's views overstate hold into a partition by 0.037 ns on the
-worst path (+0.083 ns flat against +0.120 ns), because ``write_timing_model``
-leaves out the derates (:doc:`flow`, "Flat timing and the partition's views"). The
-block's own Liberty models (:doc:`handoff`) were written with the partition's
-views inside. Its functional ports reach only the top's own registers, so
-that difference does not reach their arcs, but the scan ports run into the
-partitions' chains.
+sign-off of release 1.4 (run eco1-1). Sign-off times the top with the
+partition's timing views, which are written from the partition's own
+extraction scaled to each corner and carry its derates in their setup and
+hold arcs (:doc:`handoff`). Flat timing, which reads both netlists, passes in
+every mode and corner as well, and it binds on paths out of a partition,
+because the views take an ideal clock edge at the partition's clock pin
+(:doc:`flow`, "Flat timing and the partition's views"). The block's own
+Liberty models were written with the partition's views inside. Its functional
+ports reach only the top's own registers, so no partition view enters their
+arcs. The scan ports run into the partitions' chains, but the models do not
+time scan shift.
 
 The block's Liberty models carry the block's own derates in their setup and
-hold arcs: ``write_timing_model`` leaves them out, and the hand-off adds to
+hold arcs. ``write_timing_model`` leaves them out, so the hand-off adds to
 each input's arcs what the derates take from its worst path. You derate the
-models' clock-to-output arcs as you derate any cell. Through the model, each
-input's setup and hold slack equals the block's own within 0.002 ns at every
-corner (model check of ``make handoff``). The clock-to-output arcs lie up to
-0.040 ns at slow and 0.013 ns at fast later than the block's paths, so the
-model reads hold at your registers after an output up to that much better
-than the block's netlist and SPEF do; time those from the netlist and SPEF
-where that margin matters. The resets' arcs count the block's clock tree,
-which their limits in the constraints leave out, and were not compared; the
-resets have no budget (see above).
+models' clock-to-output arcs as you derate any cell. The output pins are
+written without capacitance, so at the load outside the port each
+clock-to-output arc gives the block's own arrival without derates within
+0.0004 ns. Through the model, the setup and hold slack of every input and
+output equals the block's own within 0.002 ns at every corner (model check
+of ``make handoff``). The resets' arcs count the block's clock tree, which
+their limits in the constraints leave out, and were not compared. The resets
+have no budget (see above).
 
 Framing a pair of blocks
 ------------------------
@@ -405,8 +407,12 @@ started and read through the TAP. Hold ``test_mode`` low during a run,
 because a port tested in test mode fails. You start a run by loading
 instruction ``1000`` (``MBIST_START``) and updating its one-bit data register
 with a 1. You then load ``1001`` (``MBIST_STATUS``) and capture it again until
-``done`` is set. A run takes at least 15,360 ``clk`` cycles. Running windows
-drain before the run starts and start again with a full warm-up after it.
+``done`` is set. Running windows drain before the run starts and start again
+with a full warm-up after it. The March takes 15,360 ``clk`` cycles, and
+``done`` is set at most 15,381 ``clk`` cycles after the request, counted from
+the ``tck`` edge at which Update-DR latches the request, or from the cycle in
+which the last window goes off if that comes later. The synchronizer into
+``tck`` adds up to three ``tck`` cycles before a Capture-DR reads ``done``.
 ``IDCODE`` (``0010``) reads ``0x15FB0001``. The bits of ``MBIST_STATUS`` and
 the order of the fail flags are given in :doc:`interface`, under the test
 access port. All 16 macros passed the BIST through the TAP on release-1.1's
@@ -585,13 +591,6 @@ The views and where they are written are described in :doc:`handoff`.
 What was not checked
 --------------------
 
-* The partition's timing views at the scaled corners, and with the derates.
-  They are written from the partition's nominal extraction at every corner,
-  while sign-off times slow and fast on 1.12 and 0.88 times the extracted
-  capacitance, and ``write_timing_model`` leaves the derates out of them. The
-  block's Liberty models carry them, on paths that run through a partition's
-  pins (:doc:`flow`, "Flat timing and the partition's views"). Flat timing,
-  which scales both levels and derates every cell, covers the block itself.
 * The memory net inside each partition that joins ``u_turn``'s
   ``A_BIST_ADDR[7]`` and ``B_BIST_ADDR[7]`` reaches a cumulative antenna ratio
   of 271 on Metal3 when the memory's own metal is counted and a diode counts
@@ -620,8 +619,8 @@ What was not checked
 * The ``START`` crossing, which rests on timing. A ``START`` write follows the
   clear of its enable by at least two ``mclk`` cycles (40 ns), and the
   synchronized enable falls within 26 ns.
-* An upper bound on the BIST run length, which the specification does not
-  give, and a fail flag set by a real memory fault, which the RTL bench cannot
-  place.
+* The upper bound on the BIST run length, which is counted from the RTL and
+  which the bench does not judge, and a fail flag set by a real memory fault,
+  which the RTL bench cannot place.
 * The saturation of ``FRAME_ERRORS`` and ``REALIGNS`` at 65535, which needs
   half a million error frames.

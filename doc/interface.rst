@@ -110,10 +110,13 @@ the framer checks sends it back to hunting. While locked, a frame with
 ``cin_valid`` low in any cycle or with a marker out of place is an error frame.
 Its samples are replaced by zeros and it is counted. Error frames in a row with
 markers out of place drop the lock once their number reaches ``LOCK_LIMIT`` (two
-after ``rst_n``), and the framer hunts for the next block marker. Running and
-starting windows then start again with a full warm-up once the framer has locked
-again, and draining windows are stopped. No bin taken before the realignment
-leaves after it.
+after ``rst_n``), and the framer hunts for the next block marker. Starting
+windows, and running windows whose enable is set and whose BIST is not
+requested, then start again with a full warm-up once the framer has locked
+again. A window that is draining, or running with its enable clear or its BIST
+requested, drains to its end and goes off. The lanes are masked until every
+block taken before the realignment has left, so no bin taken before it leaves
+as valid.
 
 Output lanes
 ------------
@@ -141,7 +144,9 @@ high and zero otherwise. You then lower ``reg_req``, and the block lowers
 ``reg_ack`` one or two cycles later. A new request may start once ``reg_ack`` is
 low.
 
-Registers of the ``mclk`` domain answer within three ``mclk`` cycles. Registers
+Registers of the ``mclk`` domain answer within three ``mclk`` cycles, and
+answer a request held through ``mrst_n`` within five ``mclk`` cycles of the
+release. Registers
 of the ``clk`` domain are reached through a synchronized handshake and answer
 within 12 ``mclk`` cycles while ``clk`` runs. Addresses count 32-bit words.
 Unlisted addresses read as zero and ignore writes, and are acknowledged by the
@@ -159,8 +164,8 @@ Unlisted addresses read as zero and ignore writes, and are acknowledged by the
      - ``ID``
      - ``mclk``
      - read
-     - ``0x5A460105``: ``[31:16]`` block code ``0x5A46``, ``[15:8]`` version
-       ``0x01``, ``[7:0]`` revision ``0x05``
+     - ``0x5A460106``: ``[31:16]`` block code ``0x5A46``, ``[15:8]`` version
+       ``0x01``, ``[7:0]`` revision ``0x06``
    * - ``0x001``
      - ``CTRL``
      - ``mclk``
@@ -171,7 +176,8 @@ Unlisted addresses read as zero and ignore writes, and are acknowledged by the
      - ``mclk``
      - read, write 1 to clear bit 8
      - ``[3:0]`` window running (any state but off), ``[4]`` framer locked,
-       ``[5]`` BIST busy, ``[8]`` start write refused (sticky)
+       ``[5]`` BIST busy (as in ``MBIST_STATUS``), ``[8]`` start write refused
+       (sticky)
    * - ``0x004`` + ``i``
      - ``START0`` to ``START3``
      - ``mclk``
@@ -210,12 +216,21 @@ Unlisted addresses read as zero and ignore writes, and are acknowledged by the
      - read, write
      - ``[15:0]`` gain of kept bin ``k``, unsigned, unity ``0x4000``
 
-The ``running`` and ``locked`` bits pass through two-flop synchronizers, so
-they follow the core by up to three ``mclk`` cycles. Unused bits read as zero.
+The ``running``, ``locked`` and ``busy`` bits pass through two-flop
+synchronizers, so they follow the core by up to three ``mclk`` cycles. The
+synchronizers are ``mclk`` registers, so ``STATUS[5:0]`` read zero until they
+have refilled, for up to five ``mclk`` cycles after ``mrst_n`` is released. A
+``STATUS`` read held through ``mrst_n`` therefore returns them as zero. Unused
+bits read as zero.
 
 The revision is raised with every change that is seen at the ports or
-registers. Revision ``0x04`` is release 1.3, which has no ``LOCK_LIMIT``: there
-``0x013`` reads zero, ignores writes and the limit is fixed at two.
+registers. In revision ``0x06`` the TAP latches its instruction and the
+``MBIST_START`` request on the falling edge of ``tck``, and a window whose
+enable is cleared or whose BIST is requested while it is starting after a
+realignment drains one block longer, so that no bin taken before the
+realignment leaves later. Revision ``0x05`` is release 1.4. Revision ``0x04``
+is release 1.3, which has no ``LOCK_LIMIT``, so ``0x013`` reads zero and
+ignores writes, and the limit is fixed at two.
 
 Lock limit
 ~~~~~~~~~~
@@ -254,8 +269,10 @@ Enables and starts
 
 Setting a bit of ``CTRL`` starts the window at the next block boundary once the
 framer is locked, and clearing it stops the window after its current block has
-left. The window's ``START`` value is sampled when the window starts, and is
-used until the next start.
+left. The enable of a running window is judged at each block boundary, so a
+clear undone before the boundary leaves the window running. The window's
+``START`` value is sampled when the window starts, and is used until the next
+start.
 
 A write to ``START`` ``i`` while ``CTRL`` bit ``i`` is set is acknowledged
 without effect and sets ``STATUS[8]``. While ``CTRL`` bit ``i`` is clear and
@@ -297,17 +314,23 @@ The TAP follows IEEE 1149.1 with a 4-bit instruction register that captures
      - 32 bits, ``0x15FB0001``
    * - ``1000``
      - ``MBIST_START``
-     - 1 bit. Update-DR with 1 requests a BIST run, and with 0 withdraws the
-       request
+     - 1 bit. Update-DR with 1 requests a BIST run. Update-DR with 0 lowers
+       the request, so that the next 1 starts another run. A run already
+       requested is not cancelled
    * - ``1001``
      - ``MBIST_STATUS``
      - 18 bits, captured in Capture-DR: ``[15:0]`` fail flags, ``[16]`` done,
-       ``[17]`` busy
+       ``[17]`` busy. Busy rises and done clears as soon as ``clk`` sees the
+       rising request. Busy stays high while running windows drain and
+       through the run, and falls as done rises
    * - others, ``1111``
      - ``BYPASS``
      - bypass
 
-A rising edge of the request starts one BIST run, unless one is running. The
+Test-Logic-Reset entered through ``tms`` keeps the ``MBIST_START`` request.
+Only ``trst_n`` or an Update-DR with 0 lowers it.
+
+A rising edge of the request starts one BIST run, unless busy is set. The
 fail flag of macro ``j`` of partition ``i`` is bit ``4i + j``, with ``j`` = 0 to
 2 for the history banks and ``j`` = 3 for the corner turn. The fail flags are
 final once ``done`` is set, and stay until the next run. ``rst_n`` clears
@@ -375,7 +398,13 @@ Requests that meet
        running window stops as if its enable were cleared. A window whose
        synchronized enable is still high may load the clearing ``START``; it
        goes back off within three ``clk`` cycles, before it is armed, so no
-       block carries that value. ``START`` reads zero afterwards
+       block carries that value. ``START`` reads zero afterwards unless a
+       ``START`` write is still requested at the release
+   * - a request still high when ``mrst_n`` is released
+     - the request is served after the release, whatever its address, and
+       ``reg_ack`` rises once. A ``START`` write is then served without
+       waiting for a drain, so ``START`` takes the written value. If you lower
+       ``reg_req`` during the reset, no ``reg_ack`` is given
    * - ``rst_n`` while ``MBIST_STATUS`` is captured
      - ``rst_n`` clears ``done`` and ``busy`` but not the fail flags. A
        Capture-DR while the synchronized ``done`` is still high (up to three
@@ -427,10 +456,9 @@ Requests that meet
        ``rst_n`` above say: one acknowledged before the reset was cleared by
        it, and one served again after the reset takes effect
    * - ``mrst_n`` during a ``clk`` register write, ``LOCK_LIMIT`` among them
-     - ``mrst_n`` does not reset ``LOCK_LIMIT``. The cut write takes full
-       effect or none. If ``reg_req`` is still high once ``mrst_n`` has been
-       released, the write is served again and ``reg_ack`` rises once. If you
-       lower ``reg_req`` during the reset, no ``reg_ack`` is given
+     - ``mrst_n`` does not reset ``LOCK_LIMIT``, and the cut write takes full
+       effect or none. A request still high at the release is then served
+       again, as for any address
    * - ``rst_n`` and ``mrst_n`` together during a ``LOCK_LIMIT`` write
      - the limit returns to 2. If ``reg_req`` is still high once both resets
        have been released, the write is served again, ``reg_ack`` rises once
@@ -445,4 +473,6 @@ Requests that meet
        the corner-turn halves alternate by block
    * - realignment while a window drains
      - the lane is masked within six ``clk`` cycles of the end of the frame
-       that drops the lock, and the window stops
+       that drops the lock. The drain runs to its end, and the window then
+       goes off. Until then ``STATUS[i]`` stays set, ``COEF`` and ``GAIN``
+       writes are refused and a ``START`` write waits

@@ -113,9 +113,10 @@ cycle.
 Warm-up and validity
 ~~~~~~~~~~~~~~~~~~~~
 
-A block is sent only when it and the three blocks before it were all taken
-while the partition ran. After a start, the first three blocks fill the
-history and are not sent, and the fourth block is the first valid one. Frames
+A block is sent only when it and the ``TAPS - 1`` blocks before it were all
+taken while the partition ran, ``TAPS`` being the number of taps (see `Size
+and taps`_). After a start, the first ``TAPS - 1`` blocks fill the history and
+are not sent, so with four taps the fourth block is the first valid one. Frames
 with errors (see `Input errors and framing`_) still count as taken; their samples
 enter the filter as zeros.
 
@@ -159,12 +160,13 @@ does not move, so the partitions stay in lockstep.
 Error frames in a row that each have a marker out of place cause a
 realignment once their number reaches ``LOCK_LIMIT``, which is 2 after
 ``rst_n`` and can be set from 0 to 15 through the register port (0 acts as 1).
-The realignment is counted in ``REALIGNS`` and the sticky ``realign`` bit. Every
-partition that is starting or running restarts with a full warm-up once the
-framer locks again. Every partition that is draining is flushed and stopped. In
-both cases the output lane is masked from the cycle after the realignment until
-every block taken before it has passed, so no bin taken on the old alignment
-leaves as valid.
+The realignment is counted in ``REALIGNS`` and the sticky ``realign`` bit. A
+window that is starting, or running with its enable high and no BIST
+requested, restarts with a full warm-up once the framer locks again. A window
+that is draining, or running with its enable low or a BIST requested, drains to
+its end and goes off (see `Sequencer`_). In both cases the output lane is
+masked from the cycle after the realignment until every block taken before it
+has passed, so no bin taken on the old alignment leaves as valid.
 
 Sequencer
 ---------
@@ -184,26 +186,32 @@ state, never the enable bits directly.
      - stopped
      - stopped
      - low
-     - enable high, seen low since ``rst_n``, framer locked, no BIST: starting
+     - BIST requested and every window off: bist, for every window together.
+       Enable high, seen low since ``rst_n``, framer locked, no BIST
+       requested: starting
    * - starting
-     - on from one frame before the first block
+     - on from one frame before the first block (armed), and throughout
+       after a realignment from running
      - on
      - low
-     - the first block boundary at least 24 cycles after the selector opened,
-       with the framer locked: running. A realignment keeps the partition
-       starting until the framer locks again
+     - enable low or BIST requested: off if the partition is not armed, and
+       otherwise draining, for one block (256 cycles) longer than from
+       running. The first block boundary at least 24 cycles after
+       the selector opened, with the framer locked: running. A realignment
+       keeps the window starting until the framer locks again
    * - running
      - on
      - on
      - high
-     - enable low, or a BIST request: draining (at the next block boundary);
-       realignment: starting
+     - realignment, also at a block boundary: starting, with the partition
+       kept armed. Otherwise, enable low or BIST requested at a block
+       boundary: draining
    * - draining
      - on
      - on
      - low
      - the last bin of the last block has left the top's output register: off.
-       Realignment: flushed and off
+       A realignment masks the lane but does not shorten the drain
    * - bist
      - on
      - stopped
@@ -220,6 +228,8 @@ The ``part[i]`` gate opens one frame before the block boundary at which
 ``win_valid`` rises, so the partition sees ``win_valid`` low and clears its
 count of fresh blocks. A draining partition runs until its last bin has left,
 for ``DRAIN_CYCLES`` after the block boundary at which ``win_valid`` falls.
+The longer drain from starting lets a block taken before a realignment, which
+may still be in the partition then, leave, masked, before the partition stops.
 
 After ``rst_n`` a window stays off until its enable has been seen low through
 its synchronizer. A host that resets the core clock alone must therefore clear
@@ -261,8 +271,10 @@ the partition's ``clk``, is:
        ``P_b + OUT_BASE + 32c + m``, when the bin is kept and the block is
        valid
 
-The constants ``GAIN_BASE``, ``OUT_BASE`` and ``DRAIN_CYCLES`` are set by the
-partition's pipeline and stand in ``rtl/zfb_pkg.sv``.
+The constants are set by the partition's pipeline. ``GAIN_BASE`` is 277, one
+cycle before bin 0 leaves the FFT, because the partition registers ``bc_bin``
+and ``bc_gain`` on the way in. ``OUT_BASE`` is 280, and ``DRAIN_CYCLES`` is
+``OUT_BASE + 4`` = 284.
 
 Partition
 ---------
@@ -415,17 +427,18 @@ of branch 31 reaches the partition pins in slot 0 at ``P + 248``.
      - ``T + 40`` (``P + 278``)
      - 13
    * - gain multiply, output register
-     - bin 0 at the partition pins (``OUT_BASE`` = 280)
-     - ``T + 42``
+     - bin 0 at the partition pins
+     - ``T + 42`` (``P + OUT_BASE``)
      - 2
    * - spine or near-east register, east output register
      - bin 0 on ``out_data``
      - ``T + 44``
      - 2
 
-The block latency is therefore 44 cycles for starts 0 to 8, and 41 to 43 for
-the others, whose last channel arrives later in the frame. The testbench
-measures it for every start and reports the worst (``FIGURE latency_cycles``).
+The block latency is therefore 44 cycles for starts 0 to 8, and 37 to 43 for
+the others (44 less the slot of the window's last channel to arrive). The
+testbench measures it for every start and reports the worst
+(``FIGURE latency_cycles``).
 
 Size and taps
 -------------

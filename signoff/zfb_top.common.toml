@@ -80,7 +80,7 @@ reason = "lockup latches where a top scan chain passes from one clock's flops to
 [[allow]]
 what = "constant_output"
 names = ["reg_rdata[16]", "reg_rdata[19]", "reg_rdata[20]", "reg_rdata[21]", "reg_rdata[23]", "reg_rdata[24]", "reg_rdata[26]", "reg_rdata[29]", "reg_rdata[31]"]
-reason = "no register defines bits 31 to 16 but ID, and these are the zero bits of ID (0x5A460104)"
+reason = "no register defines bits 31 to 16 but ID, and these are the zero bits of its block code 0x5A46"
 
 [[allow]]
 what = "unread_input"
