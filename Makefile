@@ -106,8 +106,6 @@ ci:
 # Rebuilds both levels to GDS, and runs the sign-off command on each and the
 # project's own gate-level, power and flat timing checks. The partition is
 # judged while the top is built, and the own checks run beside the top's run.
-# Then ECO 1 is built on release 1.3's top and judged the same way, which
-# gives release 1.4 (flow/signoff.sh).
 signoff:
 	bash flow/signoff.sh
 
@@ -117,10 +115,6 @@ include checks/sta.mk
 
 # Hand-off views of both levels, after make signoff
 include flow/handoff.mk
-
-# ECO 1 on the released top: patched tree, patch plan and back end
-include flow/eco1.mk
-include flow/eco1_back_end.mk
 
 clean:
 	rm -rf $(PART) $(TOP)

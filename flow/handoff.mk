@@ -2,11 +2,9 @@
 
 HANDOFF_RUN ?=
 HANDOFF_PART ?= $(PART)
-# Release 1.4: the partition and ECO 1's top. Release 1.3's top views are
-# written with HANDOFF_TOP=build/zfb_top HANDOFF_SIGNOFF_TOP=build/signoff/zfb_top.
-HANDOFF_TOP ?= build/eco1
+HANDOFF_TOP ?= $(TOP)
 HANDOFF_SIGNOFF_PART ?= build/signoff/zfb_part
-HANDOFF_SIGNOFF_TOP ?= build/signoff/zfb_top_eco1
+HANDOFF_SIGNOFF_TOP ?= build/signoff/zfb_top
 HANDOFF_OUT ?= build/handoff
 HANDOFF_JOBS ?= 3
 HANDOFF_UNANNOTATED ?= 10

@@ -51,10 +51,6 @@ step tools bash -c 'for tool in yosys openroad verilator iverilog signoff python
 step model python3 model/test_model.py
 step cases python3 tests/cases/gen_cases.py --check
 
-# apply ECO 1 to a copy of the tree, and hold its model to its own checks
-step eco1-tree make eco1-tree
-step eco1-model --after eco1-tree bash -c 'cd build/eco1/tree && python3 model/test_model.py'
-
 # share the cores
 # The flow lane gets one core, because its stages run mostly on one thread
 # although the partition's settings ask for eight, and it still ends well
@@ -102,7 +98,7 @@ done
 wait "${lanes[@]}"
 
 # count every step, and one that left no verdict as failed
-names=(tools model cases eco1-tree eco1-model signoff-part signoff-top coverage-part coverage-top
+names=(tools model cases signoff-part signoff-top coverage-part coverage-top
        flow-part early-part floorplan floorplan-fault synth-top early-top)
 for status in $logs/*.status; do
   name=$(basename "$status" .status)
