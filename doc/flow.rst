@@ -58,6 +58,9 @@ command changes, not their dates. ``flow/stage.sh`` keeps a hash of them in
    * - ``eco2-top``
      - a second ECO round on the first round's extracted wires
      - ``5_4_eco.odb``
+   * - ``eco3-top``
+     - a third ECO round on the second round's extracted wires
+     - ``5_4_eco3.odb``
    * - ``final-part``, ``final-top``
      - final database, DEF, netlist, SPEF
      - ``6_final.odb``
@@ -537,11 +540,17 @@ the first ECO of release-1.1, and the leaf net that the load shares with
 ``bc_coef[2]`` was routed again with 10% more wire: that clock pin went from
 167 ps at slow before the ECO to 197 ps at typical at sign-off.
 
-The stage runs in two rounds (``eco-top`` from ``5_2_route.odb``, then
-``eco2-top`` from ``5_3_eco.odb``). A round times its own rerouted wires only
-by estimate, so the second round extracts the first round's result and
-repairs it again, with the same steps but for the clock nets, which only the
-first round touches. In release-1.1 the first round upsized
+The stage runs in three rounds (``eco-top`` from ``5_2_route.odb``,
+``eco2-top`` from ``5_3_eco.odb`` and ``eco3-top`` from ``5_4_eco.odb``). A
+round times its own rerouted wires only by estimate, so each later round
+extracts the one before and repairs it again, with the same steps but for the
+clock nets, which only the first round touches. A new buffer's nets carry no
+extraction in the round that adds it. In release 1.5 the second round buffered
+two nets of the decoded ``position`` fan-out for fanout and capacitance
+(``fanout21058`` and ``fanout21057``, on 342 um and 161 um of net) and then
+read setup at slow as met, while flat timing on the final database read the
+path from ``position[4]`` to ``bc_coef[36]`` at -0.058 ns. The third round
+times those buffers extracted. In release-1.1 the first round upsized
 ``clkbuf_leaf_33_g_window[3].u_selector.clk`` for slew, the 1,220 um trunk net
 into it was routed again, and a scan hold path into
 ``g_window[3].u_selector.win_valid`` came out at -0.002 ns at the fast corner
@@ -741,11 +750,16 @@ against 0.595 ns at the slow corner.
 ECO 1 on the routed top
 -----------------------
 
-Revision 0x05 adds ``LOCK_LIMIT`` (``doc/interface.rst``, "Lock limit"). It is
-made as an ECO on release 1.3's routed top, so that ``make signoff`` still
-rebuilds release 1.3 and the partitions are not touched. The RTL, model and
-bench changes are ``eco/eco1.patch``. The stages are in ``flow/eco1.mk`` and
-``flow/eco1_back_end.mk``, and write to ``build/eco1``:
+Revision 0x05 (release 1.4) added ``LOCK_LIMIT`` (``doc/interface.rst``,
+"Lock limit") as an ECO on release 1.3's routed top, with the partitions
+untouched. Release 1.5 builds the top afresh from RTL that holds the change,
+so the ECO's files are no longer part of the build or of CI. They stay in the
+tree as the record of release 1.4 and run at commit 158a55e, where ``make
+signoff`` rebuilds release 1.3 and then the ECO. The RTL, model and bench
+changes were ``eco/eco1.patch``, which that commit applies to a copy of its
+tree and which the tree now holds in ``rtl/``, ``model/`` and ``tb/``. The
+stages are in ``flow/eco1.mk`` and ``flow/eco1_back_end.mk``, and write to
+``build/eco1``:
 
 .. list-table::
    :header-rows: 1
@@ -795,7 +809,7 @@ bench changes are ``eco/eco1.patch``. The stages are in ``flow/eco1.mk`` and
      - runs the stages' three stops (a held cell moved in a repair round,
        a cell moved in the fix stage, a new buffer reading a net it drives),
        read out of their own scripts, on the released top, once on a good and
-       once on a bad input, within 900 s; part of ``make signoff``
+       once on a bad input, within 900 s; part of ``make signoff`` at that commit
    * - ``eco1-pictures``
      - ``flow/picture.py``, ``flow/eco1/change_map.py``
      - ``doc/images/zfb_top_eco1.png`` and the change map

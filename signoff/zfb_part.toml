@@ -1,6 +1,10 @@
 include = "signoff/zfb_part.limits.toml"
 design = "designs/zfb_part.json"
 
+# The bench's largest C++ file takes 40 to 60 minutes to compile here, against
+# a default time-out of 60, so every tool's time-out is tripled
+patience = 3
+
 [files]
 synth = "build/zfb_part/1_synth.v"
 odb = "build/zfb_part/6_final.odb"
