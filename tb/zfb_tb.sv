@@ -685,7 +685,7 @@ module zfb_tb;
       lane_mask_global[w] = cycle;
       case (mode[w])
         RUNNING: mode[w] = WAITING;
-        DRAINING: mode[w] = (ctrl[w] && enable_after_drain[w]) ? WAITING : OFF;
+        DRAINING: mode[w] = (ctrl[w] && (enable_after_drain[w] || bist_active)) ? WAITING : OFF;
         default: ;
       endcase
     end
@@ -780,6 +780,21 @@ module zfb_tb;
     file_blocks_done[w]++;
   endfunction
 
+  // A lane that keeps sending stray bins would fill the error log within a block, so only the
+  // first failed block start of each run, and of each time off, is listed on a lane.
+  int start_fault_key [4] = '{-1, -1, -1, -1};
+  int starts_unlisted [4] = '{0, 0, 0, 0};
+
+  function automatic void start_fail(int w, string message);
+    int key = 2 * run_id[w] + int'(mode[w] == OFF || mode[w] == WAITING);
+    if (start_fault_key[w] == key) begin
+      starts_unlisted[w]++;
+      return;
+    end
+    start_fault_key[w] = key;
+    fail(message);
+  endfunction
+
   function automatic void start_block(int w, logic [31:0] data, logic [11:0] tag);
     int start = mode[w] == OFF ? start_reg[w] : run_start[w];
     int ready = LAST_FRAME_START + last_slot(start);
@@ -803,32 +818,32 @@ module zfb_tb;
     end
 
     if (mode[w] == OFF || mode[w] == WAITING) begin
-      fail($sformatf("lane %0d: valid bin %03h at cycle %0d while the window is off", w, tag, cycle));
+      start_fail(w, $sformatf("lane %0d: valid bin %03h at cycle %0d while the window is off", w, tag, cycle));
       return;
     end
     if (block < 0) begin
-      fail($sformatf("lane %0d: first bin at cycle %0d is %0d cycles after the last sample of block %0d (limit %0d)",
-                     w, cycle, cycle - (last_boundary + ready), last_block, LATENCY_LIMIT));
+      start_fail(w, $sformatf("lane %0d: first bin %03h at cycle %0d is %0d cycles after the last sample of block %0d (limit %0d)",
+                              w, tag, cycle, cycle - (last_boundary + ready), last_block, LATENCY_LIMIT));
       return;
     end
     if (cycle > lane_mask_global[w] + MASK_SLACK && block_time[ring(block)] <= lane_mask_global[w]) begin
-      fail($sformatf("lane %0d: block %0d taken before the realignment leaves at cycle %0d", w, block, cycle));
+      start_fail(w, $sformatf("lane %0d: block %0d taken before the realignment leaves at cycle %0d", w, block, cycle));
       return;
     end
     if (block > last_max[w]) begin
-      fail($sformatf("lane %0d: block %0d at cycle %0d follows the last block %0d of a stopped window",
-                     w, block, cycle, last_max[w]));
+      start_fail(w, $sformatf("lane %0d: block %0d at cycle %0d follows the last block %0d of a stopped window",
+                              w, block, cycle, last_max[w]));
       return;
     end
     if (prev_block[w] < 0) begin
       if (block < first_min[w] || block > first_max[w]) begin
-        fail($sformatf("lane %0d: first valid block is %0d, expected %0d to %0d (the fourth block taken after the start)",
-                       w, block, first_min[w], first_max[w]));
+        start_fail(w, $sformatf("lane %0d: first valid block is %0d, expected %0d to %0d (the fourth block taken after the start)",
+                                w, block, first_min[w], first_max[w]));
         return;
       end
     end else if (block != prev_block[w] + 1 || cycle != prev_first[w] + BLOCK_CYCLES) begin
-      fail($sformatf("lane %0d: block %0d starts at cycle %0d, expected block %0d at cycle %0d",
-                     w, block, cycle, prev_block[w] + 1, prev_first[w] + BLOCK_CYCLES));
+      start_fail(w, $sformatf("lane %0d: block %0d starts at cycle %0d, expected block %0d at cycle %0d",
+                              w, block, cycle, prev_block[w] + 1, prev_first[w] + BLOCK_CYCLES));
       return;
     end
     if (!history_ok(block, w, cycle))
@@ -890,7 +905,12 @@ module zfb_tb;
     if (lane_active[w]) begin
       int position = int'(cycle - lane_first[w]);
       bit kept = is_kept(position % 32);
-      if (valid) begin
+
+      // a block whose start failed has been reported, and its bins are not judged
+      if (lane_lost[w]) begin
+        if (!valid && kept)
+          end_block(w, 0);
+      end else if (valid) begin
         if (cycle > lane_mask[w] + MASK_SLACK)
           fail($sformatf("lane %0d: bin of block %0d leaves at cycle %0d, after the lane was masked at %0d",
                          w, lane_block[w], cycle, lane_mask[w]));
@@ -898,16 +918,14 @@ module zfb_tb;
           fail($sformatf("lane %0d: valid on discarded bin %0d at cycle %0d", w, position % 32, cycle));
         else
           check_bin(w, position, data, tag);
-      end else begin
-        if (kept) begin
-          if (cycle < lane_mask[w])
-            fail($sformatf("lane %0d: bin %0d of channel %0d of block %0d missing at cycle %0d",
-                           w, position % 32, position / 32, lane_block[w], cycle));
-          end_block(w, 0);
-        end
-        if (data !== hold_data[w] || tag !== hold_tag[w])
-          fail($sformatf("lane %0d: data or tag changed while out_valid low at cycle %0d", w, cycle));
+      end else if (kept) begin
+        if (cycle < lane_mask[w])
+          fail($sformatf("lane %0d: bin %0d of channel %0d of block %0d missing at cycle %0d",
+                         w, position % 32, position / 32, lane_block[w], cycle));
+        end_block(w, 0);
       end
+      if (!valid && (data !== hold_data[w] || tag !== hold_tag[w]))
+        fail($sformatf("lane %0d: data or tag changed while out_valid low at cycle %0d", w, cycle));
       if (lane_active[w] && position == BLOCK_CYCLES - 1)
         end_block(w, 1);
     end else begin
@@ -1446,7 +1464,8 @@ module zfb_tb;
     tap_step(0, 0, ignored);
   endtask
 
-  task automatic tap_shift_dr(input int length, input logic [63:0] data_in, output logic [63:0] data_out);
+  // from Run-Test/Idle into Update-DR, ahead of the falling tck edge in that state
+  task automatic tap_shift_dr_to_update(input int length, input logic [63:0] data_in, output logic [63:0] data_out);
     bit ignored;
     data_out = '0;
     tap_step(1, 0, ignored);
@@ -1456,6 +1475,11 @@ module zfb_tb;
       tap_step(i == length - 1, data_in[i], data_out[i]);
     tap_step(1, 0, ignored);
     update_cycle = cycle;
+  endtask
+
+  task automatic tap_shift_dr(input int length, input logic [63:0] data_in, output logic [63:0] data_out);
+    bit ignored;
+    tap_shift_dr_to_update(length, data_in, data_out);
     tap_step(0, 0, ignored);
   endtask
 
@@ -1660,6 +1684,9 @@ module zfb_tb;
       $display("FIGURE bins_per_cycle %0.3f", real'(counted_bins) / real'(counted_cycles));
     if (latency_blocks > 0)
       $display("FIGURE latency_cycles %0d", worst_latency);
+    for (int w = 0; w < 4; w++)
+      if (starts_unlisted[w] > 0)
+        $display("%s: lane %0d had %0d more failed block starts, not listed", test_name, w, starts_unlisted[w]);
     $display("%s: %0d blocks checked on lanes 0 to 3 (%0d, %0d, %0d, %0d), %0d errors",
              test_name, blocks_done.sum(), blocks_done[0], blocks_done[1], blocks_done[2], blocks_done[3], errors);
     if (errors == 0)
@@ -2062,12 +2089,9 @@ module zfb_tb;
 
   task automatic test_bist();
     logic [17:0] status;
-    logic [31:0] value;
     logic [3:0] captured;
     logic [63:0] scanned;
     longint requested;
-    longint busy_seen;
-    longint idle_seen = -1;
 
     use_file = 1;
     file_case = 1;
@@ -2122,7 +2146,6 @@ module zfb_tb;
     tap_bist_request(1);
     requested = update_cycle;
     bist_requested(requested);
-    busy_seen = requested;
     wait_all_off();
     expect_read(ADDR_STATUS, 32'h30, 32'h130);
 
@@ -2147,22 +2170,7 @@ module zfb_tb;
     tap_read_idcode(0);
 
     phase("wait for the end of BIST");
-    while (cycle < requested + 8 * BIST_MIN_CYCLES) begin
-      reg_read(ADDR_STATUS, value);
-      if (!value[5]) begin
-        idle_seen = ack_cycle;
-        break;
-      end
-      busy_seen = ack_cycle;
-      wait_cycles(48);
-    end
-    if (idle_seen < 0)
-      fail("BIST did not end");
-    bist_finished(busy_seen - 16, idle_seen + SEEN_LATE);
-    $display("%s: BIST ended between cycles %0d and %0d, %0d cycles after the request",
-             test_name, busy_seen, idle_seen, idle_seen - requested);
-    if (idle_seen - requested < BIST_MIN_CYCLES)
-      fail($sformatf("BIST ended after %0d cycles, March C- needs at least %0d", idle_seen - requested, BIST_MIN_CYCLES));
+    wait_bist_idle(requested);
     tap_bist_status(status);
     if (status !== 18'h1_0000)
       fail($sformatf("MBIST_STATUS reads %05h after the run, expected done and no fail flag", status));
@@ -2225,6 +2233,35 @@ module zfb_tb;
     wait_blocks(2, 1);
     set_ctrl(4'h0);
     wait_all_off();
+
+    phase("trst_n 12 to 22 ns after the falling tck edge in Update-DR of a request");
+    update_then_reset_sweep();
+  endtask
+
+  // Poll STATUS until the run ends. Windows enabled during the run start from there.
+  task automatic wait_bist_idle(input longint requested);
+    logic [31:0] value;
+    longint busy_seen = requested;
+    longint idle_seen = -1;
+
+    while (cycle < requested + 8 * BIST_MIN_CYCLES) begin
+      reg_read(ADDR_STATUS, value);
+      if (!value[5]) begin
+        idle_seen = ack_cycle;
+        break;
+      end
+      busy_seen = ack_cycle;
+      wait_cycles(48);
+    end
+    if (idle_seen < 0) begin
+      fail("BIST did not end");
+      return;
+    end
+    bist_finished(busy_seen - 16, idle_seen + SEEN_LATE);
+    $display("%s: BIST ended between cycles %0d and %0d, %0d cycles after the request",
+             test_name, busy_seen, idle_seen, idle_seen - requested);
+    if (idle_seen - requested < BIST_MIN_CYCLES)
+      fail($sformatf("BIST ended after %0d cycles, March C- needs at least %0d", idle_seen - requested, BIST_MIN_CYCLES));
   endtask
 
   // Poll MBIST_STATUS until the run ends. With withdraw set, a request written 0 and then 1
@@ -2558,6 +2595,8 @@ module zfb_tb;
     set_ctrl(4'h0);
     wait_all_off();
     check_counters();
+
+    drains_meet_realign(0);
   endtask
 
   task automatic wait_checking_fault();
@@ -2659,6 +2698,157 @@ module zfb_tb;
     lock_limit_cases();
   endtask
 
+  // ------------------------------------------------------------------
+  // Drains that meet a realignment
+  // ------------------------------------------------------------------
+
+  localparam int DRAIN_START = 90;
+  localparam int OTHER_START = 17;
+
+  // A window cleared while it restarts after a realignment may drain until the last block
+  // taken before the realignment has passed, so its next start may follow the clear by up to
+  // two blocks and a latency.
+  localparam int RESTART_DRAIN_LIMIT = 2 * BLOCK_CYCLES + LATENCY_LIMIT;
+
+  // Stray frame markers in slot 3 of the given frame and the one before it. At a limit of 2
+  // the lock drops at the end of that frame.
+  task automatic drop_lock_at(input int frame, output int block);
+    int count = realigns_model + 1;
+
+    wait_frame(frame - 1);
+    block = last_block;
+    stray_request = 2;
+    wait_realign(count);
+    $display("%s: lock dropped at cycle %0d, frame %0d of block %0d", test_name, realign_cycle,
+             (realign_cycle - boundary_time(block)) / FRAME_CYCLES, block);
+    if (realign_cycle != boundary_time(block) + FRAME_CYCLES * (frame + 1) - 1)
+      fail($sformatf("bench timing: the lock dropped at cycle %0d, not at the end of frame %0d of block %0d",
+                     realign_cycle, frame, block));
+  endtask
+
+  // Window 0 runs alone. It is stopped early in a block, by a CTRL clear or a BIST request,
+  // and the lock drops at the end of the given frame of that block. Lane 0 must stay silent
+  // while window 3 runs alone, and window 0 must start again from an empty pipeline.
+  task automatic stop_meets_realign(input int frame, input bit bist);
+    logic [63:0] ignored;
+    logic [17:0] status;
+    string cause = bist ? "a BIST request" : "a CTRL clear";
+    longint stopped;
+    int block;
+    int dropped;
+
+    phase($sformatf("window 0 stopped by %s, lock dropped at the end of frame %0d of its last block", cause, frame));
+    if (bist) begin
+      tap_bist_request(0);
+      wait_frame(0);
+      tap_shift_dr(1, 64'h1, ignored);
+      stopped = update_cycle;
+      bist_requested(stopped);
+    end else begin
+      wait_frame(2);
+      set_ctrl(4'h0);
+      stopped = ack_cycle;
+    end
+    block = block_containing(stopped);
+    $display("%s: stop at cycle %0d, frame %0d of block %0d", test_name, stopped,
+             (stopped - boundary_time(block)) / FRAME_CYCLES, block);
+    if (block_containing(stopped - SEEN_EARLY) != block || block_containing(stopped + 2 * SEEN_LATE) != block)
+      fail($sformatf("bench timing: the stop at cycle %0d is not seen inside block %0d", stopped, block));
+    drop_lock_at(frame, dropped);
+    if (dropped != block)
+      fail($sformatf("bench timing: the lock dropped in block %0d, window 0 stopped in block %0d", dropped, block));
+    wait_lock();
+
+    // the realignment flushes the drain, which may last until the old block has passed
+    wait_cycles(3 * BLOCK_CYCLES);
+    if (bist) begin
+      expect_read(ADDR_STATUS, 32'h3f, 32'h3f);
+      phase("window 0 cleared and window 3 enabled during the BIST run");
+      set_ctrl(4'h8);
+      wait_bist_idle(stopped);
+      tap_bist_status(status);
+      if (status !== 18'h1_0000)
+        fail($sformatf("MBIST_STATUS reads %05h after the run, expected done and no fail flag", status));
+    end else begin
+      expect_read(ADDR_STATUS, status_model());
+      phase("window 3 alone, lane 0 silent");
+      set_ctrl(4'h8);
+    end
+    wait_blocks(3, 1);
+    set_ctrl(4'h0);
+    wait_off(3);
+
+    phase("window 0 alone again, nothing before its fourth block");
+    set_ctrl(4'h1);
+    wait_blocks(0, 1);
+  endtask
+
+  task automatic drains_meet_realign(input bit bist);
+    if (bist)
+      tap_logic_reset();
+    set_ctrl(4'h0);
+    wait_all_off();
+    set_start(0, DRAIN_START);
+    set_start(3, OTHER_START);
+    set_ctrl(4'h1);
+    wait_blocks(0, 1);
+    for (int frame = 28; frame < 32; frame++)
+      stop_meets_realign(frame, bist);
+    set_ctrl(4'h0);
+    wait_off(0);
+    check_counters();
+
+    // a request left at 1 would start a run at the next release of rst_n
+    if (bist)
+      tap_bist_request(0);
+  endtask
+
+  // Windows 0 and 3 run and the lock drops at the end of the given frame. CTRL is cleared just
+  // after the drop, while both windows restart, and set again at once. Each window must then
+  // start from an empty pipeline.
+  task automatic clear_and_set_after_realign(input int frame);
+    longint drop;
+    longint cleared;
+    int block;
+
+    phase($sformatf("windows 0 and 3 cleared and set again as they restart, lock dropped at the end of frame %0d", frame));
+    set_ctrl(4'h0);
+    wait_all_off();
+    set_start(0, DRAIN_START);
+    set_start(3, OTHER_START);
+    set_ctrl(4'h9);
+    wait_blocks(0, 1);
+    wait_blocks(3, 1);
+
+    // raise the clear two cycles ahead of the drop, so that it is acknowledged just after it
+    wait_frame(frame - 1);
+    block = last_block;
+    drop = boundary_time(block) + FRAME_CYCLES * (frame + 1) - 1;
+    stray_request = 2;
+    while (cycle < drop - 2)
+      @(negedge clk);
+    set_ctrl(4'h0);
+    cleared = ack_cycle;
+    set_ctrl(4'h9);
+    $display("%s: CTRL cleared %0d and set %0d cycles after the lock dropped at cycle %0d",
+             test_name, cleared - realign_cycle, ack_cycle - realign_cycle, realign_cycle);
+    if (realign_cycle != drop)
+      fail($sformatf("bench timing: the lock dropped at cycle %0d, not at the end of frame %0d of block %0d",
+                     realign_cycle, frame, block));
+    if (cleared <= drop || cleared > drop + 12)
+      fail($sformatf("bench timing: CTRL cleared %0d cycles after the lock dropped, wanted 1 to 12", cleared - drop));
+
+    // the drain of the cleared restart may hold back the next start
+    wait_lock();
+    for (int w = 0; w < 4; w += 3)
+      open_run(w, lock_cycle - FRAME_CYCLES, cleared + SEEN_LATE + RESTART_DRAIN_LIMIT);
+    wait_blocks(0, 1);
+    wait_blocks(3, 1);
+    set_ctrl(4'h0);
+    wait_all_off();
+    check_counters();
+  endtask
+
   // each window alone from all off through starting, running and draining
   task automatic test_windows();
     int index;
@@ -2714,6 +2904,10 @@ module zfb_tb;
       expect_read(ADDR_STATUS, 32'h10);
     end
     check_counters();
+
+    drains_meet_realign(1);
+    for (int frame = 29; frame < 32; frame += 2)
+      clear_and_set_after_realign(frame);
   endtask
 
   // filter, FFT output and gain each saturate on both sides
@@ -2983,13 +3177,15 @@ module zfb_tb;
   endtask
 
   // Raise the BIST request in Update-DR and clear it with trst_n after the given number of rising
-  // clk edges. trst_n stays low for its minimum two tck cycles, and MBIST_STATUS is read from the
-  // first tck cycle after it.
+  // clk edges, counted from the falling tck edge in Update-DR that updates the register. trst_n
+  // stays low for its minimum two tck cycles, and MBIST_STATUS is read from the first tck cycle
+  // after it.
   task automatic tap_reset_over_request(input int edges, output int seen, output logic [17:0] status);
     logic [63:0] ignored;
     tap_bist_request(0);
     tap_instruction(IR_MBIST_START);
-    tap_shift_dr(1, 64'h1, ignored);
+    tap_shift_dr_to_update(1, 64'h1, ignored);
+    @(negedge tck);
     request_edges = 0;
     request_open = 1;
     // halfway to the next rising clk edge, which can follow the tck edge by a few picoseconds
@@ -3052,6 +3248,61 @@ module zfb_tb;
       reg_read(ADDR_STATUS, value);
       if (value[5])
         fail("STATUS shows BIST busy after trst_n cut the request");
+    end
+  endtask
+
+  // IEEE 1149.1 updates a data register on the falling tck edge in Update-DR. The request is
+  // scanned in, and trst_n falls the given time after that edge, before the TAP leaves the
+  // state, so every rising clk edge in between sees the request.
+  task automatic reset_after_update(input real delay, output longint requested, output int edges,
+                                    output logic [17:0] status);
+    logic [63:0] value;
+    longint asserted;
+
+    tap_bist_request(0);
+    tap_shift_dr_to_update(1, 64'h1, value);
+    requested = update_cycle;
+    @(negedge tck);
+    request_edges = 0;
+    request_open = 1;
+    #(delay);
+    trst_n = 0;
+    tms = 1;
+    request_open = 0;
+    edges = request_edges;
+    asserted = cycle;
+
+    // two tck periods, then Test-Logic-Reset with TMS
+    #100;
+    trst_n = 1;
+    tap_logic_reset();
+
+    // capture about 100 clk cycles after trst_n
+    tap_instruction(IR_MBIST_STATUS);
+    while (cycle < asserted + 90)
+      @(negedge clk);
+    tap_shift_dr(18, '0, value);
+    status = value[17:0];
+  endtask
+
+  task automatic update_then_reset_sweep();
+    logic [17:0] status;
+    longint requested;
+    int edges;
+
+    tap_logic_reset();
+    for (int delay = 12; delay <= 22; delay++) begin
+      reset_after_update(real'(delay), requested, edges, status);
+      $display("%s: trst_n %0d ns after the falling tck edge in Update-DR, %0d rising clk edges between, MBIST_STATUS %05h",
+               test_name, delay, edges, status);
+      if (edges == 0)
+        fail($sformatf("bench timing: no rising clk edge in the %0d ns before trst_n", delay));
+      if (status !== 18'h2_0000) begin
+        fail($sformatf("trst_n %0d ns after the falling tck edge in Update-DR, %0d rising clk edges after it: MBIST_STATUS reads %05h, expected busy alone (a run started)",
+                       delay, edges, status));
+        continue;
+      end
+      bist_polled_run(requested, 0);
     end
   endtask
 
@@ -4102,35 +4353,59 @@ module zfb_tb;
     expect_read(ADDR_STATUS, 32'h10);
   endtask
 
+  string tests [12] = '{"workload", "one_window", "idle", "starts", "regs", "resets", "modes", "bist",
+                        "errors", "framing", "windows", "saturation"};
+  bit started = 0;
+
   initial begin
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
     void'($value$plusargs("seed=%d", seed));
-    void'($urandom(seed));
     read_cases();
-
-    case (test_name)
-      "workload": test_workload();
-      "one_window": test_one_window();
-      "idle": test_idle();
-      "starts": test_starts();
-      "regs": test_regs();
-      "resets": test_resets();
-      "modes": test_modes();
-      "bist": test_bist();
-      "errors": test_errors();
-      "framing": test_framing();
-      "windows": test_windows();
-      "saturation": test_saturation();
-      default: fail($sformatf("unknown test %s", test_name));
-    endcase
-    finish_run();
+    if (!(test_name inside {tests})) begin
+      fail($sformatf("unknown test %s", test_name));
+      finish_run();
+    end
+    started = 1;
   end
+
+  // Give each test a process of its own. The simulator inlines every task into the process
+  // that calls it, and a single process for all the tests compiles for longer than the build
+  // allows.
+  task automatic select_test(input string name, output bit selected);
+    wait (started);
+    selected = test_name == name;
+    if (selected)
+      void'($urandom(seed));
+  endtask
+
+  `define ZFB_TEST(NAME) \
+    initial begin \
+      bit selected; \
+      select_test(`"NAME`", selected); \
+      if (selected) begin \
+        test_``NAME(); \
+        finish_run(); \
+      end \
+    end
+
+  `ZFB_TEST(workload)
+  `ZFB_TEST(one_window)
+  `ZFB_TEST(idle)
+  `ZFB_TEST(starts)
+  `ZFB_TEST(regs)
+  `ZFB_TEST(resets)
+  `ZFB_TEST(modes)
+  `ZFB_TEST(bist)
+  `ZFB_TEST(errors)
+  `ZFB_TEST(framing)
+  `ZFB_TEST(windows)
+  `ZFB_TEST(saturation)
 
   // watchdog
   initial begin
-    #3ms;
-    fail("watchdog: the run did not finish in 3 ms of simulated time");
+    #4ms;
+    fail("watchdog: the run did not finish in 4 ms of simulated time");
     finish_run();
   end
 

@@ -40,15 +40,19 @@ package zfb_tb_pkg;
 
   // one branch of the polyphase filter, for I or Q
   function automatic longint fir_branch(longint sample [TAPS], longint coef [TAPS]);
+    /* verilator no_inline_task */
     longint total = 0;
     for (int k = 0; k < TAPS; k++)
       total += coef[k] * sample[k];
     return saturate16((total + 128) >>> 8);
   endfunction
 
-  // 32-point DIT FFT scaled by one half in every stage; returns 0 if a stage leaves 18 bits
+  // 32-point DIT FFT scaled by one half in every stage; returns 0 if a stage leaves 18 bits.
+  // It stays out of line, because its unrolled loops would make the output checker too large
+  // to compile in time.
   function automatic bit fft32(input longint v_re [BRANCHES], input longint v_im [BRANCHES],
                                output longint x_re [BRANCHES], output longint x_im [BRANCHES]);
+    /* verilator no_inline_task */
     longint a_re [BRANCHES];
     longint a_im [BRANCHES];
     bit in_range = 1;
