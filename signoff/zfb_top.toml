@@ -1,8 +1,8 @@
 include = ["signoff/zfb_top.limits.toml", "signoff/zfb_top.common.toml"]
 design = "designs/zfb_top.json"
 
-# The bench's largest C++ file takes 40 to 60 minutes to compile here, against
-# a default time-out of 60, so every tool's time-out is tripled
+# The bench's C++ build has taken up to an hour on a loaded machine, against a
+# default time-out of 60 minutes, so every tool's time-out is tripled
 patience = 3
 
 [files]
