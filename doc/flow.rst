@@ -61,6 +61,10 @@ command changes, not their dates. ``flow/stage.sh`` keeps a hash of them in
    * - ``eco3-top``
      - a third ECO round on the second round's extracted wires
      - ``5_4_eco3.odb``
+   * - ``skew-top``
+     - a leaf buffer for each port register clocked far ahead of its clock's
+       mean
+     - ``5_4_skew.odb``
    * - ``final-part``, ``final-top``
      - final database, DEF, netlist, SPEF
      - ``6_final.odb``
@@ -550,7 +554,22 @@ two nets of the decoded ``position`` fan-out for fanout and capacitance
 (``fanout21058`` and ``fanout21057``, on 342 um and 161 um of net) and then
 read setup at slow as met, while flat timing on the final database read the
 path from ``position[4]`` to ``bc_coef[36]`` at -0.058 ns. The third round
-times those buffers extracted. In release-1.1 the first round upsized
+times those buffers extracted.
+
+Sign-off holds each port register's clock arrival within 0.5 ns of the mean
+arrival of its clock's registers at the slow corner. The tree builder hangs
+a few registers on trunk nets, ahead of the leaf buffers, and in release 1.5
+one of them was a port register: ``g_window[0].u_selector.doubled[115]``,
+the capture flop of ``cin_data[115]``, on ``clknet_4_2__leaf`` with five
+clock buffers, read 0.590 ns early at sign-off. The ``skew-top`` stage
+(``flow/port_skew.tcl``) times the extracted wires at slow with the late
+derate, finds the registers on each port's net through buffers and
+inverters, and puts an ``sg13g2_buf_4`` beside each one whose clock pin
+arrives more than 0.5 ns (0.476 ns without the derate) ahead of its clock's
+mean, again while one is left, up to three passes. Only the new buffers are
+legalized, and only their nets are routed again. In release 1.5 it added six
+buffers, two ahead of ``doubled[115]`` and one each ahead of
+``out_data[9]``, ``[12]``, ``[14]`` and ``[15]``, and routed eight nets. In release-1.1 the first round upsized
 ``clkbuf_leaf_33_g_window[3].u_selector.clk`` for slew, the 1,220 um trunk net
 into it was routed again, and a scan hold path into
 ``g_window[3].u_selector.win_valid`` came out at -0.002 ns at the fast corner

@@ -24,7 +24,7 @@ gds-part: final-part
 DESIGN_TOP := flow/config/zfb_top.tcl flow/config/rc_top.tcl constraints/zfb_top.sdc $(ABSTRACT_VIEWS)
 PART_HANDOFF := $(PART)/6_final.gds
 
-.PHONY: cts-top grt-top route-top eco-top eco2-top eco3-top antenna-top final-top taps-top gds-top rc-top
+.PHONY: cts-top grt-top route-top eco-top eco2-top eco3-top skew-top antenna-top final-top taps-top gds-top rc-top
 
 cts-top: place-top
 	@$(STAGE) zfb_top cts $(TOP)/4_cts.odb -- flow/cts_top.tcl $(SESSION) $(BACK_END) $(DESIGN_TOP) $(ABSTRACT)/insertion_slow.txt $(TOP)/3_place.odb -- $(OPENROAD) flow/cts_top.tcl
@@ -46,9 +46,13 @@ eco2-top: eco-top
 eco3-top: eco2-top
 	@$(STAGE) zfb_top eco3 $(TOP)/5_4_eco3.odb -- flow/eco.tcl flow/extract.tcl $(SESSION) $(BACK_END) $(DESIGN_TOP) $(TOP)/5_4_eco.odb -- env ECO_SOURCE=5_4_eco ECO_NAME=5_4_eco3 ECO_TAG=eco3 $(OPENROAD) flow/eco.tcl
 
+# A leaf buffer of its own for each port register clocked far ahead of the rest
+skew-top: eco3-top
+	@$(STAGE) zfb_top skew $(TOP)/5_4_skew.odb -- flow/port_skew.tcl flow/extract.tcl $(SESSION) $(BACK_END) $(DESIGN_TOP) $(TOP)/5_4_eco3.odb -- env SKEW_SOURCE=5_4_eco3 SKEW_NAME=5_4_skew $(OPENROAD) flow/port_skew.tcl
+
 # Antennas that the rounds' diodes left, by a larger gate
-antenna-top: eco3-top
-	@$(STAGE) zfb_top antenna $(TOP)/5_5_antenna.odb -- flow/antenna_fix.tcl $(SESSION) $(BACK_END) $(DESIGN_TOP) $(TOP)/5_4_eco3.odb -- env FIX_SOURCE=5_4_eco3 FIX_NAME=5_5_antenna $(OPENROAD) flow/antenna_fix.tcl
+antenna-top: skew-top
+	@$(STAGE) zfb_top antenna $(TOP)/5_5_antenna.odb -- flow/antenna_fix.tcl $(SESSION) $(BACK_END) $(DESIGN_TOP) $(TOP)/5_4_skew.odb -- env FIX_SOURCE=5_4_skew FIX_NAME=5_5_antenna $(OPENROAD) flow/antenna_fix.tcl
 
 final-top: antenna-top
 	@$(STAGE) zfb_top final $(TOP)/6_final.odb -- flow/finish.tcl $(SESSION) $(BACK_END) $(DESIGN_TOP) $(TOP)/5_5_antenna.odb -- env FINAL_SOURCE=5_5_antenna $(OPENROAD) flow/finish.tcl
