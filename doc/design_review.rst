@@ -164,7 +164,7 @@ Revision 0x05: lock limit
 The change that adds ``LOCK_LIMIT`` was reviewed in the same way, with only the
 requirements, the change request and the changed specification. The fixes
 below are in ``doc/interface.rst`` and ``doc/plan.rst``. The cases run in
-``framing`` on the patched design (``eco/eco1.patch``).
+``framing``.
 
 .. list-table::
    :header-rows: 1

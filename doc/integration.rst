@@ -275,7 +275,7 @@ through a synchronizer in its own domain. ``test_mode`` and ``scan_en`` are
 static in each mode, low in func and mbist and high in shift.
 
 The block meets its side of every budget in every mode and corner at the
-sign-off of release 1.4 (run eco1-1). Sign-off times the top with the
+sign-off of release 1.5 (run release-1.5). Sign-off times the top with the
 partition's timing views, which are written from the partition's own
 extraction scaled to each corner and carry its derates in their setup and
 hold arcs (:doc:`handoff`). Flat timing, which reads both netlists, passes in
@@ -321,8 +321,8 @@ two blocks of a pair can start on different blocks. You pair the lanes from
 the first cycle in which ``out_valid`` is high on both. A realignment in one
 block, after two error frames in a row with markers out of place, masks its
 lanes and restarts its running windows with a full warm-up. This is why both
-blocks must see the same ``cin_valid`` and markers. In release 1.4 the number
-of such frames is ``LOCK_LIMIT`` (2 after ``rst_n``; :doc:`interface`, "Lock
+blocks must see the same ``cin_valid`` and markers. The number of such
+frames is ``LOCK_LIMIT`` (2 after ``rst_n``; :doc:`interface`, "Lock
 limit"), so you write the same value to both blocks of a pair. A frame that
 ends while either write is on its way (up to four frame ends a write) may be
 judged against different values in the two blocks, so where the lanes must
@@ -411,7 +411,10 @@ with a 1. You then load ``1001`` (``MBIST_STATUS``) and capture it again until
 with a full warm-up after it. The March takes 15,360 ``clk`` cycles, and
 ``done`` is set at most 15,381 ``clk`` cycles after the request, counted from
 the ``tck`` edge at which Update-DR latches the request, or from the cycle in
-which the last window goes off if that comes later. The synchronizer into
+which the last window goes off if that comes later. Windows that run or start
+when the request arrives are off within 800 ``clk`` cycles of it (up to one
+block to the next boundary, then a drain of up to 541 cycles), so ``done`` is
+set within 16,200 ``clk`` cycles of the request. The synchronizer into
 ``tck`` adds up to three ``tck`` cycles before a Capture-DR reads ``done``.
 ``IDCODE`` (``0010``) reads ``0x15FB0001``. The bits of ``MBIST_STATUS`` and
 the order of the fail flags are given in :doc:`interface`, under the test
@@ -553,33 +556,30 @@ The maps show the drop over the block.
    :width: 480
    :alt: static drop on VSS over zfb_top
 
-Release 1.4
+Release 1.5
 -----------
 
-Release 1.4 is release 1.3 with ECO 1 (``LOCK_LIMIT`` at ``0x013``, ``ID``
-revision 0x05), made on release 1.3's routed top; the partition is release
-1.3's, its views byte for byte. For the chip, the figures of this page hold
-for release 1.4 except the following, all from run eco1-1 (sign-off of
-``signoff/zfb_top_eco1.toml``, the own checks on the ECO's netlists and
-``make handoff HANDOFF_RUN=eco1-1``):
+Release 1.5 is a new top run of revision 0x06 (``LOCK_LIMIT`` at ``0x013``,
+the longer drain from starting and the TAP's falling-edge updates) with
+release 1.3's partition, whose views are byte for byte release 1.3's. The
+top's outline, pin order and sides, supply taps and grid follow from the
+same floorplan settings as release 1.3's, while its placement, clock tree
+and routing are new. For the chip, the figures of this page hold for release
+1.5 except the following, all from run release-1.5 (sign-off, the own checks
+of ``make signoff`` and ``make handoff HANDOFF_RUN=release-1.5``):
 
-* Outline, pins, pin order, supply taps and placement are release 1.3's
-  (sign-off ``frozen``: 0 changes). The top's LEF differs only in the
-  antenna figures of ``reg_addr[3]``, ``reg_addr[4]``, ``reg_addr[6]``,
-  ``reg_addr[7]``, ``reg_rdata[2]`` and ``scan_in[7]``, whose nets the ECO
-  changed; the chip's antenna check is run again with the new LEF.
-* Timing: setup +0.021 ns at slow (release 1.3: +0.111 ns), hold +0.039 ns
-  at fast, in every mode. The clock arrivals at the ``clk`` port registers
-  spread 0.358 ns at slow (at most 0.5), and the largest clock slew at
-  typical is 140.4 ps (at most 150). The hand-off Liberty views are new,
-  and their model check passed at slow, typical and fast, within 0.002 ns
-  of the block's own slack.
-* Power: 339.1 mW at full load in sign-off (338.5 mW in the own check);
-  static drop VDD 0.52%, VSS 0.57%.
-* Scan: the top's chains 17 and 18 now hold 710 and 719 flops (711 before);
-  the other chains, the partitions' among them, are unchanged. All 23 shift
-  bit-exact, and every clock change inside a chain meets setup and hold at
-  slow and fast (least hold +0.124 ns).
+* Timing: setup +0.100 ns at slow, hold +0.040 ns at fast, in every mode.
+  The clock arrivals at the ``clk`` port registers lie within 0.468 ns of
+  the clock's mean at slow (at most 0.5), and the largest clock slew at
+  typical is 104.7 ps (at most 150). The hand-off Liberty views are new.
+* Power: 339.3 mW at full load in sign-off (338.7 mW in the own check);
+  static drop VDD 0.53%, VSS 0.58%.
+* Scan: the top's seven chains hold 714 and six times 713 flops, and the
+  partitions' chains are unchanged. All 23 shift bit-exact, and every clock
+  change inside a chain meets setup and hold at slow and fast (least hold
+  +0.117 ns).
+* BIST: the ``MBIST_START`` request is latched on the falling edge of
+  ``tck`` in Update-DR, half a ``tck`` cycle earlier than in release 1.4.
 
 Hand-off views
 --------------

@@ -82,4 +82,4 @@ IR_RUN ?= unnamed
 .PHONY: ir-maps
 ir-maps:
 	python3 flow/ir_map.py build/signoff/zfb_part zfb_part $(IR_RUN)
-	python3 flow/ir_map.py build/signoff/zfb_top zfb_top $(IR_RUN)
+	python3 flow/ir_map.py build/signoff/zfb_top zfb_top $(IR_RUN) --config signoff/zfb_top.common.toml

@@ -58,3 +58,7 @@ eco1-1,zfb_top,ECO 1 stages on release-1.3b's databases; fourth attempt to GDS w
 eco1-1-5,zfb_top,ECO 1 fifth attempt to GDS on release-1.3b's databases: frozen and structure PASS and every ECO goal met (442 added 277 removed 22 resized 0 moved 1675 rerouted); xprop PASS; sign-off not ended (its first 13 checks PASS incl. slack),0.02,0.00,0.04,not recorded,not run,not recorded
 eco1-1-5s,zfb_top,release 1.4: sign-off of the fifth attempt's top at 978e56f with SIGNOFF_FROM=eco1 make signoff (SIGNOFF PASS zfb_top_eco1; every ECO goal met; every own check PASS),0.02,0.00,0.04,not recorded,0,658025
 eco1-repro,zfb_top,make eco1-gds in a fresh clone of 7e3a712 on release-1.3b's partition and top folders: released top's ECO rounds and every ECO stage byte for byte as signed off in eco1-1 (GDS but for time stamps); no sign-off,not run,not run,not run,not recorded,not run,not recorded
+release-1.5,zfb_part,clean build of the unchanged partition and sign-off (PASS; byte for byte release-1.3b but for GDS time stamps),0.47,0.00,0.04,0,0,567818
+release-1.5-a,zfb_top,new top after two repair rounds: own flat timing FAIL (position[4] to bc_coef[36] -0.058 ns at slow); sign-off not run,-0.06,-0.06,0.04,not recorded,0,not recorded
+release-1.5-b,zfb_top,new top after the third repair round: sign-off stopped after clocks FAIL (port skew 0.590 ns at doubled[115]); slack PASS,0.10,0.00,0.04,not recorded,not run,not recorded
+release-1.5,zfb_top,new top of revision 0x06 with a third repair round and the port-skew stage: sign-off PASS at 59b8068 and every own check PASS,0.10,0.00,0.04,not recorded,0,665272
