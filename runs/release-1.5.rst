@@ -154,6 +154,16 @@ Own checks
   and hold at slow and fast; the least hold is +0.117 ns, into
   ``scan_lockup_19_2`` from ``u_test_reset.released``.
 
+``make handoff HANDOFF_RUN=release-1.5`` wrote and read back 24 views of
+both levels in 298 s at commit 99e52ce, with a clean tree; its manifest is
+``runs/release-1.5.manifest.csv``. The top's model check passed at every
+corner, within 0.002 ns of the block's own slack. Against
+``runs/release-1.3b.manifest.csv``, the partition's LEF, Liberty views and
+netlist have the same SHA-256. Its GDS, SPEF and SDC hashes differ, as files
+that carry time stamps or the run's name; they were not compared further.
+The IR maps and the top's layout picture in ``doc/images`` are drawn from
+this run.
+
 Figures against release 1.4
 ---------------------------
 
