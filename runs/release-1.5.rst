@@ -193,9 +193,14 @@ Not run or not checked
   stages are content-hashed and ran at fixed thread counts, so a clean
   ``make signoff`` at commit 59b8068 is expected to give this layout, but
   that run was not made.
-* The port-skew stage's stop (a register still early after three passes)
-  and its check that no unchanged instance moved were not seen to fire on a
-  bad input.
+* The port-skew stage's stop on an unchanged instance that moves in
+  legalization was not seen to fire on a bad input. Its stop on a register
+  still early after three passes was: on a copy of ``5_4_eco3.odb`` whose
+  ``g_window[0].u_selector.doubled[20]`` clock pin was moved to
+  ``clknet_0_clk`` (1.146 ns against a mean of 3.800 ns), ``flow/port_skew.tcl``
+  as committed added a buffer in each of the three passes and stopped with
+  ``skew: 1 port register clock pins still more than 0.5 ns early after 3
+  passes`` (exit 1, 32 s).
 * The top's port skew, 0.468 ns at ``out_data[84]``, is within 0.032 ns of
   the limit.
 * The bench does not time a drain entered from starting, and four of the new
