@@ -224,13 +224,13 @@ have refilled, for up to five ``mclk`` cycles after ``mrst_n`` is released. A
 bits read as zero.
 
 The revision is raised with every change that is seen at the ports or
-registers. In revision ``0x06`` the TAP latches its instruction and the
-``MBIST_START`` request on the falling edge of ``tck``, and a window whose
-enable is cleared or whose BIST is requested while it is starting after a
-realignment drains one block longer, so that no bin taken before the
-realignment leaves later. Revision ``0x05`` is release 1.4. Revision ``0x04``
-is release 1.3, which has no ``LOCK_LIMIT``, so ``0x013`` reads zero and
-ignores writes, and the limit is fixed at two.
+registers. Revision ``0x06`` is release 1.5. In it the TAP latches its
+instruction and the ``MBIST_START`` request on the falling edge of ``tck``,
+and a window that drains from starting, its enable cleared or a BIST
+requested, drains one block longer, so that no bin taken before a
+realignment leaves later. Revision ``0x05`` is release 1.4. Revision
+``0x04`` is release 1.3, which has no ``LOCK_LIMIT``, so ``0x013`` reads zero
+and ignores writes, and the limit is fixed at two.
 
 Lock limit
 ~~~~~~~~~~
