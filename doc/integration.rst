@@ -275,7 +275,7 @@ through a synchronizer in its own domain. ``test_mode`` and ``scan_en`` are
 static in each mode, low in func and mbist and high in shift.
 
 The block meets its side of every budget in every mode and corner at the
-sign-off of release 1.5 (run release-1.5). Sign-off times the top with the
+sign-off of release 1.5 (run release-1.5c). Sign-off times the top with the
 partition's timing views, which are written from the partition's own
 extraction scaled to each corner and carry its derates in their setup and
 hold arcs (:doc:`handoff`). Flat timing, which reads both netlists, passes in
@@ -565,8 +565,9 @@ release 1.3's partition, whose views are byte for byte release 1.3's. The
 top's outline, pin order and sides, supply taps and grid follow from the
 same floorplan settings as release 1.3's, while its placement, clock tree
 and routing are new. For the chip, the figures of this page hold for release
-1.5 except the following, all from run release-1.5 (sign-off, the own checks
-of ``make signoff`` and ``make handoff HANDOFF_RUN=release-1.5``):
+1.5 except the following, all from run release-1.5c (sign-off and the own
+checks of one ``make signoff``) and from ``make handoff
+HANDOFF_RUN=release-1.5``, which wrote the views from the same databases:
 
 * Timing: setup +0.100 ns at slow, hold +0.040 ns at fast, in every mode.
   The clock arrivals at the ``clk`` port registers lie within 0.468 ns of

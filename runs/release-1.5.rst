@@ -192,7 +192,9 @@ Not run or not checked
 * ``make signoff`` did not run in one go (steps 2 to 6 above). Its
   stages are content-hashed and ran at fixed thread counts, so a clean
   ``make signoff`` at commit 59b8068 is expected to give this layout, but
-  that run was not made.
+  that run was not made in this run. Run release-1.5c
+  (``runs/release-1.5c.rst``) made it at commit 6cbe5ea, with the same stage
+  inputs, and its databases came out byte for byte as this run's.
 * The port-skew stage's stop on an unchanged instance that moves in
   legalization was not seen to fire on a bad input. Its stop on a register
   still early after three passes was: on a copy of ``5_4_eco3.odb`` whose

@@ -62,3 +62,5 @@ release-1.5,zfb_part,clean build of the unchanged partition and sign-off (PASS; 
 release-1.5-a,zfb_top,new top after two repair rounds: own flat timing FAIL (position[4] to bc_coef[36] -0.058 ns at slow); sign-off not run,-0.06,-0.06,0.04,not recorded,0,not recorded
 release-1.5-b,zfb_top,new top after the third repair round: sign-off stopped after clocks FAIL (port skew 0.590 ns at doubled[115]); slack PASS,0.10,0.00,0.04,not recorded,not run,not recorded
 release-1.5,zfb_top,new top of revision 0x06 with a third repair round and the port-skew stage: sign-off PASS at 59b8068 and every own check PASS,0.10,0.00,0.04,not recorded,0,665272
+release-1.5c,zfb_part,clean build at 6cbe5ea and sign-off in one make signoff (PASS; databases byte for byte release-1.5's),0.47,0.00,0.04,0,0,567818
+release-1.5c,zfb_top,clean build at 6cbe5ea and sign-off in one make signoff (PASS; every own check PASS; databases byte for byte release-1.5's),0.10,0.00,0.04,0,0,665272
