@@ -34,7 +34,7 @@ pdn-part: floorplan-part
 	@$(STAGE) zfb_part pdn $(PART)/2_pdn.odb -- flow/pdn_part.tcl $(SESSION) flow/config/zfb_part.tcl $(PART)/2_floorplan.odb -- $(OPENROAD) flow/pdn_part.tcl
 
 gpl-part: pdn-part
-	@$(STAGE) zfb_part gpl $(PART)/3_gpl.odb -- flow/gpl.tcl flow/stitch.tcl $(SESSION) flow/config/zfb_part.tcl constraints/zfb_part.sdc $(PART)/2_pdn.odb -- $(OPENROAD) flow/gpl.tcl
+	@$(STAGE) zfb_part gpl $(PART)/3_gpl.odb -- flow/gpl.tcl flow/guard.tcl flow/stitch.tcl $(SESSION) flow/config/zfb_part.tcl constraints/zfb_part.sdc $(PART)/2_pdn.odb -- $(OPENROAD) flow/gpl.tcl
 
 place-part: gpl-part
 	@$(STAGE) zfb_part place $(PART)/3_place.odb -- flow/place.tcl $(SESSION) flow/config/zfb_part.tcl constraints/zfb_part.sdc $(PART)/3_gpl.odb -- $(OPENROAD) flow/place.tcl
@@ -69,7 +69,7 @@ pdn-top: floorplan-top
 	@$(STAGE) zfb_top pdn $(TOP)/2_pdn.odb -- flow/pdn_top.tcl $(SESSION) flow/config/zfb_top.tcl $(ABSTRACT_VIEWS) $(TOP)/2_floorplan.odb -- $(OPENROAD) flow/pdn_top.tcl
 
 gpl-top: pdn-top
-	@$(STAGE) zfb_top gpl $(TOP)/3_gpl.odb -- flow/gpl.tcl flow/stitch.tcl $(SESSION) flow/config/zfb_top.tcl $(ABSTRACT_VIEWS) constraints/zfb_top.sdc $(TOP)/2_pdn.odb $(PART)/scan_chains.txt -- $(OPENROAD) flow/gpl.tcl
+	@$(STAGE) zfb_top gpl $(TOP)/3_gpl.odb -- flow/gpl.tcl flow/guard.tcl flow/stitch.tcl $(SESSION) flow/config/zfb_top.tcl $(ABSTRACT_VIEWS) constraints/zfb_top.sdc $(TOP)/2_pdn.odb $(PART)/scan_chains.txt -- $(OPENROAD) flow/gpl.tcl
 
 place-top: gpl-top
 	@$(STAGE) zfb_top place $(TOP)/3_place.odb -- flow/place.tcl $(SESSION) flow/config/zfb_top.tcl $(ABSTRACT_VIEWS) constraints/zfb_top.sdc $(TOP)/3_gpl.odb -- $(OPENROAD) flow/place.tcl

@@ -1,4 +1,4 @@
-# Antenna repair by gate size on the routed top
+# Antenna repair by gate size, and guards at the partitions' pins, on the routed top
 
 source flow/session.tcl
 source flow/config/back_end.tcl
@@ -16,27 +16,37 @@ file mkdir $reports
 # buffer has a larger gate, so the same wire reads less against it.
 set start [check_antennas -report_file $reports/antenna_fix_start.txt]
 puts "antenna_fix: $start nets break the antenna rule in $source"
-if {$start == 0} {
-  write_db $out/$name.odb
-  exit
-}
-set handle [open $reports/antenna_fix_start.txt]
-set text [read $handle]
-close $handle
 set gates [dict create]
-set pin ""
-foreach line [split $text \n] {
-  if {[regexp {^\s*Pin:\s+(\S+)/(\S+)\s+\((\S+)\)} $line -> instance port master]} {
-    set pin [list $instance $master]
-  } elseif {[string match "*(VIOLATED)*" $line]} {
-    if {$pin eq ""} {
-      error "antenna_fix: a violation without a pin in $reports/antenna_fix_start.txt"
+if {$start > 0} {
+  set handle [open $reports/antenna_fix_start.txt]
+  set text [read $handle]
+  close $handle
+  set pin ""
+  foreach line [split $text \n] {
+    if {[regexp {^\s*Pin:\s+(\S+)/(\S+)\s+\((\S+)\)} $line -> instance port master]} {
+      set pin [list $instance $master]
+    } elseif {[string match "*(VIOLATED)*" $line]} {
+      if {$pin eq ""} {
+        error "antenna_fix: a violation without a pin in $reports/antenna_fix_start.txt"
+      }
+      dict set gates {*}$pin
     }
-    dict set gates {*}$pin
+  }
+  if {![dict size $gates]} {
+    error "antenna_fix: no violated pin read from $reports/antenna_fix_start.txt"
   }
 }
-if {![dict size $gates]} {
-  error "antenna_fix: no violated pin read from $reports/antenna_fix_start.txt"
+
+# Find the partitions' pins that the ECO rounds left without a diode beside
+# them (flow/guard.tcl): a round's repair splits a net with a new buffer, and
+# the new piece that reaches the pin has none
+source flow/guard.tcl
+set diode_master [[ord::get_db] findMaster $antenna_diode]
+set unguarded [llength [unguarded_block_pins $block $diode_master [expr {int($guard_reach_um * [$block getDbUnitsPerMicron])}]]]
+puts "antenna_fix: $unguarded pins of partitions have no diode beside them in $source"
+if {$start == 0 && $unguarded == 0} {
+  write_db $out/$name.odb
+  exit
 }
 
 # An ECO on a released database names the cells that must keep their master
@@ -55,8 +65,13 @@ if {[info exists ::env(ECO_HOLD)]} {
 # Upsize each buffer whose input breaks the rule
 remove_fillers
 global_route -start_incremental
-set sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set nets [dict create]
+set guards [guard_block_pins $block $diode_master fix_block_antenna]
+foreach diode $guards {
+  set net [[$diode findITerm A] getNet]
+  dict set nets [$net getName] $net
+}
+set sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 dict for {instance master} $gates {
   set index [lsearch -exact $sizes $master]
   if {$index < 0 || $index == [llength $sizes] - 1} {
@@ -79,10 +94,14 @@ dict for {instance master} $gates {
   }
 }
 
-# Legalize the resized cells with every other cell held
+# Legalize the resized cells and the new diodes with every other cell held
+set moving [dict create]
+foreach diode $guards {
+  dict set moving [$diode getName] 1
+}
 set held {}
 foreach inst [$block getInsts] {
-  if {![dict exists $gates [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+  if {![dict exists $gates [$inst getName]] && ![dict exists $moving [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend held $inst
   }
@@ -115,5 +134,5 @@ if {[file exists $reports/antenna_fix_violations.rpt]} {
   set markers [regexp -all -line {^\s*violation type:} [read $handle]]
   close $handle
 }
-puts "antenna_fix: [dict size $gates] buffers upsized, [dict size $nets] nets routed again, $left nets break the antenna rule, $markers routing violations"
+puts "antenna_fix: [dict size $gates] buffers upsized, [llength $guards] diodes added, [dict size $nets] nets routed again, $left nets break the antenna rule, $markers routing violations"
 write_db $out/$name.odb

@@ -227,6 +227,10 @@ foreach inst $memories {
 }
 close $record
 
+# Join the memory clock pins' diodes to the new nets (flow/guard.tcl)
+source flow/guard.tcl
+puts "cts: [join_memory_diodes $block] memory diodes joined"
+
 # Legalize the new buffers
 detailed_placement
 global_connect

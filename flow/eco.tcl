@@ -622,6 +622,11 @@ if {[llength $held_insts]} {
 }
 report_signoff_corners eco_repaired
 
+# Settle the diodes beside the partitions' pins on the nets that repair split
+# (flow/guard.tcl): the new piece that reaches a pin has none
+source flow/guard.tcl
+settle_guards $block [[ord::get_db] findMaster $antenna_diode] 1 ${tag}_block_antenna
+
 # Mend the antennas that detailed routing's rounds left
 # The diodes are new instances, so their nets are routed again below.
 set antenna_start [check_antennas -report_file $reports/${tag}_antennas_start.txt]

@@ -20,6 +20,10 @@ global_connect
 check_placement -verbose
 check_supplies
 
+# Stop if a pin of a hardened block has no diode beside it (flow/guard.tcl)
+source flow/guard.tcl
+check_block_guards [ord::get_db_block] [[ord::get_db] findMaster $antenna_diode] $reports/final_guards.txt
+
 # Write the database, DEF and netlist
 # Extraction drops the router's patches, so everything is written ahead of it.
 write_db $out/6_final.odb

@@ -11,6 +11,13 @@ set_propagated_clock [all_clocks]
 set reports $out/reports
 file mkdir $reports
 
+# Join each memory diode to its pin's net again where earlier repair split
+# the net, so that repair counts its load (flow/guard.tcl)
+source flow/guard.tcl
+set block [ord::get_db_block]
+set diode_master [[ord::get_db] findMaster $antenna_diode]
+puts "grt: [join_memory_diodes $block] memory diodes joined again"
+
 # Route globally on the cell grid's tracks
 set_routing_layers -signal $signal_layers -clock $clock_layers
 if {$design eq "zfb_top"} {
@@ -32,6 +39,13 @@ global_route -start_incremental
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin -max_wire_length $max_wire_length
 repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
 repair_timing -hold -hold_margin $hold_margin
+
+# Settle the antenna guards at the hardened blocks' pins (flow/guard.tcl),
+# then size cells for what the leaf buffers and diodes cost, without
+# rebuffering
+settle_guards $block $diode_master 1 grt_block_antenna
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -sequence sizeup
 detailed_placement
 global_connect
 global_route -end_incremental -congestion_report_file $reports/grt_congestion_repair.rpt
@@ -41,6 +55,15 @@ report_corners grt
 # Repair antennas and route the diodes
 repair_antennas $antenna_diode -iterations $antenna_iterations -ratio_margin $antenna_margin
 global_connect
+
+# Split each net that the repair's diodes put over the fanout limit, each
+# diode kept with the pin nearest to it, and route the new buffers
+estimate_parasitics -global_routing
+global_route -start_incremental
+puts "grt: [split_crowded_nets $block $diode_master $max_fanout $guard_leaf_buffer grt_antenna] buffers for nets that the antenna diodes put over the fanout limit"
+detailed_placement
+global_connect
+global_route -end_incremental -congestion_report_file $reports/grt_congestion_antenna.rpt
 check_placement -verbose
 estimate_parasitics -global_routing
 

@@ -9,10 +9,10 @@ set cts_cluster_diameter 60
 set cts_buffer_distance 100
 
 # Early clock for the memories
-# The memory clock pins hang on an earlier branch of the tree, about 0.6 ns
-# ahead of the flops around them. This buys hold on the macro inputs and
-# setup on the read paths, and costs setup on the address, which has slack.
-set sram_clock_pins {A_CLK B_CLK A_BIST_CLK B_BIST_CLK}
+# The memory clock pins (sram_clock_pins, flow/config/kit.tcl) hang on an
+# earlier branch of the tree, about 0.6 ns ahead of the flops around them.
+# This buys hold on the macro inputs and setup on the read paths, and costs
+# setup on the address, which has slack.
 set sram_clock_lead 0.6
 set sram_clock_buffer sg13g2_buf_4
 set sram_neighbour_radius 150.0
@@ -50,7 +50,6 @@ set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 # the broadcast fan out to every partition, so it keeps more of each layer.
 set top_layer_adjustments {Metal2 0.3 Metal3 0.25 Metal4 0.1 Metal5 0.1}
 set channel_layer_adjustments {Metal2 0.05 Metal4 0.0}
-set antenna_diode sg13g2_antennanp
 set antenna_iterations 5
 set antenna_margin 30
 # Rounds of diode repair and rerouting after detailed routing

@@ -9,6 +9,7 @@ set cell_lef $platform_dir/lef/sg13g2_stdcell.lef
 
 # Memories
 set sram_masters {RM_IHPSG13_2P_256x16_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist}
+set sram_clock_pins {A_CLK B_CLK A_BIST_CLK B_BIST_CLK}
 set sram_lefs {}
 foreach master $sram_masters {
   lappend sram_lefs $sram_dir/lef/$master.lef
@@ -32,10 +33,14 @@ foreach corner $corners {
 set dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 set synth_dont_use [concat $dont_use {sg13g2_sdfrbpq_1 sg13g2_sdfrbpq_2 sg13g2_sdfrbp_1 sg13g2_sdfrbp_2 sg13g2_sdfbbp_1}]
 
-# Tie and buffer cells
+# Tie, buffer and diode cells
 set tie_high {sg13g2_tiehi L_HI}
 set tie_low {sg13g2_tielo L_LO}
 set port_driver sg13g2_buf_4
+set antenna_diode sg13g2_antennanp
+
+# The cells' Liberty allows a fanout of 8 on every net (default_max_fanout)
+set max_fanout 8
 
 # Sites and tracks
 set site CoreSite
