@@ -35,7 +35,7 @@ command changes, not their dates. ``flow/stage.sh`` keeps a hash of them in
      - power grid
      - ``2_pdn.odb``
    * - ``gpl-part``, ``gpl-top``
-     - global placement, scan stitching, port buffers
+     - global placement, scan stitching, port buffers, memory diodes
      - ``3_gpl.odb``
    * - ``place-part``, ``place-top``
      - repair, detailed placement, timing reports
@@ -47,7 +47,7 @@ command changes, not their dates. ``flow/stage.sh`` keeps a hash of them in
      - clock tree, repair
      - ``4_cts.odb``
    * - ``grt-part``, ``grt-top``
-     - global route, repair, diodes
+     - global route, repair, antenna guards, diodes
      - ``5_1_grt.odb``
    * - ``route-part``, ``route-top``
      - fill, detailed route, antenna rounds
@@ -89,6 +89,10 @@ command changes, not their dates. ``flow/stage.sh`` keeps a hash of them in
      -
    * - ``check-floorplan``
      - floorplan and scan targets of the legalized partition
+     -
+   * - ``check-guards``
+     - the antenna guards of the database ``DATABASE``, listed in ``REPORT``
+       ("Antenna guards at hardened blocks")
      -
    * - ``ci``
      - the integration steps in ``tests/ci.sh``
@@ -233,7 +237,9 @@ Global placement is routability and timing driven, at a target density of 0.60
 in the partition and 0.50 in the top.
 After it the chains are stitched, every port gets a buffer (``insert_buffer``
 for ``test_mode`` and ``scan_en``, which ``buffer_ports`` skips), and
-``repair_tie_fanout`` gives each constant input its own tie cell. The placement
+``repair_tie_fanout`` gives each constant input its own tie cell. In the
+partition the stage also makes the memories' diodes and the leaf buffers that
+keep them with their pins ("Antenna guards at hardened blocks"). The placement
 stage runs ``repair_design`` and ``repair_timing -setup``, detailed placement
 and mirroring, checks the placement, macros and supplies, and reports timing at
 the slow corner with both the slow (1.08 V, 125 C) and fast (1.32 V, -40 C)
@@ -300,13 +306,9 @@ partition clear of hold, and costs paths into it setup that they have to
 spare. The steps are recorded in ``reports/cts_boundary.txt`` and the result
 for each partition in ``reports/cts_partition_clocks.txt``. Before global
 routing the stage puts a ``sg13g2_antennanp`` beside every partition input and
-beside every gate that a partition drives, since the abstract carries no
-antenna figures. Repair at global routing and the ECO split nets again with
-new buffers, and the new piece that reaches a partition's pin then has no
-diode: on release-1.1, 172 partition pins were left so, and one of them, the
-net from ``wire21729`` to ``u_part2/scan_in[3]``, carried 376 times the gate
-area of the partition's input in Metal3 before it reached its driver ("Antenna
-check" below). That net is open.
+beside every gate that a partition drives ("Antenna guards at hardened
+blocks" below). The partition's tree stage joins the memory clock pins'
+diodes to the memory clock nets that it builds.
 
 Flat timing and the partition's views
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -475,14 +477,9 @@ down the margins, where no rows are (``runs/top-12.rst``). The stage repairs sle
 with margins of 30% on slew and 45% on load and a 500 um wire limit, because
 extraction gave up to 45% more load than the estimate on long wires
 (``runs/part-7.rst``). It then repairs setup and hold inside an incremental
-route and adds diodes where the global routes break the antenna rule.
-
-The router judges a memory input by the memory's LEF, and its antenna check
-counts a net's driver as protection even where only a higher metal joins it.
-The partition's net into ``u_turn``'s ``A_BIST_ADDR[7]`` and ``B_BIST_ADDR[7]``
-passes it at 189.30 but comes to 271 when the memory's own Metal2 is counted
-and a diode counts only where it is joined ("Antenna check" below). It is
-open.
+route, settles the antenna guards at the hardened blocks' pins and repairs
+setup again by sizing alone ("Antenna guards at hardened blocks" below), and
+adds diodes where the global routes break the antenna rule.
 
 Detailed routing (``flow/drt.tcl``) fills the rows first, with no decap cells,
 because decap cells next to the router's Metal1 broke M1.b. After routing, the
@@ -520,11 +517,9 @@ limit (release 1.3's first run: ``g_window[3].u_selector.capture[2]`` at
 152.89 ps typical after its driver went from ``sg13g2_buf_4`` to
 ``sg13g2_buf_8``; in run release-1.3b the second pass took it to
 ``sg13g2_buf_16``, and sign-off read 126.415 ps for the whole top). It then
-mends
-antennas left by detailed routing, and repairs design rules (with no
-long-wire limit, since the routed wires are timed by extraction), setup (0.1
-ns margin) and hold (keeping 0.1 ns of setup) inside an incremental global
-route. A net that repair makes has no parasitics in the stage's session, so
+repairs design rules (with no long-wire limit, since the routed wires are
+timed by extraction), setup (0.1 ns margin) and hold (keeping 0.1 ns of
+setup) inside an incremental global route. A net that repair makes has no parasitics in the stage's session, so
 repair sizes its buffer on the pins alone: in the first ECO of release-1.1 a
 ``sg13g2_buf_1`` from fanout repair came to drive 0.142 pF, and sign-off read
 ``answer_data[8]`` at -0.614 ns where the session read +0.22 ns. After
@@ -532,7 +527,9 @@ repair sizes its buffer on the pins alone: in the first ECO of release-1.1 a
 nets is therefore sized on its load pins and its net's half perimeter at the
 signal wire's 0.193 fF/um (up to 15, 30, 60 and 120 fF for sizes 1, 2, 4 and
 8), and never made smaller; on that database five of the six fanout buffers
-became ``sg13g2_buf_4`` or ``sg13g2_buf_8``. It then legalizes, takes
+became ``sg13g2_buf_4`` or ``sg13g2_buf_8``. It then settles the antenna
+guards at the partitions' pins ("Antenna guards at hardened blocks" below),
+mends the antennas that detailed routing left, legalizes, takes
 the wires off every new net, every net whose pins changed and every net of a
 new, moved or resized instance, and routes those again with the same antenna
 rounds as detailed routing. When nothing changes, the routed database goes
@@ -670,101 +667,143 @@ through those of the partition's abstract, which ``flow/antenna/pin_figures.tcl`
 writes from the routed partition (``doc/handoff.rst``, "Antenna figures").
 Each level's flow repairs what the router reports: diodes at global routing
 (``repair_antennas``, margin 30%) and up to three rounds after detailed routing
-and in each ECO round. At the top, the router thus judges every net into a
-partition pin with the gate area behind the pin.
+and in each ECO round. The top's antenna stage (``flow/antenna_fix.tcl``,
+``make antenna-top``) then upsizes each buffer whose input still breaks the
+rule to the next size, whose larger gate (0.7254 um2 for ``sg13g2_buf_8``
+against 0.3146 um2) takes the ratio of the same wire to less than half, since
+a diode helps only where the router joins it below the layer that breaks the
+rule. It legalizes the buffer with every other cell held, routes its nets
+again and counts what is left for sign-off to judge.
 
-Until release 1.2 the abstract had no antenna statements. A reading of release
-1.2's layouts with a stricter copy of the kit's KLayout deck, in which a
-diffusion counts only where the layers up to the one judged join it (``make
-antenna-strict`` of commit 5e44aa8, since removed, as the project keeps no copy
-of a sign-off check), found three nets over 200 that sign-off and the kit's
-deck as shipped pass:
+The router misses two things that the layout holds. It counts a net's driver
+as protection on every layer once any layer joins it, and so does the kit's
+KLayout deck as shipped. And it reads a macro pin's gate area but not the
+macro's own metal behind the pin. Behind each memory input the memory's
+layout has 0.2009 um2 of thin-oxide gate, 0.182 um2 of Metal1 and 16.18 um2
+of Metal2 (``flow/antenna/measure_sram.py``, a KLayout trace from each pin
+through the kit's metal and via layers to the gate poly over active; the
+LEF gives ``ANTENNAGATEAREA 0.20085`` and 16.11 um2 of Metal2), which is 81
+of the limit of 200 before the partition adds any wire. A net into a memory
+or a partition, or out of one, can thus pass sign-off and still be over the
+limit when a driver or a diode counts only for the layers up to the one that
+joins it. Each such pin therefore has a diode of its own beside it ("Antenna
+guards at hardened blocks" below).
 
-.. list-table::
-   :header-rows: 1
-
-   * - net
-     - stricter deck on release 1.2
-     - router on release 1.2
-     - cause
-   * - top, into ``u_part2/scan_in[3]`` (``net21723``)
-     - 389.4
-     - no reading at the pin, since the abstract had no gate area
-     - the partition's gate was not visible to the top's router
-   * - each partition, into ``u_turn``'s ``A_BIST_ADDR[7]`` and
-       ``B_BIST_ADDR[7]``
-     - 271.1 (270.76 on Metal3)
-     - 189.30 on Metal3
-     - the router leaves out the memory's own metal behind the pin
-
-With the partition abstract's figures, the router reads the top's net at
-368.91 on Metal3 (cumulative 373.82) on release 1.2's top. On release 1.3's
-top, built against those figures, the net into ``u_part2/scan_in[3]``
-(``net21713``) was routed up to Metal5 and reads a cumulative 12.20 up to
-Metal4 against 200, and 178.03 on Metal5, where its driver's diffusion joins
-it and the limit is 56,544 (``check_antennas -net net21713 -verbose`` on
-release 1.3's ``6_final.odb``). No diode was needed on it.
-
-A diode protects a gate only where the router joins it below the layer that
-breaks the rule. In release 1.3's run the top's net ``net19103`` read 206.80
-on Metal2 at ``wire21649/A`` (a ``sg13g2_buf_4``) after detailed routing and
-after the three diode rounds of the first ECO stage, with eight diodes beside
-the buffer, all joined through Metal3. The second ECO stage's reroute cleared
-it. The stage after the ECO rounds (``flow/antenna_fix.tcl``, ``make
-antenna-top``, added after that run) therefore upsizes each buffer whose input
-still breaks the rule to the next size, whose larger gate (0.7254 um2 for
-``sg13g2_buf_8`` against 0.3146 um2) takes the ratio of the same wire to about
-90. It legalizes the buffer with every other cell held, routes its nets
-again and counts what is left for sign-off to judge. On a copy of release
-1.3's ``5_3_eco.odb`` it upsized ``wire21649``, routed two nets again and
-left no antenna and no routing violation, in about 9 minutes (run
-antenna-fix-test).
-
-The memory net was measured once on the memory's layout
-(``flow/antenna/measure_sram.py``, a KLayout trace from each pin through the
-kit's metal and via layers to the gate poly over active). Behind each pin the
-layout has 0.2009 um2 of thin-oxide gate, as the LEF's ``ANTENNAGATEAREA
-0.20085``, and 0.182 um2 of Metal1 and 16.18 um2 of Metal2, against the LEF's
-16.11 um2. The LEF therefore states the memory correctly, and no run-time copy
-of it is made. The two pins share one net in the partition, with a 365 um
-Metal3 wire (x 772.2 um to 1137.7 um, y 230.5 um), and the driver's diffusion
-joins that net only on Metal4 and Metal5.
+That stricter reading was run by hand on the final GDS of both levels, with
+a copy of the kit's ``antenna.drc`` in which each layer's ratio counts as
+zero only where a diffusion over 0.16 um2 joins the net by that layer, and
+the diode flag that selects rule Ant.e is always zero (run antenna-strict-1.6, ``runs/antenna-strict-1.6.rst``;
+the project keeps no copy of the deck). The same GDS with its diodes taken
+out shows that the reading finds what it should:
 
 .. list-table::
    :header-rows: 1
 
-   * - reading at ``A_BIST_ADDR[7]``
-     - Metal2
-     - Metal3, cumulative
-   * - router, the partition's own wires over the gate area
-     - 7.28
-     - 189.30
-   * - the memory's own Metal1 and Metal2 added, (0.182 + 16.18) / 0.20085
-     - 88.7
-     - 270.75
-   * - stricter deck on the layout
-     - 87.83
-     - 270.76
+   * - GDS
+     - items over the limit, all 31 rules
+     - worst cumulative ratio
+   * - partition, ``6_final.gds``
+     - 0
+     - under 200 on every net
+   * - partition, the same with its 1,045 ``sg13g2_antennanp`` deleted
+     - 136, on 32 gates (Metal2 to TopMetal2)
+     - 344.5
+   * - top, ``6_final.gds`` with the four partitions and 16 memories
+     - 0
+     - under 200 on every net
+   * - top, the same with its 1,461 ``sg13g2_antennanp`` deleted (those
+       inside the partitions kept)
+     - 806, on 177 gates (Metal2 to TopMetal2)
+     - 865.8
 
-``check_antennas`` reads a macro pin's gate area but not its partial metal
-areas, so the router does not add the 81.45 that the memory's own Metal2
-gives. The kit's deck as shipped passes the net, because it counts the
-driver's diffusion for every layer once any layer joins it. Under the stricter
-reading, in which the charge collected while Metal3 is etched has no diffusion
-to drain into, the net is over the limit of 200 and over the 220 that the
-kit's guidance lets stand. It is listed as an open weakness in the README. A
-diode at the memory pin, or a route that joins the driver below Metal4, would
-answer it; neither is in the flow. The net into ``A_ADDR[3]``, which earlier
-notes named in its place, reads 56.04 in the router and 59.06 traced on the
-layout, and passes.
+Antenna guards at hardened blocks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A trial (commit ef50072, run guard-trial, withdrawn) put diodes before
-detailed routing beside each partition pin with no diode on its net within
-80 um (124 at the top) and beside each memory input on a net spanning over
-100 um (338 in the partition, legalized up to 67 um from their pins). The
-partition then failed its sign-off on slew at four memory inputs of
-``u_turn``, the worst ``A_BIST_DIN[15]`` and ``B_BIST_DIN[15]`` at 0.709 ns
-against 0.595 ns at the slow corner.
+Each input of a hardened block (a memory in the partition, a partition at
+the top) and each gate that a hardened block's output drives has an
+``sg13g2_antennanp`` of its own beside it on its net (``flow/guard.tcl``), so
+that the net has a diffusion of its own near each such pin, whatever route
+it takes. Whether the router joins that diffusion below every layer that
+would need it is read on the GDS ("Antenna check" above):
+
+* Global placement of the partition reserves a diode in front of each of the
+  852 memory inputs, fixed in the first four rows outside the memory's 40 um
+  halo, at the free site nearest the pin: 41.8 um from the pin at the median
+  and 47.3 um at most. The diodes join their pins' nets once tie repair has
+  given each constant pin its own tie cell (836), and the clock pins' diodes
+  once the tree stage builds the memory clock nets (four pins and four
+  diodes a net).
+* A diode is a load, and the cells' Liberty allows a fanout of 8. Each net
+  over that limit, the diodes counted, gets a tree of ``sg13g2_buf_2`` leaf
+  buffers, packed by memory and from west to east, that keeps each pin with
+  its diode (130 buffers in the partition's global placement). Left to
+  ``repair_design``, the broadcast of the memories' test data became a chain
+  of 30 buffers from one flop.
+* The top's clock-tree stage puts a diode beside every partition input and
+  every gate that a partition drives (1,244).
+* Repair parts pins from their diodes when it splits a net, and a buffer that
+  repair puts in front of a pin leaves the pin bare. Global routing at both
+  levels and each ECO round at the top therefore settle the guards after
+  their last repair that may rebuffer: each memory diode joins its pin's net
+  again, a diode goes beside each pin with none on its net within 80 um, each
+  net that the diodes put over the fanout limit is split as above, and setup
+  is then repaired by sizing alone. Global routing splits in the same way the
+  nets that ``repair_antennas``'s own diodes put over the limit.
+* The top's antenna stage puts a diode beside each partition pin still bare,
+  and routes its net again.
+* The final stage of each level stops when a pin of a hardened block has no
+  diode on its net within 80 um, and writes ``reports/final_guards.txt``.
+  ``make check-guards DATABASE=... REPORT=...`` runs the same check on any
+  database: on the partition's ``2_pdn.odb``, before any diode exists, it
+  lists 1,012 pins and fails.
+
+In run release-1.6 the guards came to:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - partition
+     - top
+   * - diodes reserved in front of memory inputs, global placement
+     - 852
+     - none, no memory
+   * - diodes joined to their pins' nets: after tie repair, at the tree
+       (the 16 memory clock pins and 3 that placement's repair had parted)
+     - 836, 19
+     -
+   * - leaf buffers, global placement
+     - 130
+     -
+   * - diodes beside partition pins and the gates that they drive, clock tree
+     -
+     - 1,244
+   * - global routing: memory diodes joined again before repair, and after
+       it; diodes put beside bare pins; leaf buffers
+     - 17, 5; 160; 0
+     - 0, 0; 123; 4
+   * - leaf buffers for nets that ``repair_antennas``'s diodes put over the
+       limit
+     - 2
+     - 0
+   * - ECO rounds: diodes put beside bare pins, leaf buffers
+     -
+     - 0 and 0 in each of the three rounds
+   * - antenna stage: diodes put beside bare pins
+     -
+     - 0
+   * - final database: guard diodes, ``repair_antennas`` diodes, leaf buffers
+     - 1,012, 33, 132
+     - 1,367, 94, 4
+   * - pins without a diode on their net within 80 um, final stage
+     - 0
+     - 0
+
+A memory's diode stands about 42 um from its pin, since the halo keeps cells
+away, and the router joins it on whatever layer the route takes; the
+stricter reading above is what shows that this is enough on the routes of
+this release. A new route can join a diode above the layer that would need
+it, and the flow does not check the layer at which each diode joins.
 
 ECO 1 on the routed top
 -----------------------

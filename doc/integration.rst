@@ -275,13 +275,16 @@ through a synchronizer in its own domain. ``test_mode`` and ``scan_en`` are
 static in each mode, low in func and mbist and high in shift.
 
 The block meets its side of every budget in every mode and corner at the
-sign-off of release 1.5 (run release-1.5c). Sign-off times the top with the
+sign-off of release 1.6 (run release-1.6). Sign-off times the top with the
 partition's timing views, which are written from the partition's own
 extraction scaled to each corner and carry its derates in their setup and
-hold arcs (:doc:`handoff`). Flat timing, which reads both netlists, passes in
-every mode and corner as well, and it binds on paths out of a partition,
-because the views take an ideal clock edge at the partition's clock pin
-(:doc:`flow`, "Flat timing and the partition's views"). The block's own
+hold arcs (:doc:`handoff`). Flat timing, which reads both netlists, binds on
+paths out of a partition, because the views take an ideal clock edge at the
+partition's clock pin (:doc:`flow`, "Flat timing and the partition's
+views"). In release 1.6 it reads one hold violator at the fast corner in
+every mode: -0.010 ns from ``cin_sob`` to ``u_framer.sob_q``, whose input
+delay is taken from the clock at a flop inside ``u_part2``, where the views
+read +0.040 ns. That path is open. The block's own
 Liberty models were written with the partition's views inside. Its functional
 ports reach only the top's own registers, so no partition view enters their
 arcs. The scan ports run into the partitions' chains, but the models do not
@@ -556,6 +559,35 @@ The maps show the drop over the block.
    :width: 480
    :alt: static drop on VSS over zfb_top
 
+Release 1.6
+-----------
+
+Release 1.6 is revision 0x06 again, with new layouts of both levels from the
+same RTL, constraints and floorplan settings as release 1.5. Each input of a
+memory or a partition and each gate that one drives has an
+``sg13g2_antennanp`` beside it on its net (:doc:`flow`, "Antenna guards at
+hardened blocks"), and the stricter antenna reading finds no net over the
+limit on either level's GDS. Every view is new. For the chip, the figures of
+this page hold for release 1.6 except the following, all from run
+release-1.6 (sign-off and the own checks of one ``make signoff``) and from
+``make handoff HANDOFF_RUN=release-1.6``, which wrote the views from that
+run's build:
+
+* Timing: setup +0.207 ns at slow, hold +0.040 ns at fast, in every mode,
+  in sign-off; flat timing reads the hold violator above at ``cin_sob``.
+  The clock arrivals at the ``clk`` port registers lie within 0.366 ns of
+  the clock's mean at slow (at most 0.5), and the largest clock slew at
+  typical is 115.9 ps (at most 150). The partition's views have setup
+  +0.382 ns and hold +0.027 ns inside.
+* Power: 339.8 mW at full load in sign-off (339.4 mW in the own check);
+  static drop VDD 0.54%, VSS 0.59%; each partition 74.0 mW, VDD 0.032%,
+  VSS 0.082%.
+* Area: the partition's cells take 573,176 um2 and the top's 665,927 um2;
+  the outlines are release 1.5's.
+* Scan: the chains hold as many flops as in release 1.5, all 23 shift
+  bit-exact, and every clock change inside a chain meets setup and hold at
+  slow and fast (least hold +0.127 ns).
+
 Release 1.5
 -----------
 
@@ -592,11 +624,15 @@ The views and where they are written are described in :doc:`handoff`.
 What was not checked
 --------------------
 
-* The memory net inside each partition that joins ``u_turn``'s
-  ``A_BIST_ADDR[7]`` and ``B_BIST_ADDR[7]`` reaches a cumulative antenna ratio
-  of 271 on Metal3 when the memory's own metal is counted and a diode counts
-  only where it is joined, against 200. Sign-off's antenna check and the kit's
-  deck as shipped pass it (:doc:`flow`, "Antenna check"). It is open.
+* Antennas under the stricter reading, in which a driver or a diode counts
+  only from the metal that joins it, were read by hand on the final GDS of
+  both levels with a copy of the kit's deck, and no net is over the limit
+  (:doc:`flow`, "Antenna check"). Sign-off's own antenna check is the
+  router's, which counts a driver on every layer once any layer joins it.
+  Each input of a memory or a partition and each gate that one drives has a
+  diode beside it, and the flow checks that the diode is there, not the
+  layer at which the router joins it (:doc:`flow`, "Antenna guards at
+  hardened blocks").
 * The antenna figures on the hand-off LEF count the block's own wiring and the
   gates and drivers inside it (:doc:`handoff`, "Antenna figures"). The chip's
   router must add its own wiring to them, and the chip's antenna deck on the

@@ -224,8 +224,8 @@ have refilled, for up to five ``mclk`` cycles after ``mrst_n`` is released. A
 bits read as zero.
 
 The revision is raised with every change that is seen at the ports or
-registers. Revision ``0x06`` is release 1.5. In it the TAP latches its
-instruction and the ``MBIST_START`` request on the falling edge of ``tck``,
+registers. Revision ``0x06`` is release 1.5, and release 1.6, which changes
+only the layouts. In it the TAP latches its instruction and the ``MBIST_START`` request on the falling edge of ``tck``,
 and a window that drains from starting, its enable cleared or a BIST
 requested, drains one block longer, so that no bin taken before a
 realignment leaves later. Revision ``0x05`` is release 1.4. Revision

@@ -64,3 +64,5 @@ release-1.5-b,zfb_top,new top after the third repair round: sign-off stopped aft
 release-1.5,zfb_top,new top of revision 0x06 with a third repair round and the port-skew stage: sign-off PASS at 59b8068 and every own check PASS,0.10,0.00,0.04,not recorded,0,665272
 release-1.5c,zfb_part,clean build at 6cbe5ea and sign-off in one make signoff (PASS; databases byte for byte release-1.5's),0.47,0.00,0.04,0,0,567818
 release-1.5c,zfb_top,clean build at 6cbe5ea and sign-off in one make signoff (PASS; every own check PASS; databases byte for byte release-1.5's),0.10,0.00,0.04,0,0,665272
+release-1.6,zfb_part,clean build at 5ef0f05 with antenna guards and sign-off in one make signoff (PASS),0.38,0.00,0.03,0,0,573176
+release-1.6,zfb_top,clean build at 5ef0f05 with antenna guards and sign-off in one make signoff (PASS; own flat-timing FAIL: hold -0.010 ns at fast from cin_sob to u_framer.sob_q),0.21,0.00,0.04,0,0,665927
