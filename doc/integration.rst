@@ -274,8 +274,9 @@ The resets have no budget. Each can be asserted at any time and is released
 through a synchronizer in its own domain. ``test_mode`` and ``scan_en`` are
 static in each mode, low in func and mbist and high in shift.
 
-The block meets its side of every budget in every mode and corner at the
-sign-off of release 1.6 (run release-1.6). Sign-off times the top with the
+Release 1.6 is not signed off: on the partition's views the block meets its
+side of every budget in every mode and corner (run release-1.6), and flat
+timing does not (below). Sign-off times the top with the
 partition's timing views, which are written from the partition's own
 extraction scaled to each corner and carry its derates in their setup and
 hold arcs (:doc:`handoff`). Flat timing, which reads both netlists, binds on
