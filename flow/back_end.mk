@@ -35,16 +35,20 @@ grt-top: cts-top
 route-top: grt-top
 	@$(STAGE) zfb_top route $(TOP)/5_2_route.odb -- flow/drt.tcl $(SESSION) $(BACK_END) $(DESIGN_TOP) $(TOP)/5_1_grt.odb -- $(OPENROAD) flow/drt.tcl
 
-eco-top: route-top
-	@$(STAGE) zfb_top eco $(TOP)/5_3_eco.odb -- flow/eco.tcl flow/guard.tcl flow/extract.tcl $(SESSION) $(BACK_END) $(DESIGN_TOP) $(TOP)/5_2_route.odb -- $(OPENROAD) flow/eco.tcl
+# Each round also links the routed partition into a flat top, to find the
+# flat port budgets' reference (flow/eco.tcl)
+FLAT_REFERENCE := flow/flat_reference.tcl checks/sta/design.tcl $(PART)/6_final.v $(PART)/6_final.spef
+
+eco-top: route-top final-part
+	@$(STAGE) zfb_top eco $(TOP)/5_3_eco.odb -- flow/eco.tcl flow/guard.tcl flow/extract.tcl $(FLAT_REFERENCE) $(SESSION) $(BACK_END) $(DESIGN_TOP) $(TOP)/5_2_route.odb -- $(OPENROAD) flow/eco.tcl
 
 # The second round times the first round's wires extracted (flow/eco.tcl, Rounds)
 eco2-top: eco-top
-	@$(STAGE) zfb_top eco2 $(TOP)/5_4_eco.odb -- flow/eco.tcl flow/guard.tcl flow/extract.tcl $(SESSION) $(BACK_END) $(DESIGN_TOP) $(TOP)/5_3_eco.odb -- env ECO_SOURCE=5_3_eco ECO_NAME=5_4_eco ECO_TAG=eco2 $(OPENROAD) flow/eco.tcl
+	@$(STAGE) zfb_top eco2 $(TOP)/5_4_eco.odb -- flow/eco.tcl flow/guard.tcl flow/extract.tcl $(FLAT_REFERENCE) $(SESSION) $(BACK_END) $(DESIGN_TOP) $(TOP)/5_3_eco.odb -- env ECO_SOURCE=5_3_eco ECO_NAME=5_4_eco ECO_TAG=eco2 $(OPENROAD) flow/eco.tcl
 
 # The third times the buffers that the second round added on its wires extracted
 eco3-top: eco2-top
-	@$(STAGE) zfb_top eco3 $(TOP)/5_4_eco3.odb -- flow/eco.tcl flow/guard.tcl flow/extract.tcl $(SESSION) $(BACK_END) $(DESIGN_TOP) $(TOP)/5_4_eco.odb -- env ECO_SOURCE=5_4_eco ECO_NAME=5_4_eco3 ECO_TAG=eco3 $(OPENROAD) flow/eco.tcl
+	@$(STAGE) zfb_top eco3 $(TOP)/5_4_eco3.odb -- flow/eco.tcl flow/guard.tcl flow/extract.tcl $(FLAT_REFERENCE) $(SESSION) $(BACK_END) $(DESIGN_TOP) $(TOP)/5_4_eco.odb -- env ECO_SOURCE=5_4_eco ECO_NAME=5_4_eco3 ECO_TAG=eco3 $(OPENROAD) flow/eco.tcl
 
 # A leaf buffer of its own for each port register clocked far ahead of the rest
 skew-top: eco3-top

@@ -41,10 +41,19 @@ if {[info exists ::env(ECO_CORNER)]} {
   puts $handle "# Port budgets' reference pins at the $corner corner, written by flow/eco.tcl"
   foreach key [lsort [array names ::clock_arrival::chosen]] {
     regexp {^([^,]+),(.*)$} $key -> clock pin
-    puts $handle "$clock $pin"
-    puts "eco: $corner reference pin of $clock is $pin"
+    set times [::clock_arrival::at_vertex [lindex [[get_pins $pin] vertices] 0] rise 1]
+    if {![dict exists $times $clock] || [dict size [dict get $times $clock]] != 1} {
+      error "eco: no single arrival of $clock at $pin"
+    }
+    set arrival [expr {[lindex [dict get $times $clock] 1] * 1e9}]
+    puts $handle [format "%s %s %.6f" $clock $pin $arrival]
+    puts [format "eco: %s reference pin of %s is %s, %.3f ns" $corner $clock $pin $arrival]
   }
   close $handle
+  # The netlist of the round's source, for the flat sessions below
+  if {$corner eq "slow"} {
+    write_verilog $out/${tag}_start.v
+  }
   exit
 }
 
@@ -66,18 +75,77 @@ foreach {corner factor} {slow 1.12 fast 0.88} {
 }
 
 # Find the reference pins, one corner a session
+# Each line of a reference file gives a clock, its pin and the pin's arrival
+# in ns at the file's corner.
+proc read_reference {path} {
+  set found {}
+  set handle [open $path]
+  foreach line [split [read $handle] \n] {
+    if {$line eq "" || [string match "#*" $line]} {
+      continue
+    }
+    if {![regexp {^(\S+) (\S+) (-?[0-9.]+)$} $line -> clock pin arrival]} {
+      error "eco: unreadable line in $path: $line"
+    }
+    dict set found $clock [list $pin $arrival]
+  }
+  close $handle
+  if {![dict size $found]} {
+    error "eco: $path names no reference pin"
+  }
+  return $found
+}
 set reference_pins {}
+set reference_arrivals {}
 foreach corner {slow fast} {
   file delete $out/${tag}_reference_$corner.txt
   exec env ECO_CORNER=$corner ECO_SOURCE=$eco_source ECO_TAG=$tag \
     openroad -no_init -exit flow/eco.tcl > $out/${tag}_reference_$corner.log 2>@1
-  set handle [open $out/${tag}_reference_$corner.txt]
-  foreach line [split [read $handle] \n] {
-    if {[regexp {^(\S+) (\S+)$} $line -> clock pin]} {
-      dict set reference_pins $corner $clock $pin
-    }
+  dict for {clock entry} [read_reference $out/${tag}_reference_$corner.txt] {
+    dict set reference_pins $corner $clock [lindex $entry 0]
+    dict set reference_arrivals $corner $clock [lindex $entry 1]
   }
-  close $handle
+}
+
+# Widen the port budgets to the flat top's reference as well
+# Sign-off times the top on the partition's timing views, where the mean
+# clock arrival counts the top's registers alone. The flat-timing check links
+# the partitions' netlists, so its mean counts their registers too, and its
+# reference pin can arrive earlier or later. In release 1.6 it arrived 0.06 ns
+# earlier at the fast corner, and the input cin_sob, closed to this round's
+# hold margin on the views, read -0.010 ns flat. Each corner's flat reference
+# is therefore found as that check finds it (flow/flat_reference.tcl, one sta
+# session a corner, on the round's source and both levels' extractions), and
+# each port delay below is widened by the difference between the two
+# references, at whichever corner it is larger: a -min input and a -max output
+# delay by an earlier flat reference, a -max input and a -min output delay by a
+# later one. The port paths then meet both readings with the round's margins.
+set reference_early {}
+set reference_late {}
+foreach corner {slow fast} {
+  set flat_file $out/${tag}_flat_reference_$corner.txt
+  file delete $flat_file
+  exec env CORNER=$corner OUT=$out/${tag}_flat_$corner REFERENCE=$flat_file \
+    TOP_NETLIST=$out/${tag}_start.v TOP_SPEF=$out/${tag}_start.spef \
+    PART_NETLIST=$part_netlist PART_SPEF=$part_spef \
+    sta -no_init -no_splash -threads 1 -exit flow/flat_reference.tcl > $out/${tag}_flat_reference_$corner.log 2>@1
+  dict for {clock entry} [read_reference $flat_file] {
+    if {![dict exists $reference_arrivals $corner $clock]} {
+      error "eco: flat timing has a reference pin for $clock, the views have none"
+    }
+    set difference [expr {[lindex $entry 1] - [dict get $reference_arrivals $corner $clock]}]
+    puts [format "eco: %s flat reference of %s is %s, %.3f ns, %+.3f ns from the views' %s" $corner $clock [lindex $entry 0] [lindex $entry 1] $difference [dict get $reference_pins $corner $clock]]
+    set early [expr {[dict exists $reference_early $clock] ? [dict get $reference_early $clock] : 0.0}]
+    set late [expr {[dict exists $reference_late $clock] ? [dict get $reference_late $clock] : 0.0}]
+    dict set reference_early $clock [expr {min($early, $difference)}]
+    dict set reference_late $clock [expr {max($late, $difference)}]
+  }
+}
+foreach clock [dict keys [dict get $reference_pins slow]] {
+  if {![dict exists $reference_early $clock]} {
+    error "eco: flat timing has no reference pin for $clock"
+  }
+  puts [format "eco: port budgets of %s widened by %.3f ns early and %.3f ns late" $clock [expr {-[dict get $reference_early $clock]}] [dict get $reference_late $clock]]
 }
 
 open_stage $eco_source {slow fast}
@@ -176,14 +244,36 @@ foreach clock [lsort [dict keys [dict get $reference_pins slow]]] {
 }
 
 # Set the port delays against one corner's reference pins
+# A delay written for both sides is set once for each, since the widening
+# differs between them.
 proc use_reference_pins {corner} {
-  global port_delays reference_pins
+  global port_delays reference_pins reference_early reference_late
   foreach {clock line} $port_delays {
     set pin [dict get $reference_pins $corner $clock]
     regexp -indices { -reference_pin \[get_pins \{[^\}]+\}\]} $line span
-    uplevel #0 [string replace $line {*}$span " -reference_pin \[get_pins {$pin}\]"]
+    set line [string replace $line {*}$span " -reference_pin \[get_pins {$pin}\]"]
+    if {![regexp {^(set_(input|output)_delay) (-?[0-9.]+)( .*)$} $line -> command direction value rest]} {
+      error "eco: unreadable port delay: $line"
+    }
+    set sides {}
+    foreach side {min max} {
+      if {[regexp " -${side}( |\$)" $rest]} {
+        lappend sides $side
+      }
+    }
+    if {![llength $sides]} {
+      set sides {min max}
+    }
+    set early [dict get $reference_early $clock]
+    set late [dict get $reference_late $clock]
+    foreach side $sides {
+      set widened [dict get {input,min early input,max late output,min late output,max early} $direction,$side]
+      set shift [expr {$direction eq "input" ? [set $widened] : -[set $widened]}]
+      set flag [expr {[llength $sides] == 2 ? " -$side" : ""}]
+      uplevel #0 [format "%s %.6f%s%s" $command [expr {$value + $shift}] $flag $rest]
+    }
   }
-  puts "eco: [expr {[llength $port_delays] / 2}] port delays against the $corner corner's reference pins"
+  puts "eco: [expr {[llength $port_delays] / 2}] port delays against the $corner corner's reference pins, widened to the flat top's"
 }
 
 # Report each corner against its own reference pins

@@ -15,6 +15,10 @@ set block_lefs {build/zfb_part/abstract/zfb_part.lef}
 foreach corner {slow fast typ} {
   set block_libs($corner) [list build/zfb_part/abstract/zfb_part_$corner.lib]
 }
+# The routed partition's netlist and extraction, which the ECO rounds link
+# into a flat top to find the flat port budgets' reference (flow/eco.tcl)
+set part_netlist build/zfb_part/6_final.v
+set part_spef build/zfb_part/6_final.spef
 
 # Floorplan
 # Sizes are derived in doc/flow.rst. Every figure is a whole number of sites
