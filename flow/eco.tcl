@@ -111,15 +111,13 @@ foreach corner {slow fast} {
 # Sign-off times the top on the partition's timing views, where the mean
 # clock arrival counts the top's registers alone. The flat-timing check links
 # the partitions' netlists, so its mean counts their registers too, and its
-# reference pin can arrive earlier or later. In release 1.6 it arrived 0.06 ns
-# earlier at the fast corner, and the input cin_sob, closed to this round's
-# hold margin on the views, read -0.010 ns flat. Each corner's flat reference
-# is therefore found as that check finds it (flow/flat_reference.tcl, one sta
-# session a corner, on the round's source and both levels' extractions), and
-# each port delay below is widened by the difference between the two
-# references, at whichever corner it is larger: a -min input and a -max output
-# delay by an earlier flat reference, a -max input and a -min output delay by a
-# later one. The port paths then meet both readings with the round's margins.
+# reference pin can arrive earlier or later. Each corner's flat reference is
+# found as that check finds it (flow/flat_reference.tcl, one sta session a
+# corner, on the round's source and both levels' extractions), and each port
+# delay below is widened by the difference between the two references, at
+# whichever corner it is larger: a -min input and a -max output delay by an
+# earlier flat reference, a -max input and a -min output delay by a later
+# one. The port paths then meet both readings with the round's margins.
 set reference_early {}
 set reference_late {}
 foreach corner {slow fast} {
@@ -129,6 +127,8 @@ foreach corner {slow fast} {
     TOP_NETLIST=$out/${tag}_start.v TOP_SPEF=$out/${tag}_start.spef \
     PART_NETLIST=$part_netlist PART_SPEF=$part_spef \
     sta -no_init -no_splash -threads 1 -exit flow/flat_reference.tcl > $out/${tag}_flat_reference_$corner.log 2>@1
+  # The session's folder holds only its scaled copies of the extractions
+  file delete -force $out/${tag}_flat_$corner
   dict for {clock entry} [read_reference $flat_file] {
     if {![dict exists $reference_arrivals $corner $clock]} {
       error "eco: flat timing has a reference pin for $clock, the views have none"
