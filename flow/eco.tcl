@@ -39,6 +39,8 @@ if {[info exists ::env(ECO_CORNER)]} {
   read_constraints func 0
   set handle [open $out/${tag}_reference_$corner.txt w]
   puts $handle "# Port budgets' reference pins at the $corner corner, written by flow/eco.tcl"
+  # Time the design again, since the SDC's later delays left it untimed
+  sta::worst_slack_cmd max
   foreach key [lsort [array names ::clock_arrival::chosen]] {
     regexp {^([^,]+),(.*)$} $key -> clock pin
     set times [::clock_arrival::at_vertex [lindex [[get_pins $pin] vertices] 0] rise 1]

@@ -20,6 +20,8 @@ file mkdir $::env(OUT)
 read_design flat $corner
 read_mode func
 
+# Time the design again, since the SDC's later delays left it untimed
+sta::worst_slack_cmd max
 set lines {}
 foreach key [lsort [array names ::clock_arrival::chosen]] {
   regexp {^([^,]+),(.*)$} $key -> clock pin
