@@ -19,19 +19,19 @@ zfb_top,bench_bins_per_cycle,3
 zfb_top,bench_latency_cycles,44
 zfb_top,bench_load_from_ns,44536
 zfb_top,bench_load_to_ns,76750
-zfb_top,cell_area_um2,665927
+zfb_top,cell_area_um2,665992
 zfb_top,core_area_um2,8.5946e+06
 zfb_top,die_area_um2,8.63961e+06
 zfb_top,excepted_endpoints,658
 zfb_top,exceptions,17
-zfb_top,hold_slack_ns,0.040272
+zfb_top,hold_slack_ns,0.04027
 zfb_top,max_delays_ns,78.695
 zfb_top,period_ns,8.695
-zfb_top,power_mw,339.827
-zfb_top,setup_slack_ns,0.206617
+zfb_top,power_mw,339.828
+zfb_top,setup_slack_ns,0.20662
 zfb_top,synth_cells,25698
 zfb_top,timed_endpoints,44040
-zfb_top,wire_length_um,3.57274e+06
+zfb_top,wire_length_um,3.57281e+06
 zfb_top_eco1,bench_bins_per_cycle,3
 zfb_top_eco1,bench_latency_cycles,44
 zfb_top_eco1,bench_load_from_ns,44536
