@@ -586,28 +586,50 @@ Port budgets in the ECO
 
 The top's port budgets count from a register clock pin that the budgets'
 helper picks at the mean clock arrival (sign-off's guide, timing, port
-budgets). Sign-off times one corner in each session and reads the extraction
-ahead of the SDC, so it picks its own pin at each corner. Each ECO round
-finds the same pins before it repairs. It runs ``flow/eco.tcl`` once more for
-each corner with ``ECO_CORNER`` set, in a session that reads the round's
-source, the round's extraction scaled to that corner and the SDC in func
-mode, in that order. You find the pins in ``eco_reference_slow.txt`` and
-``eco_reference_fast.txt`` beside the databases (``eco2_`` in the second
-round). The round's own session then sets every port delay that has a
-reference pin again, with the value and clock edge that the SDC gave it.
-OpenSTA keeps one reference pin for a port's ``-min`` and ``-max`` delays,
-so the ports are timed against the slow corner's pins through design and
-setup repair and against the fast corner's pins through hold repair. The log
-prints each clock's two pins with their arrivals at both corners, and the
-``eco_start`` and ``eco_repaired`` lines give each corner against its own
-pins, with the worst slack at the output ports. While hold is repaired, the
-setup guard on port paths reads the fast corner's pins at the slow corner,
-where they arrived within 0.038 ns of the slow corner's pins in the test
-below.
+budgets). Two readings pick that pin, and each ECO round closes the port
+paths against both.
 
-Before this change the round's session picked one pin for both corners, and
-it read the SDC before the extraction, so the helper measured clock wires
-without parasitics. In the second round of release 1.2 it picked
+* Sign-off times the top on the partition's timing views, one corner in each
+  session, and reads the extraction ahead of the SDC, so it picks its own pin
+  at each corner among the top's own registers. Each round finds the same
+  pins before it repairs. It runs ``flow/eco.tcl`` once more for each corner
+  with ``ECO_CORNER`` set, in a session that reads the round's source, the
+  round's extraction scaled to that corner and the SDC in func mode, in that
+  order. You find the pins and their arrivals in ``eco_reference_slow.txt``
+  and ``eco_reference_fast.txt`` beside the databases (``eco2_`` and
+  ``eco3_`` in the later rounds).
+* The own ``flat-timing`` check links the partitions' netlists, so its mean
+  counts the partitions' registers as well, and its pin can lie inside a
+  partition and arrive earlier or later than sign-off's. Each round finds
+  that pin at each corner as the check finds it: ``flow/flat_reference.tcl``,
+  one ``sta`` session a corner, links the round's netlist
+  (``eco_start.v``) and extraction with the routed partition's, scales both
+  extractions to the corner, and reads the SDC in func mode
+  (``eco_flat_reference_slow.txt`` and ``eco_flat_reference_fast.txt``).
+
+The round's own session then sets every port delay that has a reference pin
+again, with the value and clock edge that the SDC gave it, against the views'
+pin of one corner, and widens it by the difference between the flat pin's
+arrival and the views' pin's, at whichever corner that difference is larger.
+A flat pin that arrives earlier moves each ``-min`` input delay and each
+``-max`` output delay by that much, and one that arrives later moves each
+``-max`` input delay and each ``-min`` output delay. A delay that the SDC
+sets for both sides is set once for each. The round's setup and hold margins
+then hold against both readings. OpenSTA keeps one reference pin for a port's
+``-min`` and ``-max`` delays, so the ports are timed against the slow
+corner's pins through design and setup repair and against the fast corner's
+pins through hold repair. The log prints each clock's pins with their
+arrivals at both corners, the flat pins with their difference, and the
+widening of each clock's budgets (``eco: port budgets of clk widened by``).
+The ``eco_start`` and ``eco_repaired`` lines give each corner against its own
+widened budgets, with the worst slack at the output ports. While hold is
+repaired, the setup guard on port paths reads the fast corner's pins at the
+slow corner. The flat pins are found in func mode only; the flat-timing check
+reads all three modes.
+
+A round session that picks one pin for both corners and reads the SDC before
+the extraction measures the clock wires without parasitics. In the second
+round of release 1.2, which worked so, it picked
 ``g_window[3].u_selector.capture[0]`` for ``clk``, which arrived at 1.931 ns
 at the fast corner against a mean of 1.578 ns. That round read
 ``out_tag[43]`` at -0.286 ns and put in 247 delay cells (RSZ-0032 reports
@@ -618,7 +640,7 @@ timed at the fast corner alone, read +0.050 ns at ``out_tag[43]``, above the
 first picked a pin within 1 ps of the mean at both corners, so the order of
 reading caused most of the offset.
 
-Both rounds were run with the change on a copy of release 1.2's
+Both rounds were run with per-corner pins on a copy of release 1.2's
 ``5_2_route.odb``, with the release's thread counts. The test's figures were
 then read in one session for each corner, on a fresh extraction of its
 ``5_4_eco.odb`` scaled by 1.12 and 0.88 as the stage scales it, with the SDC
@@ -692,9 +714,12 @@ guards at hardened blocks" below).
 That stricter reading was run by hand on the final GDS of both levels, with
 a copy of the kit's ``antenna.drc`` in which each layer's ratio counts as
 zero only where a diffusion over 0.16 um2 joins the net by that layer, and
-the diode flag that selects rule Ant.e is always zero (run antenna-strict-1.6, ``runs/antenna-strict-1.6.rst``;
-the project keeps no copy of the deck). The same GDS with its diodes taken
-out shows that the reading finds what it should:
+the diode flag that selects rule Ant.e is always zero (runs antenna-strict-1.6
+and antenna-strict-1.7, ``runs/antenna-strict-1.6.rst`` and
+``runs/antenna-strict-1.7.rst``; the project keeps no copy of the deck).
+Release 1.7's GDS reads as release 1.6's in the rows without deletions. The
+release 1.6 GDS with its diodes taken out shows that the reading finds what
+it should:
 
 .. list-table::
    :header-rows: 1
@@ -757,7 +782,7 @@ would need it is read on the GDS ("Antenna check" above):
   database: on the partition's ``2_pdn.odb``, before any diode exists, it
   lists 1,012 pins and fails.
 
-In run release-1.6 the guards came to:
+In runs release-1.6 and release-1.7 the guards came to the same counts:
 
 .. list-table::
    :header-rows: 1

@@ -274,18 +274,20 @@ The resets have no budget. Each can be asserted at any time and is released
 through a synchronizer in its own domain. ``test_mode`` and ``scan_en`` are
 static in each mode, low in func and mbist and high in shift.
 
-Release 1.6 is not signed off: on the partition's views the block meets its
-side of every budget in every mode and corner (run release-1.6), and flat
-timing does not (below). Sign-off times the top with the
-partition's timing views, which are written from the partition's own
-extraction scaled to each corner and carry its derates in their setup and
-hold arcs (:doc:`handoff`). Flat timing, which reads both netlists, binds on
-paths out of a partition, because the views take an ideal clock edge at the
-partition's clock pin (:doc:`flow`, "Flat timing and the partition's
-views"). In release 1.6 it reads one hold violator at the fast corner in
-every mode: -0.010 ns from ``cin_sob`` to ``u_framer.sob_q``, whose input
-delay is taken from the clock at a flop inside ``u_part2``, where the views
-read +0.040 ns. That path is open. The block's own
+The block meets its side of every budget in every mode and corner at the
+sign-off of release 1.7 (run release-1.7), on the partition's views and in
+flat timing alike. Sign-off times the top with the partition's timing views,
+which are written from the partition's own extraction scaled to each corner
+and carry its derates in their setup and hold arcs (:doc:`handoff`). Flat
+timing reads both netlists, and there the mean clock arrival, from which the
+budgets count, takes in the partitions' registers as well: in release 1.7
+its reference pin arrives 0.17 ns earlier at slow and 0.06 ns earlier at
+fast than sign-off's. The top's repair rounds close every port path against
+both (:doc:`flow`, "Port budgets in the ECO"), and in flat timing the least
+hold slack of a port path is +0.109 ns at fast (``out_valid[3]``). Flat
+timing also binds on paths out of a partition, because the views take an
+ideal clock edge at the partition's clock pin (:doc:`flow`, "Flat timing
+and the partition's views"). The block's own
 Liberty models were written with the partition's views inside. Its functional
 ports reach only the top's own registers, so no partition view enters their
 arcs. The scan ports run into the partitions' chains, but the models do not
@@ -560,34 +562,40 @@ The maps show the drop over the block.
    :width: 480
    :alt: static drop on VSS over zfb_top
 
-Release 1.6
+Release 1.7
 -----------
 
-Release 1.6 is revision 0x06 again, with new layouts of both levels from the
-same RTL, constraints and floorplan settings as release 1.5. Each input of a
-memory or a partition and each gate that one drives has an
-``sg13g2_antennanp`` beside it on its net (:doc:`flow`, "Antenna guards at
-hardened blocks"), and the stricter antenna reading finds no net over the
-limit on either level's GDS. Every view is new. For the chip, the figures of
-this page hold for release 1.6 except the following, all from run
-release-1.6 (sign-off and the own checks of one ``make signoff``) and from
-``make handoff HANDOFF_RUN=release-1.6``, which wrote the views from that
-run's build:
+Release 1.7 is revision 0x06 again, with release 1.6's partition layout and
+a new top layout from the same RTL, constraints and floorplan settings as
+release 1.5. Each input of a memory or a partition and each gate that one
+drives has an ``sg13g2_antennanp`` beside it on its net (:doc:`flow`,
+"Antenna guards at hardened blocks"), and the stricter antenna reading finds
+no net over the limit on either level's GDS. The top's repair rounds close
+every port path against the flat top's reference pin as well as sign-off's
+(above). The top's views are new; the partition's are release 1.6's. For
+the chip, the figures of this page hold for release 1.7 except the
+following, all from run release-1.7 (sign-off and the own checks of one
+``make signoff``) and from ``make handoff HANDOFF_RUN=release-1.7``, which
+wrote the views from that run's build:
 
 * Timing: setup +0.207 ns at slow, hold +0.040 ns at fast, in every mode,
-  in sign-off; flat timing reads the hold violator above at ``cin_sob``.
-  The clock arrivals at the ``clk`` port registers lie within 0.366 ns of
-  the clock's mean at slow (at most 0.5), and the largest clock slew at
-  typical is 115.9 ps (at most 150). The partition's views have setup
-  +0.382 ns and hold +0.027 ns inside.
+  in sign-off; flat timing finds no violator in any mode or corner. The
+  clock arrivals at the ``clk`` port registers lie within 0.366 ns of the
+  clock's mean at slow (at most 0.5), and the largest clock slew at typical
+  is 115.9 ps (at most 150). The partition's views have setup +0.382 ns and
+  hold +0.027 ns inside.
 * Power: 339.8 mW at full load in sign-off (339.4 mW in the own check);
   static drop VDD 0.54%, VSS 0.59%; each partition 74.0 mW, VDD 0.032%,
   VSS 0.082%.
-* Area: the partition's cells take 573,176 um2 and the top's 665,927 um2;
+* Area: the partition's cells take 573,176 um2 and the top's 665,992 um2;
   the outlines are release 1.5's.
 * Scan: the chains hold as many flops as in release 1.5, all 23 shift
   bit-exact, and every clock change inside a chain meets setup and hold at
   slow and fast (least hold +0.127 ns).
+
+Release 1.6 (run release-1.6) had the same partition and a top whose port
+paths were closed on the views alone; flat timing read hold at -0.010 ns at
+fast from ``cin_sob`` to ``u_framer.sob_q``, and it was not signed off.
 
 Release 1.5
 -----------

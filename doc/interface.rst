@@ -224,7 +224,7 @@ have refilled, for up to five ``mclk`` cycles after ``mrst_n`` is released. A
 bits read as zero.
 
 The revision is raised with every change that is seen at the ports or
-registers. Revision ``0x06`` is release 1.5, and release 1.6, which changes
+registers. Revision ``0x06`` is release 1.5, and releases 1.6 and 1.7, which change
 only the layouts. In it the TAP latches its instruction and the ``MBIST_START`` request on the falling edge of ``tck``,
 and a window that drains from starting, its enable cleared or a BIST
 requested, drains one block longer, so that no bin taken before a

@@ -66,3 +66,5 @@ release-1.5c,zfb_part,clean build at 6cbe5ea and sign-off in one make signoff (P
 release-1.5c,zfb_top,clean build at 6cbe5ea and sign-off in one make signoff (PASS; every own check PASS; databases byte for byte release-1.5's),0.10,0.00,0.04,0,0,665272
 release-1.6,zfb_part,clean build at 5ef0f05 with antenna guards and sign-off in one make signoff (PASS),0.38,0.00,0.03,0,0,573176
 release-1.6,zfb_top,clean build at 5ef0f05 with antenna guards and sign-off in one make signoff (PASS; own flat-timing FAIL: hold -0.010 ns at fast from cin_sob to u_framer.sob_q),0.21,0.00,0.04,0,0,665927
+release-1.7,zfb_part,clean build at 35dcab6 and sign-off in one make signoff (PASS; figures equal to release-1.6's),0.38,0.00,0.03,0,0,573176
+release-1.7,zfb_top,clean build at 35dcab6 with port budgets widened to the flat reference and sign-off in one make signoff (PASS; every own check PASS),0.21,0.00,0.04,0,0,665992
