@@ -572,7 +572,8 @@ drives has an ``sg13g2_antennanp`` beside it on its net (:doc:`flow`,
 "Antenna guards at hardened blocks"), and the stricter antenna reading finds
 no net over the limit on either level's GDS. The top's repair rounds close
 every port path against the flat top's reference pin as well as sign-off's
-(above). The top's views are new; the partition's are release 1.6's. For
+(above). The top's views are new; the partition's Liberty, LEF and netlist
+are byte for byte release 1.6's (``runs/release-1.7.manifest.csv``). For
 the chip, the figures of this page hold for release 1.7 except the
 following, all from run release-1.7 (sign-off and the own checks of one
 ``make signoff``) and from ``make handoff HANDOFF_RUN=release-1.7``, which
